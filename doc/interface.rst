@@ -1,0 +1,248 @@
+.. ======================================================================
+.. interface.rst
+.. fdn_core ports, streams, registers and test access
+.. ======================================================================
+
+==================
+fdn_core Interface
+==================
+
+1. Ports
+========
+
+fdn_core has the ports listed below. Beat encodings, formats and control
+registers are given in the specification, sections 2 to 5.
+
+=============  ===  =====  ===============================  ==================
+Port           Dir  Width  Function                         Timed by
+=============  ===  =====  ===============================  ==================
+clk            in   1      core clock, 86.016 MHz
+scan_clk0..3   in   1      shift clocks of scan groups 0-3
+rst_n          in   1      core reset, active low           asynchronous
+ain_valid      in   1      input beat valid                 clk
+ain_data       in   40     input beat                       clk
+ain_ready      out  1      input beat accepted              clk
+aout_valid     out  1      return beat valid                clk
+aout_data      out  72     return beat                      clk
+aout_ready     in   1      return beat taken                clk
+jtag_tck       in   1      test clock, up to 20 MHz
+jtag_tms       in   1      test mode select                 jtag_tck rising
+jtag_tdi       in   1      test data in                     jtag_tck rising
+jtag_trst_n    in   1      test reset, active low           asynchronous
+jtag_tdo       out  1      test data out                    jtag_tck falling
+test_mode      in   1      test mode, 0 in functional use   static
+scan_en        in   1      scan shift enable, 0 in use      static
+scan_in        in   16     scan chain inputs                scan_clk of chain
+scan_out       out  16     scan chain outputs               scan_clk of chain
+=============  ===  =====  ===============================  ==================
+
+A transfer takes place on a rising edge of clk at which both valid and ready
+are high. A valid signal never waits for ready, and the beat that it carries
+is held until the transfer.
+
+2. Input Stream
+===============
+
+2.1 Acceptance
+--------------
+
+ain_ready is driven from a register. The core takes every beat into a
+one-beat input stage, and ain_ready is low in the cycles in which that stage
+still holds a beat that it could not pass on. The stage passes a beat on in
+the cycle after the transfer unless one of the conditions below holds.
+
+==========================  =================================================
+Beat                        Held while
+==========================  =================================================
+RIGHT for an enabled slot   the slot holds a complete pair and a pending
+                            left word
+CFG_ADDR, CFG_LO, CFG_HI    the coefficient queue is full (four entries)
+any                         never otherwise
+==========================  =================================================
+
+ain_ready is also low while rst_n is asserted, during the two clk cycles of
+its synchronizer, during every full clear and during an MBIST run. The
+router may therefore send a beat in every cycle in which ain_ready is high.
+
+2.2 Samples
+-----------
+
+Each enabled slot keeps a pending left word and one complete stereo pair. A
+LEFT beat is stored as the pending left word and replaces one already there.
+A RIGHT beat with a pending left word forms a complete pair and empties the
+pending word. A RIGHT beat without a pending left word is dropped. Samples
+for a disabled slot, and for slots 4 to 7 at 96 kHz, are accepted and
+dropped, so they never block the stream.
+
+2.3 Slot-Sample Start
+---------------------
+
+A slot is eligible for a slot-sample when all of the conditions below hold.
+
+- It is enabled and holds a complete pair.
+- Its enable clear has finished.
+- No coefficient write to it that was queued before its pair completed is
+  still waiting.
+- No earlier slot-sample of the same slot is still running.
+
+Eligible slots start in the order in which their pairs completed. A start
+also needs no full clear in progress, at least 144 cycles since the previous
+start, and a free entry in the return FIFO after counting the slot-samples
+already running. A started slot-sample takes the pair, so that the slot can
+take the next one.
+
+3. Return Stream
+================
+
+The return FIFO holds eight beats, in the order in which their slot-samples
+started. aout_valid is high while the FIFO holds a beat. Because a start
+reserves its FIFO entry, no return is ever dropped or overwritten. While
+aout_ready is low the FIFO fills, starts stop, the pairs wait, and the input
+stream is held by the rule of section 2.1.
+
+The latency is bounded as follows, with aout_ready high. Let r_j be the
+cycle in which the RIGHT beat completing the j-th pair is accepted, in order
+of completion, with every slot eligible as soon as its pair completes. The
+return of that pair is valid at the latest in cycle T_j.
+
+    T_j = max(r_j + 180, T_(j-1) + 144)
+
+At 48 kHz with eight slots and each frame's sixteen sample beats sent at the
+start of the frame, the return beats of one frame leave at most 144 cycles
+apart and all eight leave within the frame.
+
+4. Order of Requests
+====================
+
+Where two requests meet on one address or resource, the outcome is listed
+below.
+
+=============================  ==================================================
+Requests                       Outcome
+=============================  ==================================================
+Write and the slot's pairs     A coefficient write takes effect for every
+                               slot-sample of its slot whose pair completes after
+                               the write's CFG_HI beat, and for none whose pair
+                               completed before it.
+Write to a running slot        The write waits in the queue until that
+                               slot-sample ends, so each slot-sample uses one set
+                               of coefficients throughout.
+Writes to one word             They take effect in stream order.
+Register write                 SLOT_EN and RATE act in the cycle after their
+                               CFG_HI beat is passed on, ahead of later beats.
+Bank read and write-back       They never meet. The write-back cycle of each bank
+                               is reserved in the next slot-sample's read
+                               pattern, and two slot-samples of one slot never
+                               run together.
+State RAM ports, one address   A read and a write never meet in one cycle. A
+                               line's words are read before they are written in a
+                               slot-sample, and two slot-samples of one slot
+                               never run together.
+Slot clear, running slot       The clear of a re-enabled slot starts after its
+                               running slot-sample ends.
+Sample to a full slot          A LEFT replaces the pending left word. A RIGHT
+                               that would form a second pair is held (2.1).
+Disable before a start         Whether a pair that completed but has not started
+                               is returned depends on timing. The router waits
+                               for the return of a slot's last pair before it
+                               disables the slot, changes RATE or starts MBIST.
+Return backpressure            Section 3. No beat is dropped.
+First cycle after rst_n        No beat is accepted, since ain_ready stays low
+                               until the clear of section 5 ends, and aout_valid
+                               is low.
+First cycle after jtag_trst_n  The TAP is in Test-Logic-Reset and follows
+                               jtag_tms from the first rising edge of jtag_tck.
+=============================  ==================================================
+
+5. Resets
+=========
+
+The two resets are listed below with their minimum lengths. Each length
+covers its own synchronizer and the crossings that it clears.
+
+=============  ================  ============================================
+Reset          Minimum low time  Clears
+=============  ================  ============================================
+rst_n          4 clk cycles      every clk-domain register: streams, pairs,
+                                 queues, scheduler, lanes, MBIST controller,
+                                 control registers, the clk side of the
+                                 MBIST crossings
+jtag_trst_n    3 jtag_tck        the TAP, its instruction and data registers,
+               cycles            the jtag_tck side of the MBIST crossings
+=============  ================  ============================================
+
+rst_n is asserted asynchronously and released two clk edges after the pin
+rises. After release the core clears all ten memories in 2,048 cycles, with
+ain_ready low, and then starts with every slot disabled at 48 kHz. rst_n
+alone leaves the TAP as it is, and the TAP then reads MBIST status as idle.
+
+jtag_trst_n alone puts the TAP into Test-Logic-Reset with IDCODE selected. An
+MBIST run already started goes on to its end, and the next capture of
+MBIST_STATUS reads its result.
+
+In test_mode the reset synchronizer is bypassed, so that rst_n acts directly
+as the scan reset.
+
+6. Test Access Port
+===================
+
+6.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0101. The instructions are listed below. Any other code selects
+BYPASS.
+
+======  ==============  =====  ================================================
+Code    Name            Bits   Data register
+======  ==============  =====  ================================================
+0001    IDCODE          32     0x1FDC00A3, selected in Test-Logic-Reset
+0100    MBIST_CTRL      12     written on Update-DR, captures its own value
+0101    MBIST_STATUS    13     captures status; updates are ignored
+1111    BYPASS          1      captures 0
+======  ==============  =====  ================================================
+
+Data and instructions shift in at tdi, least significant bit first, on the
+rising edge of jtag_tck, and jtag_tdo changes on the falling edge.
+
+6.2 MBIST Registers
+-------------------
+
+The MBIST_CTRL fields are listed below.
+
+=====  ========  ===========================================================
+Bit    Field     Meaning
+=====  ========  ===========================================================
+0      run       a rising edge starts a run of the selected memories
+8:1    banks     1 selects bank k at bit k + 1
+9      coef      1 selects the coefficient RAM
+10     state     1 selects the state RAM
+11     zero
+=====  ========  ===========================================================
+
+The MBIST_STATUS fields are listed below.
+
+=====  ========  ===========================================================
+Bit    Field     Meaning
+=====  ========  ===========================================================
+0      busy      a run is in progress
+1      done      the last run has ended
+2      fail      a selected memory failed in the last run
+10:3   banks     bank k failed, at bit k + 3
+11     coef      the coefficient RAM failed
+12     state     the state RAM failed
+=====  ========  ===========================================================
+
+6.3 MBIST Run
+-------------
+
+A run tests every selected memory at once with March C- on all-zero and
+all-one words: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1,
+w0); up (r0). It takes about 10 x 2,048 clk cycles. The run waits for the
+running slot-sample to end, and ain_ready is low from its start. The memory
+enables are low for one cycle before and after each change of A_BIST_EN.
+At its end the core clears all ten memories, disables every slot and sets
+RATE to 0, so functional use resumes from the state after reset. The
+per-memory fail flags refer to the last run. An MBIST request cut by rst_n
+either runs or is dropped, and in both cases use resumes from the state
+after reset.

@@ -1,0 +1,495 @@
+.. ======================================================================
+.. plan.rst
+.. fdn_core specification, floorplan and clocking
+.. ======================================================================
+
+===========================================
+fdn_core Feedback Delay Network Reverb Core
+===========================================
+
+1. Design
+=========
+
+fdn_core is the reverb engine of a venue reverb processor. It runs up to
+eight reverb slots of sixteen delay lines each at 48 kHz, or four slots at
+96 kHz. The core clock ``clk`` runs at 86.016 MHz, 1,792 times the 48 kHz
+word clock, so a 48 kHz sample period is 1,792 cycles and a 96 kHz period is
+896 cycles.
+
+The audio router sends stereo input samples and configuration packets on a
+40-bit valid/ready stream tagged by slot. The core returns one stereo sample
+per slot-sample on a 72-bit valid/ready stream. A slot-sample is the
+processing of one stereo input sample of one slot. Eight slot-samples fit
+into each 48 kHz frame, one every 144 cycles.
+
+The core holds ten SRAM macros of the IHP SG13G2 kit. Eight 2048x64 banks
+hold the delay lines, a 1024x64 RAM holds the line coefficients, and a
+1024x32 two-port RAM holds the filter and modulator state. Around them sit
+the address unit, the multiply-accumulate lanes, a 16-point Hadamard network,
+the input and return stream units, a March memory BIST and an IEEE 1149.1
+test access port.
+
+2. Numeric Formats
+==================
+
+Every value is a two's complement integer that stands for a fixed-point
+number. The formats are listed below.
+
+=============  =====  ========  ===============  ===========================
+Quantity       Bits   Fraction  Range            Use
+=============  =====  ========  ===============  ===========================
+Sample         32     31        [-1, 1)          audio in and out, taps, state
+Wide sample    35     31        [-8, 8)          Hadamard input h
+Hadamard sum   39     31        [-128, 128)      Hadamard registers
+Coefficient    32     29        [-4, 4)          gains, biquad coefficients
+Product        64     60        [-16, 16)        lane multiplier output
+Accumulator    48     44        [-8, 8)          lane accumulator
+Position       32     16        unsigned         fractional delay in samples
+Base delay     32     18        signed           modulator centre
+Depth          32     16        signed           modulator depth in samples
+Phase, rate    32     32        [0, 1) cycles    modulator phase and increment
+=============  =====  ========  ===============  ===========================
+
+The operators below are used in section 3. All shifts are arithmetic, so a
+right shift rounds toward minus infinity.
+
+=============  ==============================================================
+Operator       Definition
+=============  ==============================================================
+mul(c, v)      (c * v) >>> 16, the exact 64-bit product cut to 48 bits
+sat_N(a)       a clipped to [-2^(N-1), 2^(N-1) - 1]
+acc            a running sum in which every addition is followed by sat_48
+r32(a)         sat_32((a + 2^12) >>> 13), round half up to a sample
+r35(a)         sat_35((a + 2^12) >>> 13), round half up to a wide sample
+=============  ==============================================================
+
+3. Processing of a Slot-Sample
+==============================
+
+3.1 Inputs
+----------
+
+A slot-sample of slot s takes the slot's stereo pair (L, R), its time index
+t and its line length N (256 at 48 kHz, 512 at 96 kHz). The mono input is
+formed once for the slot-sample.
+
+    x = (L + R) >>> 1
+
+The sum is taken in 33 bits, so x always fits a sample. Sixteen lines i = 0
+to 15 are then processed with the coefficients and state of section 5.
+
+3.2 Tap Positions
+-----------------
+
+The stored position d (state word POS, read as signed) is clamped to the
+range that keeps every tap inside the line and away from index t, which is
+written at the end of the slot-sample.
+
+    dc = min(max(d, 2 * 2^16), (N - 3) * 2^16 + 0xFFFF)
+    D  = dc >> 16
+    m  = dc & 0xFFFF
+
+The four taps are the line's samples at delays D - 1, D, D + 1 and D + 2.
+
+    v_k = line[(t - (D - 1 + k)) mod N],   k = 0 to 3
+
+3.3 Lagrange Interpolation
+--------------------------
+
+The address unit computes four-point Lagrange coefficients for the fraction
+m (nodes at -1, 0, 1, 2, evaluated at m / 2^16). The products Q_k are exact
+integers of at most 53 bits, and 21845 stands for 2^17 / 6.
+
+    Q0 = m * (m - 2^16) * (m - 2^17)           c0 = ((-Q0) * 21845) >>> 36
+    Q1 = (m + 2^16) * (m - 2^16) * (m - 2^17)  c1 = Q1 >>> 20
+    Q2 = (m + 2^16) * m * (m - 2^17)           c2 = (-Q2) >>> 20
+    Q3 = (m + 2^16) * m * (m - 2^16)           c3 = (Q3 * 21845) >>> 36
+
+The coefficients are in the coefficient format. The interpolated sample is
+accumulated from zero in the order k = 0, 1, 2, 3.
+
+    u = r32(acc(mul(c0, v0), mul(c1, v1), mul(c2, v2), mul(c3, v3)))
+
+3.4 Absorption Filters
+----------------------
+
+Two direct-form-I biquads follow in cascade. The feedback coefficients are
+stored negated (na1 = -a1, na2 = -a2), so every term is added. Each sum is
+accumulated from zero in the order given, with the new input last.
+
+    y = r32(acc(mul(b1, x1), mul(b2, x2), mul(na1, y1), mul(na2, y2), mul(b0, u)))
+    f = r32(acc(mul(b1', y1), mul(b2', y2), mul(na1', z1), mul(na2', z2), mul(b0', y)))
+
+Here b0' to na2' are the second biquad's coefficients, x1 and x2 are the first biquad's past inputs, y1 and y2 its past
+outputs, which are also the second biquad's past inputs, and z1 and z2 the
+second biquad's past outputs. The state then moves on.
+
+    x2 <- x1,  x1 <- u,  y2 <- y1,  y1 <- y,  z2 <- z1,  z1 <- f
+
+Each of y1 and y2 is read before it is updated, so the second biquad sees the
+first biquad's outputs of the two previous slot-samples.
+
+3.5 Returns
+-----------
+
+Each line adds its output to the stereo return through its left and right
+gains gl and gr. The sixteen products of each side are summed exactly (52
+bits suffice) and rounded once.
+
+    left  = sat_32((sum over i of mul(gl_i, f_i) + 2^12) >>> 13)
+    right = sat_32((sum over i of mul(gr_i, f_i) + 2^12) >>> 13)
+
+3.6 Input Term and Hadamard Feedback
+------------------------------------
+
+The input gains g' are programmed in the Hadamard domain (g' = H16 g / 4),
+so a plain per-line gain g costs no storage of its own. Each line forms its
+Hadamard input without saturation to a sample.
+
+    h_i = r35(sat_48((f_i << 13) + mul(g'_i, x)))
+
+Since abs(f) <= 1, abs(x) <= 1 and abs(g') < 4, h_i lies within (-5, 5). The sixteen
+h_i pass through four ranks of butterflies in 39 bits without loss, and the
+result is scaled by 1/4 once.
+
+    e_j = sum over i of (-1)^popcount(i & j) * h_i
+    w_j = sat_32((e_j + 2) >>> 2)
+
+w_j is written to line j at index t. Because H16 H16 = 16 I, this gives
+``w = H16 f / 4 + g x``.
+
+3.7 Modulator
+-------------
+
+Each line's read position moves with a triangle modulator. The triangle of
+the phase p is formed from its bits, with q = {p[30:0], 1'b0} ^ 0x80000000.
+
+    tri = p[31] ? ~q : q
+
+The next position uses the phase before it advances.
+
+    a    = sat_48((B << 13) + mul(Dd, tri))
+    POS <- (a >>> 15) mod 2^32
+    PH  <- (p + rate) mod 2^32
+
+B is the base delay and Dd the depth of section 2. The new position is used
+by the line's next slot-sample, so reads never wait for the modulator.
+
+3.8 Time Index and Flags
+------------------------
+
+The slot's time index t advances by one, modulo N, after every slot-sample.
+The return carries an overflow flag, set when any w_j or either return sample
+was clipped by its saturation in this slot-sample. In 96 kHz mode the return
+also carries the phase bit, which is t[0] of the slot-sample; at 48 kHz it
+is 0.
+
+4. Streams and Configuration
+============================
+
+4.1 Input Beats
+---------------
+
+An ain_data beat has an 8-bit header and a 32-bit payload. The fields are
+listed below.
+
+=========  ========  =========================================================
+Bits       Field     Meaning
+=========  ========  =========================================================
+39:37      slot      slot number, 0 to 7
+36:32      kind      beat kind, below
+31:0       payload   sample or configuration word
+=========  ========  =========================================================
+
+The beat kinds are listed below. A beat of any other kind is accepted and
+ignored.
+
+======  ===========  =========================================================
+Kind    Name         Payload
+======  ===========  =========================================================
+0       LEFT         left sample
+1       RIGHT        right sample
+2       CFG_ADDR     bit 31: target (0 coefficient RAM, 1 register);
+                     bits 6:0 coefficient word {line[3:0], word[2:0]};
+                     bits 1:0 register number; other bits ignored
+3       CFG_LO       bits 31:0 of the configuration word
+4       CFG_HI       bits 63:32 of the configuration word
+======  ===========  =========================================================
+
+4.2 Configuration Packets
+-------------------------
+
+A configuration packet is the three beats CFG_ADDR, CFG_LO and CFG_HI in this
+order. Sample beats of any slot may stand between them. The packet takes its
+slot from the CFG_ADDR header, and the slot fields of CFG_LO and CFG_HI are
+ignored. One packet is open at a time. A CFG_ADDR beat always starts a new
+packet and drops any unfinished one, and a CFG_LO or CFG_HI beat out of this
+order is ignored. The packet takes effect with its CFG_HI beat.
+
+A coefficient packet writes one 64-bit word of the coefficient RAM at
+{slot, line, word}. It joins a queue of four entries and is written in a free
+cycle of the coefficient RAM, at the time given in the interface
+specification, section 4.
+
+4.3 Control Registers
+---------------------
+
+The control registers are listed below. They are written by register
+packets, which act when their CFG_HI beat is accepted and do not enter the
+queue. Only bit 0 of the configuration word is used.
+
+======  ===========  ===========  ============================================
+Number  Name         Reset        Meaning
+======  ===========  ===========  ============================================
+0       SLOT_EN      0            1 enables the packet's slot, 0 disables it
+1       RATE         0            0: 8 slots at 48 kHz; 1: 4 slots at 96 kHz
+2, 3    none                      writes are ignored
+======  ===========  ===========  ============================================
+
+Enabling a disabled slot clears its delay line words and state words and
+sets its time index to 0. Its coefficients are kept. A slot-sample of the
+slot starts only after that clear. Disabling a slot empties its input pair
+and pending left word, and a slot-sample of it already started still runs to
+its return. In 96 kHz mode slots 4 to 7 do not exist, and an enable of one of
+them is ignored.
+
+Writing SLOT_EN with the value it already holds has no effect, so an
+enabled slot is not cleared again. RATE changes only while every slot is
+disabled, and a write at any other time, or of the value it holds, is
+ignored. A change starts a full clear of the eight banks and the state RAM.
+
+4.4 Return Beats
+----------------
+
+An aout_data beat carries the return of one slot-sample. The fields are
+listed below.
+
+=========  ========  =========================================================
+Bits       Field     Meaning
+=========  ========  =========================================================
+71:69      slot      slot number
+68         phase     t[0] of the slot-sample at 96 kHz, 0 at 48 kHz
+67         overflow  a saturation occurred (section 3.8)
+66:64      zero
+63:32      right     right return sample
+31:0       left      left return sample
+=========  ========  =========================================================
+
+5. Memory Map
+=============
+
+The ten macros and their contents are listed below.
+
+=============  ================================  ===========================
+Instance       Macro                             Address
+=============  ================================  ===========================
+u_bank0 to 7   RM_IHPSG13_1P_2048x64_c2_bm_bist  slot * N + t
+u_coef         RM_IHPSG13_1P_1024x64_c2_bm_bist  {slot[2:0], line[3:0], word[2:0]}
+u_state        RM_IHPSG13_2P_1024x32_c2_bm_bist  {slot[2:0], line[3:0], word[2:0]}
+=============  ================================  ===========================
+
+Bank k holds line 2k in bits 31:0 and line 2k + 1 in bits 63:32 of every
+word, so one write stores both lines' w at index t. A slot owns 256 words of
+each bank at 48 kHz and 512 at 96 kHz (5.3 ms in both modes).
+
+The eight coefficient words of a line are listed below. Bits 31:0 hold the
+first field and bits 63:32 the second.
+
+=====  ===========================  ===========================
+Word   Bits 31:0                    Bits 63:32
+=====  ===========================  ===========================
+0      B, base delay                Dd, depth
+1      rate, phase increment        g', input gain
+2      b0, first biquad             b1
+3      b2                           na1
+4      na2                          b0', second biquad
+5      b1'                          b2'
+6      na1'                         na2'
+7      gl, left gain                gr, right gain
+=====  ===========================  ===========================
+
+The eight 32-bit state words of a line are listed below.
+
+=====  =====  ================================================
+Word   Name   Contents
+=====  =====  ================================================
+0      POS    position for the next slot-sample
+1      PH     modulator phase
+2      X1     first biquad, last input
+3      X2     first biquad, input before last
+4      Y1     first biquad, last output
+5      Y2     first biquad, output before last
+6      Z1     second biquad, last output
+7      Z2     second biquad, output before last
+=====  =====  ================================================
+
+6. Slot-Sample Schedule
+=======================
+
+A slot-sample starts at most once every 144 cycles. Its cycle 0 is its first
+bank read, and its last bank write-back and its return beat fall at or
+before cycle 168, so two slot-samples overlap by up to 24 cycles. Each bank
+is read eight times (four taps of each of its two lines) and written once
+per slot-sample. Each bank's write-back cycle is reserved in the next
+slot-sample's read pattern, because the banks are single-port.
+
+The cycle budget of one slot-sample is listed below for LANES = 2.
+
+=======================  ============  ======================================
+Resource                 Busy cycles   Work per slot-sample
+=======================  ============  ======================================
+Lanes                    144 each      16 lines x 18 operations / 2 lanes
+Coefficient RAM          128 of 144    8 words per line, 16 free for writes
+State RAM, port A        128 of 144    8 words per line read
+State RAM, port B        128 of 144    8 words per line written
+Each bank                9 of 144      8 tap reads and 1 write-back
+Hadamard                 4 passes      after the last f of the slot-sample
+=======================  ============  ======================================
+
+7. Clocks and Resets
+====================
+
+The clocks are listed below. scan_clk0 to scan_clk3 come from the chip's
+test clock mux, already staggered.
+
+============  ==========  ==========================  ==========================
+Clock         Period      Waveform                    Relation
+============  ==========  ==========================  ==========================
+clk           11.625 ns   0, 5.8125                   asynchronous to jtag_tck
+scan_clk0..3  40 ns       rising at 0, 2.5, 5.0, 7.5  one source, fixed phase
+jtag_tck      50 ns       0, 25                       asynchronous to clk
+============  ==========  ==========================  ==========================
+
+Four clock muxes at the southwest corner select, for scan group g,
+scan_clk<g> when test_mode and scan_en are both high and clk otherwise. Each
+group drives its own tree. Clock gates (sg13g2_slgcp_1) sit below the group
+muxes with their test enable on scan_en. Each bank macro's clock is gated
+per bank. The TAP runs on jtag_tck and is not scanned, because it must hold
+its state while the chains shift.
+
+The clock tree targets are listed below. They hold in every mode.
+
+========================================  ==================
+Target                                    Value
+========================================  ==================
+Insertion delay from the corner pin       at most 3.0 ns
+Skew over all sinks, macro pins too       at most 0.6 ns
+Spread of registers of all four groups    at most 0.35 ns
+Spread of group mean arrivals             at most 0.1 ns
+Stagger seen at the flip-flops            2.5 ns +/- 0.5 ns
+Macro clock lead on interface registers   0.25 to 0.3 ns
+========================================  ==================
+
+rst_n resets the clk domain through a reset synchronizer, asserted
+asynchronously and released after two clk edges. In test_mode the
+synchronizer is bypassed so that scan controls the reset. jtag_trst_n resets
+the TAP alone. MBIST start and memory select cross from jtag_tck to clk as a
+synchronized request with qualified data, and the done and fail flags cross
+back the same way. Minimum reset lengths are given in the interface
+specification, section 5.
+
+8. Modes and Scan
+=================
+
+The four modes are listed below with the values held by case analysis.
+
+=======  =============================  =========  =======  ====================
+Mode     Clocks                         test_mode  scan_en  Held
+=======  =============================  =========  =======  ====================
+func     clk 11.625 ns, jtag_tck        0          0        MBIST enable at 0
+shift    scan_clk0..3 40 ns, jtag_tck   1          1        memory enables off
+capture  clk 40 ns, jtag_tck            1          0        one capture edge
+bist     clk 11.625 ns, jtag_tck        0          0        MBIST enable at 1
+=======  =============================  =========  =======  ====================
+
+There are sixteen chains, scan_in[i] to scan_out[i], balanced within 5% in
+length, each inside one shift group. Chain length is the flip-flop count
+divided by sixteen, and group borders follow flip-flop count, with the
+floorplan regions as a guide: group 0 holds the lanes and the Hadamard,
+group 1 the north bank interfaces, group 2 the south bank interfaces and
+group 3 the address unit, scheduler, streams, RAM wrappers and MBIST. Border
+logic such as the RAM wrappers moves between neighbouring groups to balance
+them. Flip-flops are stitched by placement after global placement, and no
+chain ends on a synchronizer's first stage.
+
+The scan flip-flop (sg13g2_sdfrbp_1) and clock gate check setup on D and
+GATE whatever the scan enable, so functional paths between groups are timed
+in shift mode within 2.5 to 7.5 ns. The shift constraints therefore carry a
+setup multicycle of 2 and a hold multicycle of 1 for each forward pair of
+shift clocks. The exception holds because scan_en keeps every flip-flop on
+its scan input and no chain crosses groups, and the scan shift simulation
+through every chain is its proof.
+
+In test_mode the data that each memory wrapper passes on is its registered
+write data instead of its read capture register, so capture sees no unknown
+value. The read capture registers themselves load A_DOUT directly, so their
+scan enable pins are driven by test_mode alone, and they take their scan
+input at the capture edge as well as in shift.
+
+9. Floorplan
+============
+
+The outline is a rectangle 1.3 times as wide as tall, sized for 52%
+utilization counted as cells and macros over the core. The macro area is
+4,461,182 um2 (eight 784.48 x 626.70 banks, the 784.48 x 336.46 coefficient
+RAM and the 685.49 x 385.37 state RAM). With the plan's first estimate of
+0.6 mm2 of standard cells, the core is about 9.73 mm2, 3.56 mm wide and
+2.74 mm tall. The outline is fixed at RTL freeze from the measured area.
+
+The regions are listed below, with the core origin at the southwest corner.
+
+===============  ============================================================
+Region           Contents
+===============  ============================================================
+North row        u_bank0 to u_bank3 flush with the north and east core edges,
+                 40 um apart, orientation R0, pins facing south
+South row        u_bank4 to u_bank7 flush with the south and east core edges,
+                 40 um apart, orientation MX, pins facing north
+Central band     about 1.48 mm tall: bank interface registers along both pin
+                 edges, lanes, Hadamard, address unit, tap gather; u_coef
+                 and u_state in the west half with pins facing the lanes
+West strip       about 0.3 mm wide: ain_rx and out_tx beside the audio pins,
+                 scheduler, clock muxes at the southwest corner, TAP and
+                 MBIST near the south edge
+===============  ============================================================
+
+The four banks of a row and their three gaps take 3,258 um, which leaves the
+0.3 mm west strip. Two rows take 1,253 um of height, which leaves the 1.48 mm
+band. The audio streams take the west edge, the clock pins the southwest
+corner, and test access and scan the south edge. Soft blockages keep logic
+out of the 40 um gaps between banks. The five clock trunks run in reserved
+Metal4 and Metal5 corridors with a double-width rule.
+
+The power grid uses Metal5 horizontal straps over the whole core, crossing
+the macros' Metal4 VDD!, VDDARRAY! and VSS! pins, TopMetal1 vertical straps
+over the full height, and TopMetal2 straps along the north and south edges.
+Supply enters at six taps per rail, three on the north edge and three on the
+south, which are the grid's only sources. Signal and clock routing stay on
+Metal1 to Metal5. A TopMetal2 line wider than 5 um keeps 5 um to any
+parallel neighbour that runs beside it for over 50 um.
+
+10. Budgets
+===========
+
+The timing budgets at the slow corner (1.08 V, 125 C, 5% derate, 0.35 ns
+setup uncertainty) are listed below.
+
+==============================================  ==============================
+Path                                            Budget
+==============================================  ==============================
+Bank clock to A_DOUT to capture register        9.45 ns derated, about 1.8 ns
+                                                left for wire, setup and skew
+Capture register to lane operand register       one cycle, up to 3.3 mm
+Accumulate loop, 48-bit add with saturation     one cycle
+One Hadamard pass, 39-bit add and pass mux      one cycle
+Address and write data to a far bank            one cycle, setup 0.3 to 0.9 ns
+Audio input port to first register              11.625 - 5.2 ns
+Register to audio output port                   11.625 - 4.7 ns
+==============================================  ==============================
+
+Hold buffers must stay under 10% of cell area in every mode. The macros'
+hold times at the slow corner are 0.85 ns on address and 1.05 ns on data, so
+the macro clocks lead their interface registers by 0.25 to 0.3 ns, which
+leaves about one delay cell per pin. Static IR drop must stay within 2% per
+rail at 1.25 times the heavier of the full-load power (the testbench's
+workload run) and the shift-mode power.
