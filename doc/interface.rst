@@ -64,6 +64,12 @@ ain_ready is also low while rst_n is asserted, during the two clk cycles of
 its synchronizer, during every full clear and during an MBIST run. The
 router may therefore send a beat in every cycle in which ain_ready is high.
 
+Because ain_ready is a register, the beat after a held beat can still be
+accepted in the cycle in which the hold is found, and it waits behind the
+held beat. In the same way ain_ready falls in the cycle after a full clear
+or an MBIST run begins, and a beat accepted in that cycle acts after the
+clear or the run.
+
 2.2 Samples
 -----------
 
@@ -176,9 +182,12 @@ rises. After release the core clears all ten memories in 2,048 cycles, with
 ain_ready low, and then starts with every slot disabled at 48 kHz. rst_n
 alone leaves the TAP as it is, and the TAP then reads MBIST status as idle.
 
-jtag_trst_n alone puts the TAP into Test-Logic-Reset with IDCODE selected. An
-MBIST run already started goes on to its end, and the next capture of
-MBIST_STATUS reads its result.
+jtag_trst_n alone puts the TAP into Test-Logic-Reset with IDCODE selected and
+clears MBIST_CTRL. The TAP controller takes jtag_trst_n directly, as IEEE
+1149.1 expects, and follows jtag_tms from the first rising edge of jtag_tck
+after release. Its other registers leave reset two jtag_tck edges later,
+before any capture or update can reach them. An MBIST run already started
+goes on to its end, and the next capture of MBIST_STATUS reads its result.
 
 In test_mode the reset synchronizer is bypassed, so that rst_n acts directly
 as the scan reset.
@@ -241,8 +250,14 @@ all-one words: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1,
 w0); up (r0). It takes about 10 x 2,048 clk cycles. The run waits for the
 running slot-sample to end, and ain_ready is low from its start. The memory
 enables are low for one cycle before and after each change of A_BIST_EN.
-At its end the core clears all ten memories, disables every slot and sets
-RATE to 0, so functional use resumes from the state after reset. The
-per-memory fail flags refer to the last run. An MBIST request cut by rst_n
+At its end the core clears all ten memories, disables every slot, sets RATE
+to 0 and empties the coefficient queue and any unfinished configuration
+packet, so functional use resumes from the state after reset. A beat
+accepted before the run that is still in the input stage acts after the run.
+
+A run needs a rising edge of run after the previous run has ended, so a run
+bit left at 1 across rst_n starts no run. done is cleared when a run starts
+and by rst_n. fail and the per-memory flags refer to the last run and read 0
+while done is 0. An MBIST request cut by rst_n
 either runs or is dropped, and in both cases use resumes from the state
 after reset.

@@ -1,0 +1,431 @@
+// ======================================================================
+// ain_rx.sv
+// Input beat decoder, stereo pairs and queue
+// ======================================================================
+
+module ain_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        ain_valid,
+  input  logic [39:0] ain_data,
+  output logic        ain_ready,
+
+  input  logic        core_hold,
+  input  logic        disable_all,
+  input  logic [7:0]  slot_busy,
+
+  output logic        cand_valid,
+  output logic [2:0]  cand_slot,
+  output logic [31:0] cand_left,
+  output logic [31:0] cand_right,
+  input  logic        cand_take,
+
+  output logic        cfg_valid,
+  output logic [2:0]  cfg_slot,
+  output logic [6:0]  cfg_addr,
+  output logic [63:0] cfg_data,
+  input  logic        cfg_take,
+
+  output logic [7:0]  slot_en,
+  output logic        rate,
+  output logic [7:0]  slot_clear_req,
+  output logic        rate_clear_req
+);
+
+  // ====================================================================
+  // Beat kinds and packet states
+  // ====================================================================
+
+  localparam logic [4:0] KIND_LEFT     = 5'd0;
+  localparam logic [4:0] KIND_RIGHT    = 5'd1;
+  localparam logic [4:0] KIND_CFG_ADDR = 5'd2;
+  localparam logic [4:0] KIND_CFG_LO   = 5'd3;
+  localparam logic [4:0] KIND_CFG_HI   = 5'd4;
+
+  localparam logic [1:0] PACKET_NONE = 2'd0;
+  localparam logic [1:0] PACKET_ADDR = 2'd1;
+  localparam logic [1:0] PACKET_LO   = 2'd2;
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // ====================================================================
+  // Declarations
+  // ====================================================================
+
+  logic        ready_q;
+  logic        stage_valid_q;
+  logic [39:0] stage_data_q;
+  logic        skid_valid_q;
+  logic [39:0] skid_data_q;
+
+  logic [7:0]  slot_en_q;
+  logic        rate_q;
+  logic [7:0]  slot_clear_req_q;
+  logic        rate_clear_req_q;
+
+  logic [1:0]  packet_state_q;
+  logic [2:0]  packet_slot_q;
+  logic        packet_register_q;
+  logic [6:0]  packet_addr_q;
+  logic [31:0] packet_low_q;
+
+  logic [7:0]  pending_valid_q;
+  logic [31:0] pending_left_q [8];
+  logic [7:0]  pair_full_q;
+  logic [31:0] pair_left_q [8];
+  logic [31:0] pair_right_q [8];
+  logic [2:0]  older_writes_q [8];
+  logic [7:0]  older_pair_q [8];
+
+  logic [QUEUE_DEPTH-1:0] queue_valid_q;
+  logic [2:0]  queue_slot_q [QUEUE_DEPTH];
+  logic [6:0]  queue_addr_q [QUEUE_DEPTH];
+  logic [63:0] queue_data_q [QUEUE_DEPTH];
+
+  // ====================================================================
+  // Input stage
+  // ====================================================================
+
+  logic        hold;
+  logic        transfer;
+  logic        stage_blocked;
+  logic        pass;
+  logic        stage_free;
+
+  // The clear request pulse also holds the stage, so that no beat acts in
+  // the cycle before the core raises core_hold for the full clear.
+  assign hold       = core_hold | rate_clear_req_q;
+  assign transfer   = ain_valid & ready_q;
+  assign pass       = stage_valid_q & ~stage_blocked & ~hold;
+  assign stage_free = ~stage_valid_q | pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q       <= 1'b0;
+      stage_valid_q <= 1'b0;
+      skid_valid_q  <= 1'b0;
+    end else begin
+      ready_q <= ~hold & stage_free;
+      if (stage_free) begin
+        stage_valid_q <= skid_valid_q | transfer;
+        skid_valid_q  <= 1'b0;
+      end else if (transfer) begin
+        skid_valid_q  <= 1'b1;
+      end
+    end
+  end
+
+  // A beat that arrives while the stage holds a blocked beat waits in the
+  // skid register, because ready only falls one cycle later.
+  always_ff @(posedge clk) begin
+    if (stage_free) begin
+      stage_data_q <= skid_valid_q ? skid_data_q : ain_data;
+    end
+    if (!stage_free && !skid_valid_q) begin
+      skid_data_q <= ain_data;
+    end
+  end
+
+  assign ain_ready = ready_q;
+
+  // ====================================================================
+  // Beat decode
+  // ====================================================================
+
+  logic [2:0]  beat_slot;
+  logic [4:0]  beat_kind;
+  logic [31:0] beat_payload;
+  logic        beat_left;
+  logic        beat_right;
+  logic        beat_config;
+  logic        queue_full;
+
+  assign beat_slot    = stage_data_q[39:37];
+  assign beat_kind    = stage_data_q[36:32];
+  assign beat_payload = stage_data_q[31:0];
+  assign beat_left    = (beat_kind == KIND_LEFT);
+  assign beat_right   = (beat_kind == KIND_RIGHT);
+  assign beat_config  = (beat_kind == KIND_CFG_ADDR)
+                      | (beat_kind == KIND_CFG_LO)
+                      | (beat_kind == KIND_CFG_HI);
+  assign queue_full   = queue_valid_q[QUEUE_DEPTH-1];
+
+  assign stage_blocked = (beat_right & slot_en_q[beat_slot] & pair_full_q[beat_slot]
+                          & pending_valid_q[beat_slot])
+                       | (beat_config & queue_full);
+
+  // Actions of the passed beat
+  logic store_left;
+  logic complete_pair;
+  logic packet_addr;
+  logic packet_low;
+  logic packet_high;
+  logic register_write;
+  logic queue_push;
+
+  assign store_left     = pass & beat_left & slot_en_q[beat_slot];
+  assign complete_pair  = pass & beat_right & slot_en_q[beat_slot] & pending_valid_q[beat_slot];
+  assign packet_addr    = pass & (beat_kind == KIND_CFG_ADDR);
+  assign packet_low     = pass & (beat_kind == KIND_CFG_LO) & (packet_state_q == PACKET_ADDR);
+  assign packet_high    = pass & (beat_kind == KIND_CFG_HI) & (packet_state_q == PACKET_LO);
+  assign register_write = packet_high & packet_register_q;
+  assign queue_push     = packet_high & ~packet_register_q;
+
+  // ====================================================================
+  // Configuration packet
+  // ====================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_state_q <= PACKET_NONE;
+    end else if (disable_all) begin
+      packet_state_q <= PACKET_NONE;
+    end else if (packet_addr) begin
+      packet_state_q <= PACKET_ADDR;
+    end else if (packet_low) begin
+      packet_state_q <= PACKET_LO;
+    end else if (packet_high) begin
+      packet_state_q <= PACKET_NONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (packet_addr) begin
+      packet_slot_q     <= beat_slot;
+      packet_register_q <= beat_payload[31];
+      packet_addr_q     <= beat_payload[6:0];
+    end
+    if (packet_low) begin
+      packet_low_q <= beat_payload;
+    end
+  end
+
+  // ====================================================================
+  // Control registers
+  // ====================================================================
+
+  logic enable_write;
+  logic rate_write;
+  logic slot_enable;
+  logic slot_disable;
+  logic rate_change;
+
+  assign enable_write = register_write & (packet_addr_q[1:0] == 2'd0);
+  assign rate_write   = register_write & (packet_addr_q[1:0] == 2'd1);
+
+  // Slots 4 to 7 do not exist at 96 kHz
+  assign slot_enable  = enable_write & packet_low_q[0] & ~slot_en_q[packet_slot_q]
+                      & ~(rate_q & packet_slot_q[2]);
+  assign slot_disable = enable_write & ~packet_low_q[0];
+  assign rate_change  = rate_write & (slot_en_q == 8'd0) & (packet_low_q[0] != rate_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_en_q        <= 8'd0;
+      rate_q           <= 1'b0;
+      slot_clear_req_q <= 8'd0;
+      rate_clear_req_q <= 1'b0;
+    end else begin
+      slot_clear_req_q <= 8'd0;
+      rate_clear_req_q <= 1'b0;
+      if (disable_all) begin
+        slot_en_q <= 8'd0;
+        rate_q    <= 1'b0;
+      end else begin
+        if (slot_enable) begin
+          slot_en_q[packet_slot_q]        <= 1'b1;
+          slot_clear_req_q[packet_slot_q] <= 1'b1;
+        end
+        if (slot_disable) begin
+          slot_en_q[packet_slot_q] <= 1'b0;
+        end
+        if (rate_change) begin
+          rate_q           <= packet_low_q[0];
+          rate_clear_req_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign slot_en        = slot_en_q;
+  assign rate           = rate_q;
+  assign slot_clear_req = slot_clear_req_q;
+  assign rate_clear_req = rate_clear_req_q;
+
+  // ====================================================================
+  // Coefficient queue
+  // ====================================================================
+
+  logic                   queue_pop;
+  logic [QUEUE_DEPTH-1:0] shifted_valid;
+  logic [QUEUE_DEPTH-1:0] queue_load;
+  logic [2:0]             head_slot;
+  logic                   head_blocked;
+
+  assign queue_pop = cfg_take;
+  assign head_slot = queue_slot_q[0];
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (e == QUEUE_DEPTH - 1) begin
+        shifted_valid[e] = queue_valid_q[e] & ~queue_pop;
+      end else begin
+        shifted_valid[e] = queue_pop ? queue_valid_q[e+1] : queue_valid_q[e];
+      end
+    end
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (e == 0) begin
+        queue_load[e] = queue_push & ~shifted_valid[e];
+      end else begin
+        queue_load[e] = queue_push & ~shifted_valid[e] & shifted_valid[e-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_valid_q <= '0;
+    end else if (disable_all) begin
+      queue_valid_q <= '0;
+    end else begin
+      queue_valid_q <= shifted_valid | queue_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_load[e]) begin
+        queue_slot_q[e] <= packet_slot_q;
+        queue_addr_q[e] <= packet_addr_q;
+        queue_data_q[e] <= {beat_payload, packet_low_q};
+      end else if (queue_pop && e < QUEUE_DEPTH - 1) begin
+        queue_slot_q[e] <= queue_slot_q[e+1];
+        queue_addr_q[e] <= queue_addr_q[e+1];
+        queue_data_q[e] <= queue_data_q[e+1];
+      end
+    end
+  end
+
+  // A head whose slot holds a pair with no older write is younger than that pair
+  assign head_blocked = pair_full_q[head_slot] & (older_writes_q[head_slot] == 3'd0);
+
+  assign cfg_valid = queue_valid_q[0] & ~head_blocked & ~hold;
+  assign cfg_slot  = queue_slot_q[0];
+  assign cfg_addr  = queue_addr_q[0];
+  assign cfg_data  = queue_data_q[0];
+
+  // ====================================================================
+  // Pending words and pairs
+  // ====================================================================
+
+  logic [2:0] queued_same_slot;
+
+  always_comb begin
+    queued_same_slot = 3'd0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (queue_valid_q[e] && queue_slot_q[e] == beat_slot) begin
+        queued_same_slot = queued_same_slot + 3'd1;
+      end
+    end
+    if (queue_pop && head_slot == beat_slot) begin
+      queued_same_slot = queued_same_slot - 3'd1;
+    end
+  end
+
+  logic [7:0] eligible;
+  logic [7:0] winner;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid_q <= 8'd0;
+      pair_full_q     <= 8'd0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (disable_all || (slot_disable && packet_slot_q == 3'(s))) begin
+          pending_valid_q[s] <= 1'b0;
+          pair_full_q[s]     <= 1'b0;
+        end else begin
+          if (store_left && beat_slot == 3'(s)) begin
+            pending_valid_q[s] <= 1'b1;
+          end
+          if (complete_pair && beat_slot == 3'(s)) begin
+            pending_valid_q[s] <= 1'b0;
+            pair_full_q[s]     <= 1'b1;
+          end
+          if (cand_take && winner[s]) begin
+            pair_full_q[s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (store_left && beat_slot == 3'(s)) begin
+        pending_left_q[s] <= beat_payload;
+      end
+      if (complete_pair && beat_slot == 3'(s)) begin
+        pair_left_q[s]  <= pending_left_q[s];
+        pair_right_q[s] <= beat_payload;
+      end
+    end
+  end
+
+  // Older queued writes of each pair and the completion order of pairs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 8; s++) begin
+        older_writes_q[s] <= 3'd0;
+        older_pair_q[s]   <= 8'd0;
+      end
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (complete_pair && beat_slot == 3'(s)) begin
+          older_writes_q[s] <= queued_same_slot;
+        end else if (queue_pop && head_slot == 3'(s) && older_writes_q[s] != 3'd0) begin
+          older_writes_q[s] <= older_writes_q[s] - 3'd1;
+        end
+      end
+      if (complete_pair) begin
+        for (int s = 0; s < 8; s++) begin
+          older_pair_q[s][beat_slot] <= 1'b1;
+        end
+        older_pair_q[beat_slot] <= 8'd0;
+      end
+    end
+  end
+
+  // ====================================================================
+  // Candidate pair
+  // ====================================================================
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      eligible[s] = slot_en_q[s] & pair_full_q[s] & ~slot_busy[s] & (older_writes_q[s] == 3'd0);
+    end
+    for (int s = 0; s < 8; s++) begin
+      winner[s] = eligible[s];
+      for (int j = 0; j < 8; j++) begin
+        if (j != s && eligible[j] && older_pair_q[j][s]) begin
+          winner[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    cand_slot  = 3'd0;
+    cand_left  = 32'd0;
+    cand_right = 32'd0;
+    for (int s = 0; s < 8; s++) begin
+      cand_slot  = cand_slot | ({3{winner[s]}} & 3'(s));
+      cand_left  = cand_left | ({32{winner[s]}} & pair_left_q[s]);
+      cand_right = cand_right | ({32{winner[s]}} & pair_right_q[s]);
+    end
+  end
+
+  assign cand_valid = (|eligible) & ~hold;
+
+endmodule

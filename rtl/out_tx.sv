@@ -1,0 +1,138 @@
+// ======================================================================
+// out_tx.sv
+// Stereo return sums and the return beat FIFO
+// ======================================================================
+
+module out_tx (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  input  logic               reserve,
+  output logic               can_start,
+
+  input  logic               sum_left,
+  input  logic               sum_right,
+  input  logic               sum_first,
+  input  logic signed [47:0] product,
+
+  input  logic               push,
+  input  logic [2:0]         push_slot,
+  input  logic               push_phase,
+  input  logic               push_clipped,
+
+  output logic               aout_valid,
+  output logic [71:0]        aout_data,
+  input  logic               aout_ready
+);
+
+  localparam int DEPTH = 8;
+
+  // ====================================================================
+  // Return sums, exact
+  // ====================================================================
+
+  logic signed [52:0] left_q;
+  logic signed [52:0] right_q;
+
+  always_ff @(posedge clk) begin
+    if (sum_left) begin
+      left_q <= sum_first ? 53'(product) : left_q + 53'(product);
+    end
+    if (sum_right) begin
+      right_q <= sum_first ? 53'(product) : right_q + 53'(product);
+    end
+  end
+
+  // sat_32((sum + 2^12) >>> 13), with the clip flag
+  function automatic logic [32:0] round_return(input logic signed [52:0] value);
+    logic signed [52:0] shifted;
+    logic [32:0]        packed_result;
+    shifted = (value + 53'sd4096) >>> 13;
+    if (shifted > 53'sh7FFF_FFFF) begin
+      packed_result = {1'b1, 32'h7FFF_FFFF};
+    end else if (shifted < -53'sh8000_0000) begin
+      packed_result = {1'b1, 32'h8000_0000};
+    end else begin
+      packed_result = {1'b0, shifted[31:0]};
+    end
+    return packed_result;
+  endfunction
+
+  logic [32:0] left_round;
+  logic [32:0] right_round;
+  logic [71:0] beat;
+
+  assign left_round  = round_return(left_q);
+  assign right_round = round_return(right_q);
+  assign beat        = {push_slot, push_phase,
+                        push_clipped | left_round[32] | right_round[32],
+                        3'b000, right_round[31:0], left_round[31:0]};
+
+  // ====================================================================
+  // FIFO
+  // ====================================================================
+
+  logic [2:0] write_q;
+  logic [2:0] read_q;
+  logic [3:0] count_q;
+  logic [3:0] reserved_q;
+  logic       pop;
+  logic [71:0] entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+
+  assign pop = aout_valid & aout_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q    <= 3'd0;
+      read_q     <= 3'd0;
+      count_q    <= 4'd0;
+      reserved_q <= 4'd0;
+    end else begin
+      if (push) begin
+        write_q <= write_q + 3'd1;
+      end
+      if (pop) begin
+        read_q <= read_q + 3'd1;
+      end
+      count_q    <= count_q + 4'(push) - 4'(pop);
+      reserved_q <= reserved_q + 4'(reserve) - 4'(push);
+    end
+  end
+
+  // A start reserves its entry, so a return always finds room
+  assign can_start = (count_q + reserved_q) < 4'(DEPTH);
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    clk_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (push && write_q == 3'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[e])
+    );
+
+    logic [71:0] entry_q;
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_q <= beat;
+    end
+
+    assign entry_data[e] = entry_q;
+  end
+
+  assign aout_valid = (count_q != 4'd0);
+  assign aout_data  = entry_data[read_q];
+
+  // ====================================================================
+  // Checks
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count_q == 4'(DEPTH)));
+      assert (!(push && reserved_q == 4'd0));
+    end
+  end
+
+endmodule
