@@ -94,7 +94,10 @@ A slot is eligible for a slot-sample when all of the conditions below hold.
 Eligible slots start in the order in which their pairs completed. A start
 also needs no full clear in progress, at least 144 cycles since the previous
 start, and a free entry in the return FIFO after counting the slot-samples
-already running. A started slot-sample takes the pair, so that the slot can
+already running. With two lanes a start can wait up to six
+cycles beyond the 144-cycle spacing, so that the programs of two
+slot-samples never meet on a lane or a port. The latency bound of section 3
+still holds. A started slot-sample takes the pair, so that the slot can
 take the next one.
 
 3. Return Stream

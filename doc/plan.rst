@@ -106,7 +106,9 @@ integers of at most 53 bits, and 21845 stands for 2^17 / 6.
     Q3 = (m + 2^16) * m * (m - 2^16)           c3 = (Q3 * 21845) >>> 36
 
 The coefficients are in the coefficient format. The interpolated sample is
-accumulated from zero in the order k = 0, 1, 2, 3.
+accumulated from zero in the order k = 0, 1, 2, 3. Its partial sums stay
+below 1.25 in magnitude and never saturate, so the four products may be
+summed in any order.
 
     u = r32(acc(mul(c0, v0), mul(c1, v1), mul(c2, v2), mul(c3, v3)))
 
@@ -148,7 +150,8 @@ Hadamard input without saturation to a sample.
 
     h_i = r35(sat_48((f_i << 13) + mul(g'_i, x)))
 
-Since abs(f) <= 1, abs(x) <= 1 and abs(g') < 4, h_i lies within (-5, 5). The sixteen
+Since abs(f) <= 1, abs(x) <= 1 and abs(g') < 4, h_i lies within (-5, 5),
+and neither saturation in it can act. The sixteen
 h_i pass through four ranks of butterflies in 39 bits without loss, and the
 result is scaled by 1/4 once.
 
@@ -172,7 +175,9 @@ The next position uses the phase before it advances.
     POS <- (a >>> 15) mod 2^32
     PH  <- (p + rate) mod 2^32
 
-B is the base delay and Dd the depth of section 2. The new position is used
+B is the base delay and Dd the depth of section 2. The saturation of a can
+never act, because the product is below 2^46 and the shifted base below
+2^44. The new position is used
 by the line's next slot-sample, so reads never wait for the modulator.
 
 3.8 Time Index and Flags
@@ -326,12 +331,104 @@ Word   Name   Contents
 6. Slot-Sample Schedule
 =======================
 
-A slot-sample starts at most once every 144 cycles. Its cycle 0 is its first
-bank read, and its last bank write-back and its return beat fall at or
-before cycle 168, so two slot-samples overlap by up to 24 cycles. Each bank
-is read eight times (four taps of each of its two lines) and written once
-per slot-sample. Each bank's write-back cycle is reserved in the next
-slot-sample's read pattern, because the banks are single-port.
+A slot-sample processes its sixteen lines one after another, each line by
+the same fixed program, and the lines start a fixed interval I apart: 9
+cycles with two lanes and 8 cycles with three. Line i runs on lane i mod
+LANES. Cycle 0 is the slot-sample's first bank read, so line i's program
+is shifted by 9i cycles (8i with three lanes). A cycle below is the cycle
+whose closing clock edge performs the access at the macro, or in which a
+lane's multiplier holds the operands of an operation.
+
+The program of one line is listed below, in cycles from the line's own
+start. The operation order is that of section 3, except that the four tap
+products are issued in the order 1, 2, 0, 3, which section 3.3 allows.
+
+======================  ================================================
+Cycles of a line        Action
+======================  ================================================
+-4                      state RAM port A reads POS
+-1                      coefficient RAM reads word 2 (b0, b1)
+0, 1, 2, 5              line's bank reads taps 1, 2, 0 and 3
+2, 3                    port A reads Y2, Y1
+3, 4, 5, 8              lane multiplies the taps by c1, c2, c0, c3
+4, 9, 10, 11, 14        coefficient RAM reads words 3, 4, 5, 0, 6
+6, 7, 8, 9, 13          port A reads X1, X2, PH, Z2, Z1
+6, 9                    port B writes Y2 and X2 with the old Y1 and X1
+9 to 13                 lane runs the first biquad (u ready from 12)
+13                      port B writes X1 = u
+14                      lane multiplies Dd by the triangle
+15 to 18, 20            lane runs the second biquad (y ready from 17,
+                        f from 24)
+16                      coefficient RAM reads word 1; port B writes Z2
+19                      lane multiplies g' by x; port B writes PH
+20                      port B writes POS
+21                      coefficient RAM reads word 7 (gl, gr)
+23                      port B writes Y1 = y
+24, 25                  lane multiplies gl and gr by f
+25                      h is in Hadamard register i
+26                      port B writes Z1 = f
+26, 27                  the gl and gr products join the return sums
+======================  ================================================
+
+Each line makes 8 coefficient reads, 8 port A reads, 8 port B writes and 4
+bank reads, at cycles that differ modulo 9 and modulo 8, so the lines of one
+slot-sample never meet on a port. With I = 9 one coefficient cycle in nine
+is free, 16 per slot-sample, and queued configuration writes take it. With
+I = 8 the coefficient RAM is busy every cycle from cycle -1 to cycle 141, and
+configuration writes take the cycles between slot-samples. A bank holds two
+lines that start I cycles apart, so its eight reads fall at cycles
+0, 1, 2, 5, I, I + 1, I + 2 and I + 5 of its first line.
+
+A lane starts a line every 2I cycles (18 with two lanes), and the line uses
+it in 18 cycles: cycles 3 to 5 and 8 to 20 for the tap and biquad products,
+the modulator and the input gain product, and cycles 24 and 25, which are
+cycles 6 and 7 of the lane's next line, for the output gains. With two lanes
+every lane cycle from cycle 3 to 151 (lane 0) or 12 to 160 (lane 1) carries
+an operation, 144 per lane. The accumulator of a line is read for rounding
+in the cycle in which the lane's next line accumulates its first product.
+
+The end of a slot-sample is listed below for LANES = 2. With three lanes
+every cycle is 15 earlier.
+
+=========  ===================================================================
+Cycle      Action
+=========  ===================================================================
+159, 160   lane 1 multiplies gl and gr of line 15 by f
+160        h of line 15 is in the Hadamard registers
+160 - 163  four butterfly passes, the last one scaled by 1/4 and saturated
+161, 162   the last gl and gr products join the return sums
+163        the return beat, with the overflow flag of the last pass, is
+           written into the FIFO
+164        aout_valid is high, and the beat leaves at the end of the cycle
+           when aout_ready is high
+165        all eight banks write w at index t, or up to three cycles later
+           while the next slot-sample reads a bank (cycle 168 at the latest)
+=========  ===================================================================
+
+The cycle budget follows from the line interval. Sixteen lines I cycles
+apart take 15I cycles to start, 135 with two lanes, and the last line needs
+another 25 cycles to its Hadamard input and 4 passes, which brings the
+write-back to cycle 165. The lanes are the bound with two lanes: 16 lines of 18 operations on 2 lanes are 144
+operation cycles each. With three lanes the coefficient RAM is the bound:
+128 reads at one a cycle.
+
+Slot-samples start at least 144 cycles apart, so their programs overlap by
+up to 24 cycles. The next slot-sample's first lines then use the lanes and
+ports in the cycles that the last lines of the previous one leave free,
+which holds for a spacing of exactly 144, for every multiple of I above it,
+and for every spacing past the end of the previous program. With two lanes
+the spacings 145 to 150, 152, 155 and 157 would let two lines meet on a lane
+or a port, and a start waits past them, by at most six cycles. With three
+lanes every spacing from 144 on is free. The write-back of a bank is
+reserved in the next slot-sample's read pattern in this way: it waits while
+any bank is read, and reads never run for more than three cycles in a row.
+
+The position of line 0 is addressed in the cycle in which the slot-sample
+starts and read at cycle -4, so cycle 0 is the fifth cycle after the start.
+A RIGHT beat accepted at a clock edge completes its pair in the next cycle,
+and the slot-sample can start in that cycle, so a return leaves at the
+latest 171 cycles after its RIGHT beat when the start does not wait, and 177 cycles after it when it waits for an
+allowed spacing, within the bound of interface section 3.
 
 The cycle budget of one slot-sample is listed below for LANES = 2.
 

@@ -369,12 +369,12 @@ def configure(run, slots, presets, rate=0):
 
 def run_workload():
     run = Run("workload", "eight slots at 48 kHz, deep modulation, sixteen beats "
-              "at each frame start, 18 frames", seed=4801)
+              "at each frame start, 20 frames", seed=4801)
     slots = range(8)
     presets = {slot: reverb_preset(run.rng, 0) for slot in slots}
     configure(run, slots, presets)
 
-    for frame in range(18):
+    for frame in range(20):
         run.wait_frame(FRAME_48K)
         for slot in slots:
             run.audio_pair(slot)
@@ -698,6 +698,16 @@ def run_jtag_resets():
         run.jtag_dr(12, control | 1)
         run.after_reset()
     run.checkpoint(3)
+
+    # rst_n in the middle of a run of all ten memories
+    run.jtag_ir(IR_MBIST_CTRL)
+    run.jtag_dr(12, MBIST_ALL)
+    run.armed_reset(1000, 4, phase=rng.randrange(16))
+    run.jtag_dr(12, MBIST_ALL | 1)
+    run.after_reset()
+    run.jtag_ir(IR_MBIST_STATUS)
+    run.jtag_dr(13, 0, expect=0)
+    run.checkpoint(4)
 
     configure(run, (3, 4), presets)
     back_to_back(run, (3, 4), 4)

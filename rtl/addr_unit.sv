@@ -135,7 +135,6 @@ module addr_unit (
   logic signed [34:0] half_high_q;
   logic signed [34:0] half_low_q;
   logic signed [50:0] p1_q;
-  logic signed [50:0] p3_q;
   logic signed [50:0] halves_sum;
 
   always_ff @(posedge clk) begin
@@ -162,52 +161,48 @@ module addr_unit (
 
   assign halves_sum = (51'(half_high_q) <<< 16) + 51'(half_low_q);
 
-  always_ff @(posedge clk) begin
-    if (step_q[2]) begin
-      p1_q <= halves_sum;
-    end
-    if (step_q[3]) begin
-      p3_q <= halves_sum;
-    end
-  end
-
   // ====================================================================
   // Coefficients
   // ====================================================================
 
+  // c1 and -Q0 come straight from the halves of s * mc, Q3 from those of
+  // m * s one cycle later. The constant 21845 = 85 * 257 is applied in two
+  // cycles on one shared pair of adders, to -Q0 and then to Q3.
   logic signed [67:0] q1;
+  logic signed [67:0] q_neg0;
   logic signed [67:0] q_neg2;
-  logic signed [67:0] k0;
-  logic signed [67:0] k3;
-  logic signed [67:0] k0_q;
-  logic signed [67:0] k3_q;
-  logic signed [67:0] times257_in;
+  logic signed [67:0] q3;
+  logic signed [67:0] q_neg0_q;
+  logic signed [67:0] q3_q;
+  logic signed [67:0] times85_in;
+  logic signed [67:0] times85;
+  logic signed [67:0] times85_q;
   logic signed [67:0] times21845;
 
-  // Q1 from the two halves directly, so c1 is ready for the first tap
   assign q1     = (68'(half_high_q) <<< 16) + 68'(half_low_q) - (68'(mc_q) <<< 32);
+  assign q_neg0 = (68'(p2_q) <<< 16) - (68'(half_high_q) <<< 16) - 68'(half_low_q);
   assign q_neg2 = -(68'(p1_q) + (68'(p2_q) <<< 16));
+  assign q3     = (68'(half_high_q) <<< 16) + 68'(half_low_q) - 68'({m_q, 32'd0});
 
-  // Multiply by 21845 = 85 * 257 in two steps
-  assign k0 = ((68'(p2_q) <<< 22) + (68'(p2_q) <<< 20) + (68'(p2_q) <<< 18) + (68'(p2_q) <<< 16))
-            - ((68'(p1_q) <<< 6) + (68'(p1_q) <<< 4) + (68'(p1_q) <<< 2) + 68'(p1_q));
-  assign k3 = ((68'(p3_q) <<< 6) + (68'(p3_q) <<< 4) + (68'(p3_q) <<< 2) + 68'(p3_q))
-            - (68'({m_q, 32'd0}) * 68'sd85);
-
-  assign times257_in = step_q[4] ? k3_q : k0_q;
-  assign times21845  = (times257_in <<< 8) + times257_in;
+  assign times85_in = step_q[4] ? q3_q : q_neg0_q;
+  assign times85    = (times85_in <<< 6) + (times85_in <<< 4) + (times85_in <<< 2) + times85_in;
+  assign times21845 = (times85_q <<< 8) + times85_q;
 
   always_ff @(posedge clk) begin
     if (step_q[2]) begin
-      c1 <= 32'(q1 >>> 20);
+      p1_q     <= halves_sum;
+      q_neg0_q <= q_neg0;
+      c1       <= 32'(q1 >>> 20);
     end
     if (step_q[3]) begin
       c2   <= 32'(q_neg2 >>> 20);
-      k0_q <= k0;
+      q3_q <= q3;
+    end
+    if (step_q[3] || step_q[4]) begin
+      times85_q <= times85;
     end
     if (step_q[4]) begin
-      c0   <= 32'(times21845 >>> 36);
-      k3_q <= k3;
+      c0 <= 32'(times21845 >>> 36);
     end
     if (step_q[5]) begin
       c3 <= 32'(times21845 >>> 36);

@@ -131,6 +131,7 @@ module fdn_core #(
   logic [10:0]           bank_addr;
   logic [3:0]            tap_line;
   logic [7:0][63:0]      bank_rd_data;
+  logic [7:0][63:0]      bank_wdata;
   logic [31:0]           tap;
 
   logic                  pos_valid;
@@ -374,8 +375,6 @@ module fdn_core #(
   // ====================================================================
   // Delay line banks
   // ====================================================================
-
-  logic [7:0][63:0] bank_wdata;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin

@@ -22,7 +22,6 @@ module hadamard16 (
   logic signed [36:0] scaled [16];
   logic [31:0] saturated [16];
   logic [15:0] clip;
-  logic        clipped_q;
 
   // ====================================================================
   // One rank of eight butterflies
@@ -66,7 +65,6 @@ module hadamard16 (
       for (int j = 0; j < 16; j++) begin
         sum_q[j] <= 39'd0;
       end
-      clipped_q <= 1'b0;
     end else begin
       if (load) begin
         sum_q[index] <= {{4{h[34]}}, h};
@@ -74,7 +72,6 @@ module hadamard16 (
         for (int j = 0; j < 16; j++) begin
           sum_q[j] <= {{7{saturated[j][31]}}, saturated[j]};
         end
-        clipped_q <= |clip;
       end else if (pass) begin
         for (int j = 0; j < 16; j++) begin
           sum_q[j] <= butterfly[j];
@@ -89,6 +86,7 @@ module hadamard16 (
     end
   end
 
-  assign clipped = clipped_q;
+  // Valid in the cycle of the last pass, when the return beat is written
+  assign clipped = pass & last & (|clip);
 
 endmodule

@@ -209,18 +209,18 @@ module mac_lane (
   logic signed [31:0] pp_hh_q;
   logic signed [32:0] pp_hl_q;
   logic signed [32:0] pp_lh_q;
-  logic [31:0]        pp_ll_q;
+  logic [15:0]        pp_ll_q;
 
   always_ff @(posedge clk) begin
     pp_hh_q <= $signed(a_q[31:16]) * $signed(b_q[31:16]);
     pp_hl_q <= $signed(a_q[31:16]) * $signed({1'b0, b_q[15:0]});
     pp_lh_q <= $signed({1'b0, a_q[15:0]}) * $signed(b_q[31:16]);
-    pp_ll_q <= a_q[15:0] * b_q[15:0];
+    pp_ll_q <= 16'((32'(a_q[15:0]) * 32'(b_q[15:0])) >> 16);
   end
 
   // (a * b) >>> 16, exact in 48 bits
   always_ff @(posedge clk) begin
-    product <= (48'(pp_hh_q) <<< 16) + 48'(pp_hl_q) + 48'(pp_lh_q) + 48'(pp_ll_q[31:16]);
+    product <= (48'(pp_hh_q) <<< 16) + 48'(pp_hl_q) + 48'(pp_lh_q) + 48'(pp_ll_q);
   end
 
   // ====================================================================

@@ -105,27 +105,34 @@ module slot_sched #(
   localparam int INTERVAL = (LANES == 3) ? 8 : 9;
   localparam int STAGES   = 36;
 
-  // State reads, by word (POS PH X1 X2 Y1 Y2 Z1 Z2), address at this stage
-  localparam int STATE_RD_STAGE [8] = '{0, 12, 10, 11, 7, 6, 17, 13};
+  // The tables below are flat vectors of fixed-width entries, listed from
+  // the highest index down to index 0.
+
+  // State reads, by word (POS PH X1 X2 Y1 Y2 Z1 Z2), address at this stage.
+  // POS is read at stage 0, the birth of the line's token.
+  localparam logic [47:0] STATE_RD_STAGE = {6'd13, 6'd17, 6'd6, 6'd7, 6'd11, 6'd10,
+                                                6'd12, 6'd0};
 
   // State writes, by word, address and data at this stage
-  localparam int STATE_WR_STAGE [8] = '{24, 23, 17, 13, 27, 10, 30, 20};
+  localparam logic [47:0] STATE_WR_STAGE = {6'd20, 6'd30, 6'd10, 6'd27, 6'd13, 6'd17,
+                                                6'd23, 6'd24};
 
   // Write data sources
   localparam logic [1:0] SRC_COPY   = 2'd0;
   localparam logic [1:0] SRC_RESULT = 2'd1;
   localparam logic [1:0] SRC_POS    = 2'd2;
   localparam logic [1:0] SRC_PHASE  = 2'd3;
-  localparam logic [1:0] STATE_WR_SRC [8] = '{SRC_POS, SRC_PHASE, SRC_RESULT, SRC_COPY,
-                                              SRC_RESULT, SRC_COPY, SRC_RESULT, SRC_COPY};
+  localparam logic [15:0] STATE_WR_SRC = {SRC_COPY, SRC_RESULT, SRC_COPY, SRC_RESULT,
+                                              SRC_COPY, SRC_RESULT, SRC_PHASE, SRC_POS};
 
   // Coefficient reads, by word, address at this stage
-  localparam int COEF_RD_STAGE [8] = '{15, 20, 3, 8, 13, 14, 18, 25};
+  localparam logic [47:0] COEF_RD_STAGE = {6'd25, 6'd18, 6'd14, 6'd13, 6'd8, 6'd3,
+                                               6'd20, 6'd15};
 
   // Tap k: bank address at BANK_STAGE, read word in the capture register
   // at GATHER_STAGE
-  localparam int BANK_STAGE [4]   = '{4, 5, 6, 9};
-  localparam int GATHER_STAGE [4] = '{7, 8, 9, 12};
+  localparam logic [23:0] BANK_STAGE = {6'd9, 6'd6, 6'd5, 6'd4};
+  localparam logic [23:0] GATHER_STAGE = {6'd12, 6'd9, 6'd8, 6'd7};
 
   localparam int POS_STAGE = 3;
 
@@ -168,38 +175,22 @@ module slot_sched #(
   // multiply. Their sum is exact in any order, since the four products add
   // up to at most 1.25 in magnitude and never reach the saturation.
   localparam int OPS = 18;
-  localparam int OP_STAGE [OPS] = '{7, 8, 9, 12,
-                                    13, 14, 15, 16, 17,
-                                    18,
-                                    19, 20, 21, 22,
-                                    23,
-                                    24,
-                                    28, 29};
-  localparam logic [3:0] OP_A [OPS] = '{A_C1, A_C2, A_C0, A_C3,
-                                        A_B1, A_KW_LO, A_KW_HI, A_CF_LO, A_B0,
-                                        A_CF_HI,
-                                        A_KW_LO, A_KW_HI, A_CF_LO, A_KW_HI,
-                                        A_CF_HI,
-                                        A_B0P,
-                                        A_CF_LO, A_KW_HI};
-  localparam logic [3:0] OP_B [OPS] = '{B_TAP, B_TAP, B_TAP, B_TAP,
-                                        B_STATE, B_STATE, B_Y1, B_Y2, B_RESULT,
-                                        B_TRI,
-                                        B_Y1, B_Y2, B_Z1, B_Z2,
-                                        B_X,
-                                        B_RESULT,
-                                        B_BYPASS, B_RESULT};
-  localparam logic [2:0] OP_USE [OPS] = '{USE_FIRST, USE_NEXT, USE_NEXT, USE_LAST,
-                                          USE_FIRST, USE_NEXT, USE_NEXT, USE_NEXT, USE_LAST,
-                                          USE_SIDE,
-                                          USE_FIRST, USE_NEXT, USE_NEXT, USE_NEXT,
-                                          USE_PGX,
-                                          USE_LAST,
-                                          USE_LEFT, USE_RIGHT};
+  localparam logic [107:0] OP_STAGE = {6'd29, 6'd28, 6'd24, 6'd23, 6'd22, 6'd21,
+                                           6'd20, 6'd19, 6'd18, 6'd17, 6'd16, 6'd15,
+                                           6'd14, 6'd13, 6'd12, 6'd9, 6'd8, 6'd7};
+  localparam logic [71:0] OP_A = {A_KW_HI, A_CF_LO, A_B0P, A_CF_HI, A_KW_HI, A_CF_LO,
+                                       A_KW_HI, A_KW_LO, A_CF_HI, A_B0, A_CF_LO, A_KW_HI,
+                                       A_KW_LO, A_B1, A_C3, A_C0, A_C2, A_C1};
+  localparam logic [71:0] OP_B = {B_RESULT, B_BYPASS, B_RESULT, B_X, B_Z2, B_Z1,
+                                       B_Y2, B_Y1, B_TRI, B_RESULT, B_Y2, B_Y1,
+                                       B_STATE, B_STATE, B_TAP, B_TAP, B_TAP, B_TAP};
+  localparam logic [53:0] OP_USE = {USE_RIGHT, USE_LEFT, USE_LAST, USE_PGX, USE_NEXT, USE_NEXT,
+                                         USE_NEXT, USE_FIRST, USE_SIDE, USE_LAST, USE_NEXT, USE_NEXT,
+                                         USE_NEXT, USE_FIRST, USE_LAST, USE_NEXT, USE_NEXT, USE_FIRST};
 
   // Lane staging loads
   localparam int LD_B1B0_STAGE   = 6;
-  localparam int LD_KW_STAGE [4] = '{11, 17, 21, 28};
+  localparam logic [23:0] LD_KW_STAGE = {6'd28, 6'd21, 6'd17, 6'd11};
   localparam int LD_B0P_STAGE    = 16;
   localparam int LD_BPRE_STAGE   = 18;
   localparam int LD_Y2_STAGE     = 9;
@@ -262,6 +253,7 @@ module slot_sched #(
   logic              start;
   logic              tap_read;
   logic              wb_issue;
+  logic              wb_select;
   logic              finish;
   logic              finish_ctx;
   logic              lane_write;
@@ -290,9 +282,14 @@ module slot_sched #(
   assign cand_take = start;
 
   logic [32:0] pair_sum;
+  logic [31:0] pair_left_q;
+  logic [31:0] pair_right_q;
+  logic        pair_new_q;
+  logic        pair_ctx_q;
   logic [8:0]  time_mask;
 
-  assign pair_sum  = 33'($signed(cand_left)) + 33'($signed(cand_right));
+  // x is formed in the cycle after the start, off the start's timing path
+  assign pair_sum  = 33'($signed(pair_left_q)) + 33'($signed(pair_right_q));
   assign time_mask = rate ? 9'h1FF : 9'h0FF;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,11 +306,29 @@ module slot_sched #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_new_q <= 1'b0;
+    end else begin
+      pair_new_q <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pair_left_q  <= cand_left;
+      pair_right_q <= cand_right;
+      pair_ctx_q   <= ctx_next_q;
+    end
+    if (pair_new_q) begin
+      ctx_x_q[pair_ctx_q] <= pair_sum[32:1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       ctx_slot_q[ctx_next_q]  <= cand_slot;
       ctx_t_q[ctx_next_q]     <= time_q[cand_slot];
-      ctx_x_q[ctx_next_q]     <= pair_sum[32:1];
       ctx_phase_q[ctx_next_q] <= rate & time_q[cand_slot][0];
     end
   end
@@ -426,28 +441,32 @@ module slot_sched #(
   logic              nc [STAGES];
   logic [2:0]        n_slot [2];
   logic [8:0]        n_t [2];
-  logic [31:0]       n_x [2];
 
+  // Token register k holds stage k + 1; a line is at stage 0 in the cycle
+  // of its birth. Only the position read acts at stage 0, straight from the
+  // birth, so that a start reads its first position without delay.
   always_comb begin
-    nv[0] = birth;
-    nl[0] = birth_line;
-    nn[0] = birth_lane;
-    nc[0] = birth_ctx;
-    for (int k = 1; k < STAGES; k++) begin
-      nv[k] = tok_v[k-1];
-      nl[k] = tok_line[k-1];
-      nn[k] = tok_lane[k-1];
-      nc[k] = tok_ctx[k-1];
+    nv[0] = 1'b0;
+    nl[0] = 4'd0;
+    nn[0] = 2'd0;
+    nc[0] = 1'b0;
+    nv[1] = birth;
+    nl[1] = birth_line;
+    nn[1] = birth_lane;
+    nc[1] = birth_ctx;
+    for (int k = 2; k < STAGES; k++) begin
+      nv[k] = tok_v[k-2];
+      nl[k] = tok_line[k-2];
+      nn[k] = tok_lane[k-2];
+      nc[k] = tok_ctx[k-2];
     end
     for (int c = 0; c < 2; c++) begin
       if (start && ctx_next_q == 1'(c)) begin
         n_slot[c] = cand_slot;
         n_t[c]    = time_q[cand_slot];
-        n_x[c]    = pair_sum[32:1];
       end else begin
         n_slot[c] = ctx_slot_q[c];
         n_t[c]    = ctx_t_q[c];
-        n_x[c]    = ctx_x_q[c];
       end
     end
   end
@@ -458,34 +477,53 @@ module slot_sched #(
 
   logic       state_rd_en_d;
   logic [9:0] state_rd_addr_d;
+  logic       state_rd_en_q;
+  logic [9:0] state_rd_addr_q;
+  logic [2:0] birth_slot;
+
+  assign birth_slot    = start ? cand_slot : ctx_slot_q[birth_ctx_q];
+  assign state_rd_en   = state_rd_en_q | birth;
+  assign state_rd_addr = birth ? {birth_slot, birth_line, 3'd0} : state_rd_addr_q;
   logic       state_wr_en_d;
   logic [9:0] state_wr_addr_d;
   logic [1:0] state_wr_src_d;
   logic [1:0] state_wr_lane_d;
   logic       state_wr_zero_d;
 
+  int state_rd_hits;
+  int state_wr_hits;
+  int coef_rd_hits;
+  int tap_read_hits;
+  int lane_op_hits [LANES];
+
   always_comb begin
     state_rd_en_d   = 1'b0;
     state_rd_addr_d = 10'd0;
-    for (int w = 0; w < 8; w++) begin
-      if (nv[STATE_RD_STAGE[w]]) begin
+    state_rd_hits   = 0;
+    for (int w = 1; w < 8; w++) begin
+      if (nv[STATE_RD_STAGE[(w)*6 +: 6]]) begin
+        state_rd_hits   = state_rd_hits + 1;
         state_rd_en_d   = 1'b1;
-        state_rd_addr_d = {n_slot[nc[STATE_RD_STAGE[w]]], nl[STATE_RD_STAGE[w]], 3'(w)};
+        state_rd_addr_d = {n_slot[nc[STATE_RD_STAGE[(w)*6 +: 6]]], nl[STATE_RD_STAGE[(w)*6 +: 6]], 3'(w)};
       end
     end
   end
 
+  logic [9:0] lane_write_addr;
+
   always_comb begin
     lane_write      = 1'b0;
-    state_wr_addr_d = 10'd0;
+    lane_write_addr = 10'd0;
     state_wr_src_d  = SRC_COPY;
     state_wr_lane_d = 2'd0;
+    state_wr_hits   = 0;
     for (int w = 0; w < 8; w++) begin
-      if (nv[STATE_WR_STAGE[w]]) begin
+      if (nv[STATE_WR_STAGE[(w)*6 +: 6]]) begin
+        state_wr_hits   = state_wr_hits + 1;
         lane_write      = 1'b1;
-        state_wr_addr_d = {n_slot[nc[STATE_WR_STAGE[w]]], nl[STATE_WR_STAGE[w]], 3'(w)};
-        state_wr_src_d  = STATE_WR_SRC[w];
-        state_wr_lane_d = nn[STATE_WR_STAGE[w]];
+        lane_write_addr = {n_slot[nc[STATE_WR_STAGE[(w)*6 +: 6]]], nl[STATE_WR_STAGE[(w)*6 +: 6]], 3'(w)};
+        state_wr_src_d  = STATE_WR_SRC[(w)*2 +: 2];
+        state_wr_lane_d = nn[STATE_WR_STAGE[(w)*6 +: 6]];
       end
     end
   end
@@ -501,9 +539,11 @@ module slot_sched #(
   always_comb begin
     state_wr_en_d   = lane_write | full_state_write | state_clear_write;
     state_wr_zero_d = ~lane_write;
-    if (!lane_write && full_state_write) begin
+    if (lane_write) begin
+      state_wr_addr_d = lane_write_addr;
+    end else if (full_state_write) begin
       state_wr_addr_d = full_count_q[9:0];
-    end else if (!lane_write) begin
+    end else begin
       state_wr_addr_d = {clear_slot_q, clear_state_q};
     end
   end
@@ -518,10 +558,12 @@ module slot_sched #(
   always_comb begin
     coef_rd_en_d   = 1'b0;
     coef_rd_addr_d = 10'd0;
+    coef_rd_hits   = 0;
     for (int w = 0; w < 8; w++) begin
-      if (nv[COEF_RD_STAGE[w]]) begin
+      if (nv[COEF_RD_STAGE[(w)*6 +: 6]]) begin
+        coef_rd_hits   = coef_rd_hits + 1;
         coef_rd_en_d   = 1'b1;
-        coef_rd_addr_d = {n_slot[nc[COEF_RD_STAGE[w]]], nl[COEF_RD_STAGE[w]], 3'(w)};
+        coef_rd_addr_d = {n_slot[nc[COEF_RD_STAGE[(w)*6 +: 6]]], nl[COEF_RD_STAGE[(w)*6 +: 6]], 3'(w)};
       end
     end
   end
@@ -552,10 +594,12 @@ module slot_sched #(
   always_comb begin
     tap_read  = 1'b0;
     read_line = 4'd0;
+    tap_read_hits = 0;
     for (int k = 0; k < 4; k++) begin
-      if (nv[BANK_STAGE[k]]) begin
+      if (nv[BANK_STAGE[(k)*6 +: 6]]) begin
+        tap_read_hits = tap_read_hits + 1;
         tap_read  = 1'b1;
-        read_line = nl[BANK_STAGE[k]];
+        read_line = nl[BANK_STAGE[(k)*6 +: 6]];
       end
     end
   end
@@ -563,8 +607,8 @@ module slot_sched #(
   always_comb begin
     tap_line_d = 4'd0;
     for (int k = 0; k < 4; k++) begin
-      if (nv[GATHER_STAGE[k]]) begin
-        tap_line_d = nl[GATHER_STAGE[k]];
+      if (nv[GATHER_STAGE[(k)*6 +: 6]]) begin
+        tap_line_d = nl[GATHER_STAGE[(k)*6 +: 6]];
       end
     end
   end
@@ -576,8 +620,6 @@ module slot_sched #(
   assign finish_ctx = nc[FINISH_STAGE];
   assign wb_ready   = finish | wb_pending_q;
   assign wb_issue   = wb_ready & ~tap_read;
-
-  logic wb_select;
 
   assign wb_select = finish ? finish_ctx : wb_ctx_q;
   assign wb_addr   = rate ? {ctx_slot_q[wb_select][1:0], ctx_t_q[wb_select]}
@@ -661,14 +703,16 @@ module slot_sched #(
       acc_last_d[l]  = 1'b0;
       side_en_d[l]   = 1'b0;
       pgx_en_d[l]    = 1'b0;
+      lane_op_hits[l] = 0;
       for (int p = 0; p < OPS; p++) begin
-        if (nv[OP_STAGE[p]] && nn[OP_STAGE[p]] == 2'(l)) begin
+        if (nv[OP_STAGE[(p)*6 +: 6]] && nn[OP_STAGE[(p)*6 +: 6]] == 2'(l)) begin
+          lane_op_hits[l] = lane_op_hits[l] + 1;
           op_load_d[l] = 1'b1;
-          a_sel_d[l]   = OP_A[p];
-          b_sel_d[l]   = OP_B[p];
+          a_sel_d[l]   = OP_A[(p)*4 +: 4];
+          b_sel_d[l]   = OP_B[(p)*4 +: 4];
         end
-        if (nv[OP_STAGE[p] + 3] && nn[OP_STAGE[p] + 3] == 2'(l)) begin
-          case (OP_USE[p])
+        if (nv[OP_STAGE[(p)*6 +: 6] + 3] && nn[OP_STAGE[(p)*6 +: 6] + 3] == 2'(l)) begin
+          case (OP_USE[(p)*3 +: 3])
             USE_FIRST: acc_first_d[l] = 1'b1;
             USE_NEXT:  acc_next_d[l]  = 1'b1;
             USE_LAST:  acc_last_d[l]  = 1'b1;
@@ -690,7 +734,7 @@ module slot_sched #(
       ld_b1b0_d[l] = mine(nv[LD_B1B0_STAGE], nn[LD_B1B0_STAGE], l);
       ld_kw_d[l]   = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        if (mine(nv[LD_KW_STAGE[k]], nn[LD_KW_STAGE[k]], l)) begin
+        if (mine(nv[LD_KW_STAGE[(k)*6 +: 6]], nn[LD_KW_STAGE[(k)*6 +: 6]], l)) begin
           ld_kw_d[l] = 1'b1;
         end
       end
@@ -722,8 +766,8 @@ module slot_sched #(
   logic sum_left_d;
   logic sum_right_d;
 
-  assign sum_left_d  = nv[OP_STAGE[16] + 3];
-  assign sum_right_d = nv[OP_STAGE[17] + 3];
+  assign sum_left_d  = nv[OP_STAGE[96 +: 6] + 3];
+  assign sum_right_d = nv[OP_STAGE[102 +: 6] + 3];
 
   // ====================================================================
   // Control registers
@@ -732,7 +776,7 @@ module slot_sched #(
   // Enables take a reset, addresses and selects do not need one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_rd_en <= 1'b0;
+      state_rd_en_q <= 1'b0;
       state_wr_en <= 1'b0;
       coef_rd_en  <= 1'b0;
       coef_clear_en <= 1'b0;
@@ -761,7 +805,7 @@ module slot_sched #(
       sum_right   <= 1'b0;
       push        <= 1'b0;
     end else begin
-      state_rd_en   <= state_rd_en_d;
+      state_rd_en_q <= state_rd_en_d;
       state_wr_en   <= state_wr_en_d;
       coef_rd_en    <= coef_rd_en_d;
       coef_clear_en <= full_running_q & full_coef_q & ~full_count_q[10];
@@ -788,12 +832,12 @@ module slot_sched #(
       had_last      <= nv[LAST_STAGE] & (nl[LAST_STAGE] == 4'd15);
       sum_left      <= sum_left_d;
       sum_right     <= sum_right_d;
-      push          <= finish;
+      push          <= nv[LAST_STAGE] & (nl[LAST_STAGE] == 4'd15);
     end
   end
 
   always_ff @(posedge clk) begin
-    state_rd_addr   <= state_rd_addr_d;
+    state_rd_addr_q <= state_rd_addr_d;
     state_wr_addr   <= state_wr_addr_d;
     state_wr_src    <= state_wr_src_d;
     state_wr_lane   <= state_wr_lane_d;
@@ -808,13 +852,13 @@ module slot_sched #(
     line_slot       <= n_slot[nc[POS_STAGE]];
     a_sel           <= a_sel_d;
     b_sel           <= b_sel_d;
-    line_x          <= n_x[nc[OP_STAGE[14]]];
+    line_x          <= ctx_x_q[nc[OP_STAGE[84 +: 6]]];
     had_index       <= nl[H_STAGE];
     had_lane        <= nn[H_STAGE];
-    sum_first       <= sum_left_d ? (nl[OP_STAGE[16] + 3] == 4'd0) : (nl[OP_STAGE[17] + 3] == 4'd0);
-    sum_lane        <= sum_left_d ? nn[OP_STAGE[16] + 3] : nn[OP_STAGE[17] + 3];
-    push_slot       <= ctx_slot_q[finish_ctx];
-    push_phase      <= ctx_phase_q[finish_ctx];
+    sum_first       <= sum_left_d ? (nl[OP_STAGE[96 +: 6] + 3] == 4'd0) : (nl[OP_STAGE[102 +: 6] + 3] == 4'd0);
+    sum_lane        <= sum_left_d ? nn[OP_STAGE[96 +: 6] + 3] : nn[OP_STAGE[102 +: 6] + 3];
+    push_slot       <= ctx_slot_q[nc[LAST_STAGE]];
+    push_phase      <= ctx_phase_q[nc[LAST_STAGE]];
   end
 
   // ====================================================================
@@ -946,8 +990,23 @@ module slot_sched #(
 
   assign core_hold = hold_q;
   assign slot_busy = busy_q;
-  assign core_idle = (ctx_active_q == 2'b00) & ~birth_busy_q & ~full_pending_q
-                   & ~full_running_q & (clear_pending_q == 8'd0) & ~clear_running_q;
+  // Idle only once the last command has also left the memory registers
+  logic       idle_now;
+  logic [2:0] idle_q;
+
+  assign idle_now = (ctx_active_q == 2'b00) & ~birth_busy_q & ~full_pending_q
+                  & ~full_running_q & (clear_pending_q == 8'd0) & ~clear_running_q
+                  & ~mbist_clear_req & ~rate_clear_req;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q <= 3'b000;
+    end else begin
+      idle_q <= idle_now ? {idle_q[1:0], 1'b1} : 3'b000;
+    end
+  end
+
+  assign core_idle = idle_now & idle_q[2];
 
   // ====================================================================
   // Checks
@@ -956,6 +1015,17 @@ module slot_sched #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(finish && wb_pending_q));
+      // At most one line at a time on each port and lane
+      assert (state_rd_hits <= 1);
+      assert (!(birth && state_rd_en_q));
+      assert (state_wr_hits <= 1);
+      assert (coef_rd_hits <= 1);
+      assert (tap_read_hits <= 1);
+      for (int l = 0; l < LANES; l++) begin
+        assert (lane_op_hits[l] <= 1);
+      end
+      // A bank is never read and written in one cycle
+      assert (!(tap_read && bank_we_d));
       assert (!(full_running_q && (tap_read || lane_write || coef_rd_en)));
       assert (!(start && birth_busy_q));
     end
