@@ -59,15 +59,35 @@ module out_tx (
     return packed_result;
   endfunction
 
-  logic [32:0] left_round;
-  logic [32:0] right_round;
+  // Rounding takes a cycle of its own, because the sums sit beside the
+  // lanes and the FIFO beside the west pins.
+  logic [32:0] left_round_q;
+  logic [32:0] right_round_q;
+  logic        push_q;
+  logic [2:0]  push_slot_q;
+  logic        push_phase_q;
+  logic        push_clipped_q;
   logic [71:0] beat;
 
-  assign left_round  = round_return(left_q);
-  assign right_round = round_return(right_q);
-  assign beat        = {push_slot, push_phase,
-                        push_clipped | left_round[32] | right_round[32],
-                        3'b000, right_round[31:0], left_round[31:0]};
+  always_ff @(posedge clk) begin
+    left_round_q   <= round_return(left_q);
+    right_round_q  <= round_return(right_q);
+    push_slot_q    <= push_slot;
+    push_phase_q   <= push_phase;
+    push_clipped_q <= push_clipped;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+  end
+
+  assign beat = {push_slot_q, push_phase_q,
+                 push_clipped_q | left_round_q[32] | right_round_q[32],
+                 3'b000, right_round_q[31:0], left_round_q[31:0]};
 
   // ====================================================================
   // FIFO
@@ -90,14 +110,14 @@ module out_tx (
       count_q    <= 4'd0;
       reserved_q <= 4'd0;
     end else begin
-      if (push) begin
+      if (push_q) begin
         write_q <= write_q + 3'd1;
       end
       if (pop) begin
         read_q <= read_q + 3'd1;
       end
-      count_q    <= count_q + 4'(push) - 4'(pop);
-      reserved_q <= reserved_q + 4'(reserve) - 4'(push);
+      count_q    <= count_q + 4'(push_q) - 4'(pop);
+      reserved_q <= reserved_q + 4'(reserve) - 4'(push_q);
     end
   end
 
@@ -107,7 +127,7 @@ module out_tx (
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     clk_gate u_entry_gate (
       .clk     (clk),
-      .enable  (push && write_q == 3'(e)),
+      .enable  (push_q && write_q == 3'(e)),
       .scan_en (scan_en),
       .gclk    (entry_clk[e])
     );
@@ -130,8 +150,8 @@ module out_tx (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && count_q == 4'(DEPTH)));
-      assert (!(push && reserved_q == 4'd0));
+      assert (!(push_q && count_q == 4'(DEPTH)));
+      assert (!(push_q && reserved_q == 4'd0));
     end
   end
 
