@@ -1,0 +1,81 @@
+# ==============================================================================
+#  fdn_core_shift.sdc  scan shift mode constraints
+# ==============================================================================
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 1
+}
+
+# ------------------------------------------------------------------------------
+#  Clocks
+# ------------------------------------------------------------------------------
+# The chip's test clock mux delivers the four group clocks already staggered
+# by 2.5 ns.
+create_clock -name scan_clk0 -period 40.0 -waveform {0.0 20.0}  [get_ports scan_clk0]
+create_clock -name scan_clk1 -period 40.0 -waveform {2.5 22.5}  [get_ports scan_clk1]
+create_clock -name scan_clk2 -period 40.0 -waveform {5.0 25.0}  [get_ports scan_clk2]
+create_clock -name scan_clk3 -period 40.0 -waveform {7.5 27.5}  [get_ports scan_clk3]
+create_clock -name jtag_tck  -period 50.0 -waveform {0.0 25.0}  [get_ports jtag_tck]
+set core_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+# ------------------------------------------------------------------------------
+#  Mode
+# ------------------------------------------------------------------------------
+# Shift: the group muxes select scan_clk0 to scan_clk3 and every scan
+# flip-flop takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The memories must not be accessed while the chains shift, so their enables
+# are held off at the macro pins.
+set memory_enables [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_MEN"]
+set_case_analysis 0 $memory_enables
+
+source [file join [file dirname [info script]] fdn_core_common.sdc]
+
+# ------------------------------------------------------------------------------
+#  scan_clk0 to scan_clk3: scan ports
+# ------------------------------------------------------------------------------
+# Chains 4g to 4g+3 lie in shift group g.
+for {set group 0} {$group < 4} {incr group} {
+    set group_outside [at_mean_arrival scan_clk$group]
+    set chains {}
+    for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
+        lappend chains $chain
+    }
+    set chain_inputs  [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
+    set chain_outputs [get_ports [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
+
+    set_input_delay  {*}$group_outside -max 16.0 $chain_inputs
+    set_input_delay  {*}$group_outside -min  0.0 $chain_inputs
+    set_output_delay {*}$group_outside -max 16.0 $chain_outputs
+    set_output_delay {*}$group_outside -min  0.0 $chain_outputs
+}
+
+# ------------------------------------------------------------------------------
+#  scan_clk3: audio streams and test controls
+# ------------------------------------------------------------------------------
+# ain_rx, out_tx and mbist_ctrl lie in shift group 3.
+set stream_outside [at_mean_arrival scan_clk3]
+set stream_budget [expr {0.4 * 40.0}]
+set stream_inputs  [get_ports {ain_valid ain_data[*] aout_ready test_mode scan_en}]
+set stream_outputs [get_ports {ain_ready aout_valid aout_data[*]}]
+
+set_input_delay  {*}$stream_outside -max $stream_budget $stream_inputs
+set_input_delay  {*}$stream_outside -min 0.0            $stream_inputs
+set_output_delay {*}$stream_outside -max $stream_budget $stream_outputs
+set_output_delay {*}$stream_outside -min 0.0            $stream_outputs
+
+# ------------------------------------------------------------------------------
+#  Between shift groups
+# ------------------------------------------------------------------------------
+# Functional D paths run from each group to every later group in 2.5 to 7.5 ns.
+# While scan_en is high every flip-flop loads its scan input and no chain
+# crosses a group, so these paths carry nothing: they get the next edge for
+# setup while their hold check stays on its single-cycle edge. The scan shift
+# simulation through every chain with staggered clocks proves it. The north
+# and south bank interfaces (groups 1 and 2) share no path, so that pair has
+# no exception.
+foreach {launch capture} {0 1  0 2  0 3  1 3  2 3} {
+    set_multicycle_path 2 -setup -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
+    set_multicycle_path 1 -hold  -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
+}

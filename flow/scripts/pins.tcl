@@ -1,0 +1,61 @@
+# ==============================================================================
+#  pins.tcl  port placement by die edge
+# ==============================================================================
+source flow/scripts/load.tcl
+
+read_stage $build_dir/2_2_macros.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+
+proc ports_matching {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp "^($pattern)(\\\[\[0-9\]+\\\])?\$" [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    if {![llength $names]} {
+        error "pins: no port matches $pattern"
+    }
+    return [lsort -dictionary $names]
+}
+
+# The south row of banks starts where the west strip ends.
+set strip_east $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set strip_east [expr {min($strip_east, double([[$inst getBBox] xMin]) / $dbu)}]
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Clock corner
+# ------------------------------------------------------------------------------
+# The core clock and the four shift clocks enter beside the group muxes.
+set_io_pin_constraint -region bottom:2-30 -group -order \
+    -pin_names [ports_matching {clk|scan_clk0|scan_clk1|scan_clk2|scan_clk3}]
+
+# ------------------------------------------------------------------------------
+#  West edge: reset and audio streams
+# ------------------------------------------------------------------------------
+set audio_split [expr {round($die_height / 2.0)}]
+set_io_pin_constraint -region left:2-30 -pin_names [ports_matching rst_n]
+set_io_pin_constraint -region left:60-$audio_split \
+    -pin_names [ports_matching {ain_valid|ain_data|ain_ready}]
+set_io_pin_constraint -region left:$audio_split-[expr {round($die_height - 20.0)}] \
+    -pin_names [ports_matching {aout_valid|aout_data|aout_ready}]
+
+# ------------------------------------------------------------------------------
+#  South edge: test access and scan
+# ------------------------------------------------------------------------------
+set test_east [expr {round($strip_east - $flow_macro_halo - 5.0)}]
+set_io_pin_constraint -region bottom:40-$test_east \
+    -pin_names [ports_matching {jtag_tck|jtag_tms|jtag_tdi|jtag_trst_n|jtag_tdo|test_mode|scan_en|scan_in|scan_out}]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+
+write_db $build_dir/2_3_pins.odb

@@ -1,0 +1,384 @@
+# ==============================================================================
+#  check_floorplan.tcl  placed design against floorplan and scan targets
+# ==============================================================================
+# Run from the project root: openroad -exit -no_init scripts/check_floorplan.tcl
+# FLOW_BUILD names the build folder (default build/flow).
+
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set database  [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
+source flow/settings.tcl
+
+# ------------------------------------------------------------------------------
+#  Targets
+# ------------------------------------------------------------------------------
+set target_utilization 52.0
+set target_aspect      1.3
+set target_max_layer   Metal5
+set target_scan_cell   sg13g2_sdfrbp_1
+
+# The outline is rounded to whole sites (0.48 um) and rows (3.78 um), which
+# moves the utilization by under 0.05 points and the aspect by under 0.002.
+set utilization_tolerance 0.1
+set aspect_tolerance      0.005
+
+# Scan replacement adds 16.3 um2 a flip-flop and placement repair adds buffers
+# after the outline is fixed: about 0.7 points for 4,000 flip-flops and at
+# most 2.5 points for repair, so the placed figure may lie up to 3.5 points
+# above the target.
+set placed_growth_limit 3.5
+
+set failures 0
+proc item {ok name detail} {
+    global failures
+    puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+read_db $database
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set core_width  [um [expr {[$core xMax] - [$core xMin]}]]
+set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+set core_area   [expr {$core_width * $core_height}]
+
+# ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+set aspect [expr {$core_width / $core_height}]
+item [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect \
+    [format "%.4f (width %.2f um, height %.2f um)" $aspect $core_width $core_height]
+item [expr {[$core xMin] == 0 && [$core yMin] == 0}] core_origin \
+    [format "core from (%.2f, %.2f)" [um [$core xMin]] [um [$core yMin]]]
+item [expr {abs($flow_utilization - $target_utilization / 100.0) < 1e-9
+            && abs($flow_aspect - $target_aspect) < 1e-9}] settings_outline \
+    "flow_utilization $flow_utilization, flow_aspect $flow_aspect"
+
+# Netlist area as the floorplan stage measured it, after synthesis and the
+# removal of ABC's buffers; the core must hold it at the target.
+set record [open $build_dir/floorplan.txt]
+set netlist_area [dict get [read $record] cell_area_um2]
+close $record
+
+set cell_area  0.0
+set macro_area 0.0
+set memories {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend memories $inst
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match *decap* [$master getName]]
+              && ![string match *fill* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set netlist_utilization [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
+item [expr {abs($netlist_utilization - $target_utilization) <= $utilization_tolerance}] utilization_netlist \
+    [format "%.3f%% (netlist cells %.0f um2 and macros %.0f um2 over core %.0f um2)" $netlist_utilization $netlist_area $macro_area $core_area]
+
+set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+item [expr {$placed_utilization >= $target_utilization - $utilization_tolerance
+            && $placed_utilization <= $target_utilization + $placed_growth_limit}] utilization_placed \
+    [format "%.3f%% (cells %.0f um2, macros %.0f um2)" $placed_utilization $cell_area $macro_area]
+
+# ------------------------------------------------------------------------------
+#  Memories
+# ------------------------------------------------------------------------------
+proc memory {name} {
+    foreach inst $::memories {
+        if {[regexp "^${name}\[./\]u_ram\$" [$inst getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+# The edge of the outline on which a memory's signal pins lie.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMin] == [$box yMin]} { dict incr edges south }
+        if {[$pin yMax] == [$box yMax]} { dict incr edges north }
+        if {[$pin xMin] == [$box xMin]} { dict incr edges west }
+        if {[$pin xMax] == [$box xMax]} { dict incr edges east }
+    }
+    if {[dict size $edges] != 1} {
+        return "mixed"
+    }
+    return [lindex [dict keys $edges] 0]
+}
+
+item [expr {[llength $memories] == 10}] memory_count "[llength $memories] memories"
+
+set bank_boxes {}
+for {set k 0} {$k < 8} {incr k} {
+    set inst [memory u_bank$k]
+    if {$inst eq ""} {
+        item 0 u_bank$k "not found"
+        continue
+    }
+    set box [$inst getBBox]
+    lappend bank_boxes $box
+    set north [expr {$k < 4}]
+    set want_orient [expr {$north ? "R0" : "MX"}]
+    set want_edge   [expr {$north ? "south" : "north"}]
+    set flush [expr {$north ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+    set ok [expr {[$inst getOrient] eq $want_orient && [pin_edge $inst] eq $want_edge && $flush}]
+    item $ok u_bank$k [format "%s, pins %s, at (%.3f, %.3f)" [$inst getOrient] [pin_edge $inst] [um [$box xMin]] [um [$box yMin]]]
+}
+if {[llength $bank_boxes] == 8} {
+    set gaps {}
+    set ok 1
+    foreach row {{0 1 2 3} {4 5 6 7}} {
+        if {[[lindex $bank_boxes [lindex $row end]] xMax] != [$core xMax]} {
+            set ok 0
+        }
+        foreach west [lrange $row 0 2] east [lrange $row 1 3] {
+            set gap [um [expr {[[lindex $bank_boxes $east] xMin] - [[lindex $bank_boxes $west] xMax]}]]
+            lappend gaps [format %.3f $gap]
+            if {abs($gap - $flow_bank_gap) > 0.005} {
+                set ok 0
+            }
+        }
+    }
+    item $ok bank_rows "flush east, gaps $gaps um"
+}
+
+set coef  [memory u_coef]
+set state [memory u_state]
+if {$coef ne "" && $state ne ""} {
+    set band_south [[lindex $bank_boxes 4] yMax]
+    set band_north [[lindex $bank_boxes 0] yMin]
+    set coef_box  [$coef getBBox]
+    set state_box [$state getBBox]
+    set ok [expr {[pin_edge $coef] eq "south" && [pin_edge $state] eq "north"
+                  && [$state_box yMax] < [$coef_box yMin]
+                  && [$state_box yMin] > $band_south && [$coef_box yMax] < $band_north
+                  && [$coef_box xMin] + [$coef_box xMax] < [$core xMax]
+                  && [$state_box xMin] + [$state_box xMax] < [$core xMax]}]
+    item $ok band_memories [format "u_coef %s pins %s, u_state %s pins %s, facing channel %.1f um" \
+        [$coef getOrient] [pin_edge $coef] [$state getOrient] [pin_edge $state] [um [expr {[$coef_box yMin] - [$state_box yMax]}]]]
+}
+
+set faults 0
+foreach inst $memories {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+        || [$box xMin] % 5 != 0 || [$box yMin] % 5 != 0 || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        incr faults
+    }
+    foreach other $memories {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            incr faults
+        }
+    }
+}
+item [expr {$faults == 0}] memory_legality "$faults memories outside the core, off the 5 nm grid, unfixed or overlapping"
+
+# ------------------------------------------------------------------------------
+#  Keep-outs
+# ------------------------------------------------------------------------------
+set halo [expr {round($flow_macro_halo * $dbu)}]
+set intruders 0
+set rows_inside 0
+foreach inst $memories {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo + 1}]
+    set y0 [expr {[$box yMin] - $halo + 1}]
+    set x1 [expr {[$box xMax] + $halo - 1}]
+    set y1 [expr {[$box yMax] + $halo - 1}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $x1 && $x0 < [$row_box xMax] && [$row_box yMin] < $y1 && $y0 < [$row_box yMax]} {
+            incr rows_inside
+        }
+    }
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMin] < $x1 && $x0 < [$cell_box xMax] && [$cell_box yMin] < $y1 && $y0 < [$cell_box yMax]} {
+            incr intruders
+        }
+    }
+}
+item [expr {$intruders == 0 && $rows_inside == 0}] macro_halo \
+    "$flow_macro_halo um: $rows_inside rows and $intruders cells inside"
+
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend soft [$blockage getBBox]
+    }
+}
+set covered 0
+if {[llength $bank_boxes] == 8} {
+    foreach row {{0 1 2 3} {4 5 6 7}} {
+        foreach west [lrange $row 0 2] east [lrange $row 1 3] {
+            set gap_x0 [[lindex $bank_boxes $west] xMax]
+            set gap_x1 [[lindex $bank_boxes $east] xMin]
+            set gap_y0 [[lindex $bank_boxes $west] yMin]
+            set gap_y1 [[lindex $bank_boxes $west] yMax]
+            foreach box $soft {
+                if {[$box xMin] <= $gap_x0 && [$box xMax] >= $gap_x1 && [$box yMin] <= $gap_y0 && [$box yMax] >= $gap_y1} {
+                    incr covered
+                    break
+                }
+            }
+        }
+    }
+}
+item [expr {$covered == 6}] bank_gap_blockages "$covered of 6 gaps under soft blockages"
+item [expr {[llength $soft] >= 8}] trunk_corridors "[expr {[llength $soft] - $covered}] soft blockages besides the gaps"
+
+# ------------------------------------------------------------------------------
+#  Ports
+# ------------------------------------------------------------------------------
+proc port_side {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMax] == [$die yMax]} { return north }
+    return inside
+}
+
+set corner_reach [expr {round(50.0 * $dbu)}]
+set misplaced {}
+set high_pins {}
+set max_level [[$tech findLayer $target_max_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set side [port_side $bterm]
+    set box  [$bterm getBBox]
+    if {[regexp {^(clk|scan_clk[0-3])$} $name]} {
+        set ok [expr {$side in {west south} && [$box xMax] <= $corner_reach && [$box yMax] <= $corner_reach}]
+    } elseif {$name eq "rst_n"} {
+        set ok [expr {$side eq "west" && [$box yMax] <= 2 * $corner_reach}]
+    } elseif {[regexp {^(ain_|aout_)} $name]} {
+        set ok [expr {$side eq "west"}]
+    } elseif {[regexp {^(jtag_|test_mode$|scan_en$|scan_in|scan_out)} $name]} {
+        set ok [expr {$side eq "south"}]
+    } else {
+        set ok 0
+    }
+    if {!$ok} {
+        lappend misplaced "$name ($side)"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $max_level} {
+                lappend high_pins $name
+            }
+        }
+    }
+}
+item [expr {![llength $misplaced]}] port_sides "[llength [$block getBTerms]] ports, misplaced: [expr {[llength $misplaced] ? [join $misplaced {, }] : {none}}]"
+
+# ------------------------------------------------------------------------------
+#  Routing layers
+# ------------------------------------------------------------------------------
+set min_level [[$tech findLayer $flow_min_signal_layer] getRoutingLevel]
+set set_level [[$tech findLayer $flow_max_signal_layer] getRoutingLevel]
+item [expr {$min_level >= 1 && $set_level <= $max_level}] settings_layers \
+    "signal routing $flow_min_signal_layer to $flow_max_signal_layer"
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_level} {
+            incr high_wires
+        }
+    }
+}
+item [expr {![llength $high_pins] && $high_wires == 0}] signal_layers \
+    "[llength $high_pins] port pins and $high_wires wires above $target_max_layer"
+
+set supply_layers {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} {
+                dict incr supply_layers [[$shape getTechLayer] getName]
+            }
+        }
+    }
+}
+set layers [lsort [dict keys $supply_layers]]
+item [expr {$layers eq [lsort {Metal1 Metal5 TopMetal1 TopMetal2}]}] supply_layers "grid on $layers"
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+# Every register is a scan flip-flop except those clocked from jtag_tck.
+# Replacement gives sg13g2_sdfrbp_1, which repair may upsize to its _2.
+set tap_clock_nets [list [[$block findBTerm jtag_tck] getNet]]
+for {set index 0} {$index < [llength $tap_clock_nets]} {incr index} {
+    foreach iterm [[lindex $tap_clock_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend tap_clock_nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops 0
+set scan_types {}
+set tap_flops 0
+set plain_flops {}
+set loose_enables 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match *gcp* [$master getName]]} continue
+    if {[$master findMTerm SCE] ne "NULL"} {
+        incr scan_flops
+        dict incr scan_types [$master getName]
+        set enable [[$inst findITerm SCE] getNet]
+        if {$enable eq "NULL"} {
+            incr loose_enables
+        }
+        continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact $tap_clock_nets $clock] >= 0} {
+        incr tap_flops
+    } else {
+        lappend plain_flops [$inst getName]
+    }
+}
+item [expr {$flow_scan_cell eq $target_scan_cell}] settings_scan "scan cell $flow_scan_cell"
+item [expr {$scan_flops > 0 && [dict exists $scan_types $target_scan_cell] && ![llength $plain_flops] && $loose_enables == 0}] scan_replacement \
+    "$scan_flops scan ([join [lmap name [dict keys $scan_types] {string cat [dict get $scan_types $name] " " $name}] {, }]), $tap_flops plain on jtag_tck, [llength $plain_flops] other plain, $loose_enables without SCE"
+
+# ------------------------------------------------------------------------------
+#  Verdict
+# ------------------------------------------------------------------------------
+if {$failures > 0} {
+    puts "check_floorplan: $failures items failed"
+    exit 1
+}
+puts "check_floorplan: all items passed"
