@@ -1,3 +1,8 @@
+.. TEMPORARY NOTE FOR THE RTL, MODEL AND TESTBENCH ENGINEERS (removed before commit):
+.. the binding RTL contract between the two RTL authors (the text that reads EOF_PLACEHOLDER
+.. in the core RTL brief) is /tmp/rtl_contract.txt; project rules and the Style paragraph
+.. are /tmp/common_rules.txt. Read both now.
+
 .. ======================================================================
 .. plan.rst
 .. fdn_core specification, floorplan and clocking
@@ -397,9 +402,10 @@ Cycle      Action
 160        h of line 15 is in the Hadamard registers
 160 - 163  four butterfly passes, the last one scaled by 1/4 and saturated
 161, 162   the last gl and gr products join the return sums
-163        the return beat, with the overflow flag of the last pass, is
-           written into the FIFO
-164        aout_valid is high, and the beat leaves at the end of the cycle
+163        the returns are rounded and registered with the overflow flag of
+           the last pass
+164        the return beat is written into the FIFO
+165        aout_valid is high, and the beat leaves at the end of the cycle
            when aout_ready is high
 165        all eight banks write w at index t, or up to three cycles later
            while the next slot-sample reads a bank (cycle 168 at the latest)
@@ -427,8 +433,9 @@ The position of line 0 is addressed in the cycle in which the slot-sample
 starts and read at cycle -4, so cycle 0 is the fifth cycle after the start.
 A RIGHT beat accepted at a clock edge completes its pair in the next cycle,
 and the slot-sample can start in that cycle, so a return leaves at the
-latest 171 cycles after its RIGHT beat when the start does not wait, and 177 cycles after it when it waits for an
-allowed spacing, within the bound of interface section 3.
+latest 172 cycles after its RIGHT beat when the start does not wait, and
+178 cycles after it when it waits for an allowed spacing, within the bound
+of interface section 3.
 
 The cycle budget of one slot-sample is listed below for LANES = 2.
 

@@ -50,7 +50,17 @@ IR_BYPASS = 0xF
 
 IDCODE = 0x1FDC00A3
 MBIST_ALL = 0x7FE
+MBIST_STATE = 1 << 10
 FLAG_CHECK_ALL = 0x3
+FLAG_OPTIONAL = 0x4
+JTAG_IDLE = 5
+JTAG_BACKGROUND = 1 << 35
+JTAG_WAIT = 15
+
+# The request reaches the core about 190 cycles after the background
+# MBIST action starts, so offsets from 184 on span its arrival.
+MBIST_SWEEP = 10
+MBIST_CROSSING = 184
 
 FRAME_48K = 1792
 FRAME_96K = 896
@@ -226,12 +236,15 @@ class Run:
     def op(self, code, arg=0, data=0):
         self.stim.append((code << 56) | ((arg & 0xFFFF) << 40) | (data & ((1 << 40) - 1)))
 
-    def beat(self, slot, kind, payload):
+    # An optional return may be missing, and it is left out of the count.
+    def beat(self, slot, kind, payload, optional=False):
         data = pack_beat(slot, kind, payload)
         self.op(OP_BEAT, 0, data)
+        flags = FLAG_CHECK_ALL | (FLAG_OPTIONAL if optional else 0)
         for value in self.model.beat(data):
-            self.expected.append((self.sync << 88) | (FLAG_CHECK_ALL << 80) | value)
-            self.returns += 1
+            self.expected.append((self.sync << 88) | (flags << 80) | value)
+            if not optional:
+                self.returns += 1
 
     def idle(self, cycles):
         while cycles > 0:
@@ -287,12 +300,20 @@ class Run:
         if expect is not None:
             self.op(OP_JTAGEXP, length, expect & MASK32)
 
-    def jtag_mbist(self, control, status):
+    def jtag_idle(self, tck_cycles):
+        self.op(OP_JTAG, tck_cycles, JTAG_IDLE << 36)
+
+    def jtag_wait(self):
+        self.op(OP_JTAG, 0, JTAG_WAIT << 36)
+
+    def jtag_mbist(self, control, status, background=False):
         self.jtag_ir(IR_MBIST_CTRL)
         self.jtag_dr(12, control & ~1)
-        self.op(OP_JTAG, 0, (JTAG_MBIST << 36) | ((control | 1) & 0xFFF))
+        self.op(OP_JTAG, 0, (JTAG_MBIST << 36) | ((control | 1) & 0xFFF)
+                | (JTAG_BACKGROUND if background else 0))
         self.op(OP_JTAGEXP, 13, status)
-        self.model.mbist()
+        if not background:
+            self.model.mbist()
 
     # configuration
     def write_word(self, slot, addr, word, splits=None):
@@ -727,7 +748,8 @@ def mbist_intro(run):
 
 def run_mbist_pass():
     run = Run("mbist_pass", "IDCODE and BYPASS, MBIST of all ten memories after "
-              "traffic, then traffic from the cleared state", seed=10101)
+              "traffic, then traffic from the cleared state, then state RAM runs "
+              "with a RIGHT beat swept over the arrival of the request", seed=10101)
     presets = {slot: reverb_preset(run.rng, 0) for slot in range(8)}
     mbist_intro(run)
     configure(run, (0, 1), presets)
@@ -742,6 +764,29 @@ def run_mbist_pass():
     back_to_back(run, (0, 1), 1)
     configure(run, (0, 1), presets)
     back_to_back(run, (0, 1), 6)
+    run.checkpoint(2)
+
+    # Later runs, each with a RIGHT beat accepted as the request crosses
+    # into the core. Whether its slot-sample starts ahead of the run
+    # depends on the cycle, so its return is optional. The run must wait
+    # for a slot-sample that did start.
+    for offset in range(MBIST_SWEEP):
+        run.drain()
+        configure(run, (0,), presets)
+        back_to_back(run, (0,), 2)
+        run.drain()
+        left, right = run.next_audio(0)
+        run.beat(0, KIND_LEFT, left)
+        run.jtag_idle(1)
+        run.jtag_mbist(MBIST_STATE, 0x002, background=True)
+        run.idle(MBIST_CROSSING + offset)
+        run.beat(0, KIND_RIGHT, right, optional=True)
+        run.jtag_wait()
+        run.model.mbist()
+    run.checkpoint(3)
+
+    configure(run, (1,), presets)
+    back_to_back(run, (1,), 4)
     run.end()
     return run
 

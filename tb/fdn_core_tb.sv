@@ -34,8 +34,9 @@
 //   FF END       wait for every expected return, then finish
 //
 // Expected word, tests/cases/vectors/<test>.exp.hex, 96 bits
-//   [95:88] sync  [87:80] flags (0 overflow checked, 1 phase checked)
-//   [79:72] zero  [71:0] aout_data
+//   [95:88] sync  [87:80] flags (0 overflow checked, 1 phase checked,
+//   2 optional)  [79:72] zero  [71:0] aout_data
+//   An optional entry may be missing and is not counted by WAITRET or END.
 // ======================================================================
 
 `timescale 1ns/1ps
@@ -327,13 +328,17 @@ module fdn_core_tb;
   // Return checker
   // ====================================================================
 
+  function automatic bit return_matches(logic [71:0] beat, logic [95:0] entry);
+    logic [71:0] mask = {3'b111, entry[81], entry[80], 67'h7_FFFF_FFFF_FFFF_FFFF};
+    return (beat & mask) == (entry[71:0] & mask);
+  endfunction
+
   function automatic void check_return(logic [71:0] beat, int edge_number);
     int slot = int'(beat[71:69]);
     int index;
     int frame;
     int pair_number;
     int bound;
-    logic [71:0] mask;
     logic [71:0] want;
     logic [7:0] flags;
 
@@ -343,18 +348,25 @@ module fdn_core_tb;
     // per-slot order against the expected entries of the current sync
     while (slot_queue[slot].size() > 0 && expected[slot_queue[slot][0]][95:88] < current_sync)
       void'(slot_queue[slot].pop_front());
+
+    // optional entries that this return does not match were left out
+    while (slot_queue[slot].size() > 1 && expected[slot_queue[slot][0]][95:88] == current_sync
+           && expected[slot_queue[slot][0]][82]
+           && !return_matches(beat, expected[slot_queue[slot][0]]))
+      void'(slot_queue[slot].pop_front());
     if (slot_queue[slot].size() == 0 || expected[slot_queue[slot][0]][95:88] != current_sync) begin
       fail($sformatf("unexpected return %h of slot %0d", beat, slot));
     end else begin
       index = slot_queue[slot].pop_front();
       flags = expected[index][87:80];
       want = expected[index][71:0];
-      mask = {3'b111, flags[1], flags[0], 67'h7_FFFF_FFFF_FFFF_FFFF};
-      if ((beat & mask) != (want & mask))
+      if (!return_matches(beat, expected[index]))
         fail($sformatf("return %0d of slot %0d is %h, expected %h (entry %0d)",
                        matched_current, slot, beat, want, index));
-      matched_current++;
-      remaining_current--;
+      if (!flags[2]) begin
+        matched_current++;
+        remaining_current--;
+      end
     end
 
     // pairs and returns leave in the same order
@@ -964,7 +976,7 @@ module fdn_core_tb;
           matched_current = 0;
           remaining_current = 0;
           for (int index = 0; index < expected_count; index++)
-            if (expected[index][95:88] == current_sync)
+            if (expected[index][95:88] == current_sync && !expected[index][82])
               remaining_current++;
         end
         8'h07: begin
@@ -1046,10 +1058,12 @@ module fdn_core_tb;
     for (int index = 0; index < expected_count; index++) begin
       sync = int'(expected[index][95:88]);
       slot_queue[expected[index][71:69]].push_back(index);
-      for (int higher = sync + 1; higher < 256; higher++)
-        below_sync[higher]++;
-      if (sync == 0)
-        remaining_current++;
+      if (!expected[index][82]) begin
+        for (int higher = sync + 1; higher < 256; higher++)
+          below_sync[higher]++;
+        if (sync == 0)
+          remaining_current++;
+      end
       if (expected[index][79:72] != 0 || expected[index][66:64] != 0)
         fail($sformatf("expected entry %0d has nonzero reserved bits", index));
     end

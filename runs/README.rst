@@ -1,0 +1,24 @@
+.. ======================================================================
+.. README.rst
+.. Run table of the fdn_core implementation
+.. ======================================================================
+
+=============
+fdn_core Runs
+=============
+
+Each run that decided something has a record beside this table. Timing is
+at the slow corner in func mode with ideal clocks, and hold is before hold
+repair, unless the record says otherwise. Cell area is the standard-cell
+area of the netlist after the ABC buffers are removed.
+
+The runs are listed below.
+
+===  ==============  ====================  ========  ========  =========  ========  ===  ===============  ===================
+No.  RTL             Stage                 WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (mm2)  Record
+===  ==============  ====================  ========  ========  =========  ========  ===  ===============  ===================
+1    before ca0c75e  synthesis, LANES = 3                                                1.023            synthesis_lanes.rst
+2    cdccd1a         synthesis, LANES = 2                                                0.886            synthesis_lanes.rst
+3    ca0c75e         placement (run C)     -1.969    -18.3     -0.585     0              0.886            placement.rst
+4    cdccd1a         placement (run E)     -0.452    -4.2      -0.621     0              0.886            placement.rst
+===  ==============  ====================  ========  ========  =========  ========  ===  ===============  ===================
