@@ -45,10 +45,17 @@ include flow/flow.mk
 early: place
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb
 
+.PHONY: chains-check scan-shift
+chains-check: place
+	$(FLOW_OPENROAD) scripts/check_chains.tcl
+
+scan-shift: place
+	scripts/scan_shift.sh
+
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check mutants xcheck place early floorplan-check
+ci: model-test vectors-check mutants xcheck place early floorplan-check chains-check scan-shift
 
 signoff:
 	signoff run $(CONFIG)

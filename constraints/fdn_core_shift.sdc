@@ -25,30 +25,27 @@ set core_clocks {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The memories must not be accessed while the chains shift, so their enables
-# are held off at the macro pins.
-set memory_enables [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_MEN"]
-set_case_analysis 0 $memory_enables
+# The memories are not accessed while the chains shift: scan_en closes
+# their clock gates, which the case analysis above already holds.
 
 source [file join [file dirname [info script]] fdn_core_common.sdc]
 
 # ------------------------------------------------------------------------------
 #  scan_clk0 to scan_clk3: scan ports
 # ------------------------------------------------------------------------------
-# Chains 4g to 4g+3 lie in shift group g.
-for {set group 0} {$group < 4} {incr group} {
-    set group_outside [at_mean_arrival scan_clk$group]
-    set chains {}
-    for {set chain [expr {4 * $group}]} {$chain < 4 * $group + 4} {incr chain} {
-        lappend chains $chain
-    }
-    set chain_inputs  [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
-    set chain_outputs [get_ports [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
+# Shift group of each chain from scan_in[0] on, as stitched after placement.
+# Every group holds a whole number of chains of about 427 flip-flops.
+set chain_groups {0 0 0 0 0 1 2 3 3 3 3 3 3 3 3 3}
 
-    set_input_delay  {*}$group_outside -max 16.0 $chain_inputs
-    set_input_delay  {*}$group_outside -min  0.0 $chain_inputs
-    set_output_delay {*}$group_outside -max 16.0 $chain_outputs
-    set_output_delay {*}$group_outside -min  0.0 $chain_outputs
+for {set chain 0} {$chain < 16} {incr chain} {
+    set chain_outside [at_mean_arrival scan_clk[lindex $chain_groups $chain]]
+    set chain_input  [get_ports "scan_in\[$chain\]"]
+    set chain_output [get_ports "scan_out\[$chain\]"]
+
+    set_input_delay  {*}$chain_outside -max 16.0 $chain_input
+    set_input_delay  {*}$chain_outside -min  0.0 $chain_input
+    set_output_delay {*}$chain_outside -max 16.0 $chain_output
+    set_output_delay {*}$chain_outside -min  0.0 $chain_output
 }
 
 # ------------------------------------------------------------------------------

@@ -509,12 +509,25 @@ bist     clk 11.625 ns, jtag_tck        0          0        MBIST enable at 1
 There are sixteen chains, scan_in[i] to scan_out[i], balanced within 5% in
 length, each inside one shift group. Chain length is the flip-flop count
 divided by sixteen, and group borders follow flip-flop count, with the
-floorplan regions as a guide: group 0 holds the lanes and the Hadamard,
-group 1 the north bank interfaces, group 2 the south bank interfaces and
-group 3 the address unit, scheduler, streams, RAM wrappers and MBIST. Border
-logic such as the RAM wrappers moves between neighbouring groups to balance
-them. Flip-flops are stitched by placement after global placement, and no
-chain ends on a synchronizer's first stage.
+floorplan regions as a guide. The state RAM wrapper and the two west bank
+interfaces were moved across group borders so that every group holds a
+whole number of chains. The groups are listed below, with the counts of
+the placed design at LANES = 2.
+
+=====  ===============================================  ==========  ======
+Group  Units                                            Flip-flops  Chains
+=====  ===============================================  ==========  ======
+0      lanes, Hadamard, state RAM wrapper               2,159       0-4
+1      bank interfaces 1 to 3                           429         5
+2      bank interfaces 5 to 7                           429         6
+3      address unit, scheduler, ain_rx, out_tx, MBIST,  3,817       7-15
+       coefficient RAM wrapper, bank interfaces 0, 4
+=====  ===============================================  ==========  ======
+
+Flip-flops are stitched by placement after global placement. Synchronizer
+stages stay together and away from the chain ends, so no chain ends on a
+synchronizer's first stage. The macro clock gates close while scan_en is
+high, so the memories are not accessed during shift.
 
 The scan flip-flop (sg13g2_sdfrbp_1) and clock gate check setup on D and
 GATE whatever the scan enable, so functional paths between groups are timed

@@ -110,7 +110,11 @@ place: $(FLOW_BUILD)/3_place.odb
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_5_pdn.odb $(FLOW_STAMPS)/global_place.sha
 	$(call flow_stage,global_place)
 
-$(FLOW_BUILD)/3_2_repair.odb: $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_STAMPS)/repair.sha
+# Scan chains by placement, before repair buffers them
+$(FLOW_BUILD)/3_1_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_STAMPS)/scan_stitch.sha
+	$(call flow_stage,scan_stitch)
+
+$(FLOW_BUILD)/3_2_repair.odb: $(FLOW_BUILD)/3_1_scan_stitch.odb $(FLOW_STAMPS)/repair.sha
 	$(call flow_stage,repair)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_2_repair.odb $(FLOW_STAMPS)/detail_place.sha

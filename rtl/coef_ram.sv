@@ -101,10 +101,12 @@ module coef_ram (
   // Macro
   // ====================================================================
 
+  // The macro clock stops while the chains shift, because its enable
+  // registers hold shift data then.
   clk_gate u_ram_gate (
     .clk     (clk),
-    .enable  (men_q | bist_men | bist_hold),
-    .scan_en (scan_en),
+    .enable  ((men_q | bist_men | bist_hold) & ~scan_en),
+    .scan_en (1'b0),
     .gclk    (ram_clk)
   );
 

@@ -37,8 +37,10 @@ module fdn_core #(
   // Clocks and reset
   // ====================================================================
 
-  // Group 0: lanes and Hadamard. Group 1: banks 0-3. Group 2: banks 4-7.
-  // Group 3: address unit, scheduler, streams, RAMs, MBIST.
+  // Group 0: lanes, Hadamard, state RAM. Group 1: banks 1-3. Group 2: banks
+  // 5-7. Group 3: address unit, scheduler, streams, coefficient RAM, MBIST,
+  // banks 0 and 4. The borders are set by flip-flop count, so that every
+  // group holds a whole number of equal scan chains.
   logic [3:0] clk_grp;
   logic [3:0] scan_clk;
   logic       shift;
@@ -352,7 +354,7 @@ module fdn_core #(
   end
 
   state_ram u_state (
-    .clk           (clk_grp[3]),
+    .clk           (clk_grp[0]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -383,7 +385,7 @@ module fdn_core #(
   end
 
   delay_bank u_bank0 (
-    .clk           (clk_grp[1]),
+    .clk           (clk_grp[3]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
@@ -463,7 +465,7 @@ module fdn_core #(
   );
 
   delay_bank u_bank4 (
-    .clk           (clk_grp[2]),
+    .clk           (clk_grp[3]),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),

@@ -32,15 +32,46 @@ module out_tx (
   // Return sums, exact
   // ====================================================================
 
+  // The lane products cross the band to the sums in a cycle of their own,
+  // and the push is delayed with them so that it still follows the last sum.
+  logic signed [47:0] product_q;
+  logic               sum_left_q;
+  logic               sum_right_q;
+  logic               sum_first_q;
+  logic               push_in_q;
+  logic [2:0]         push_slot_in_q;
+  logic               push_phase_in_q;
+  logic               push_clipped_in_q;
+
+  always_ff @(posedge clk) begin
+    product_q         <= product;
+    sum_first_q       <= sum_first;
+    push_slot_in_q    <= push_slot;
+    push_phase_in_q   <= push_phase;
+    push_clipped_in_q <= push_clipped;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_left_q  <= 1'b0;
+      sum_right_q <= 1'b0;
+      push_in_q   <= 1'b0;
+    end else begin
+      sum_left_q  <= sum_left;
+      sum_right_q <= sum_right;
+      push_in_q   <= push;
+    end
+  end
+
   logic signed [52:0] left_q;
   logic signed [52:0] right_q;
 
   always_ff @(posedge clk) begin
-    if (sum_left) begin
-      left_q <= sum_first ? 53'(product) : left_q + 53'(product);
+    if (sum_left_q) begin
+      left_q <= sum_first_q ? 53'(product_q) : left_q + 53'(product_q);
     end
-    if (sum_right) begin
-      right_q <= sum_first ? 53'(product) : right_q + 53'(product);
+    if (sum_right_q) begin
+      right_q <= sum_first_q ? 53'(product_q) : right_q + 53'(product_q);
     end
   end
 
@@ -72,16 +103,16 @@ module out_tx (
   always_ff @(posedge clk) begin
     left_round_q   <= round_return(left_q);
     right_round_q  <= round_return(right_q);
-    push_slot_q    <= push_slot;
-    push_phase_q   <= push_phase;
-    push_clipped_q <= push_clipped;
+    push_slot_q    <= push_slot_in_q;
+    push_phase_q   <= push_phase_in_q;
+    push_clipped_q <= push_clipped_in_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_q <= 1'b0;
     end else begin
-      push_q <= push;
+      push_q <= push_in_q;
     end
   end
 

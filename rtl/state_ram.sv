@@ -69,17 +69,19 @@ module state_ram (
   // Macro, port A reads and port B writes
   // ====================================================================
 
+  // The macro clock stops while the chains shift, because its enable
+  // registers hold shift data then.
   clk_gate u_a_gate (
     .clk     (clk),
-    .enable  (a_men_q | bist_men | bist_hold),
-    .scan_en (scan_en),
+    .enable  ((a_men_q | bist_men | bist_hold) & ~scan_en),
+    .scan_en (1'b0),
     .gclk    (a_clk)
   );
 
   clk_gate u_b_gate (
     .clk     (clk),
-    .enable  (b_men_q | bist_hold),
-    .scan_en (scan_en),
+    .enable  ((b_men_q | bist_hold) & ~scan_en),
+    .scan_en (1'b0),
     .gclk    (b_clk)
   );
 

@@ -41,3 +41,29 @@ sdc  = ["constraints/fdn_core_capture.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/fdn_core_bist.sdc"]
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# Scan chains are stitched after global placement; the RTL ties scan_out low.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after global placement"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+# The grid is fed only at the chip's TopMetal2 taps, three per rail on the
+# south edge and three on the north edge (written by the grid stage).
+[power]
+mode     = "func"
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 609.360, 12.000], ["TopMetal2", 1828.080, 12.000], ["TopMetal2", 3046.800, 12.000], ["TopMetal2", 609.360, 2774.320], ["TopMetal2", 1828.080, 2774.320], ["TopMetal2", 3046.800, 2774.320]]
+sources.VSS = [["TopMetal2", 609.360, 38.000], ["TopMetal2", 1828.080, 38.000], ["TopMetal2", 3046.800, 38.000], ["TopMetal2", 609.360, 2800.320], ["TopMetal2", 1828.080, 2800.320], ["TopMetal2", 3046.800, 2800.320]]

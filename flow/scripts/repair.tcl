@@ -3,7 +3,7 @@
 # ==============================================================================
 source flow/scripts/load.tcl
 
-read_stage $build_dir/3_1_global_place.odb
+read_stage $build_dir/3_1_scan_stitch.odb
 set_layer_parasitics
 set_signal_layers
 

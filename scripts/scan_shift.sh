@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ======================================================================
+# scan_shift.sh
+# Scan shift simulation of the stitched netlist
+# ======================================================================
+# Usage: scripts/scan_shift.sh [NETLIST]
+# Without NETLIST the netlist is written from $FLOW_BUILD/3_place.odb.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build_dir="${FLOW_BUILD:-build/flow}"
+work=build/scan_shift
+chains="$build_dir/scan_chains.txt"
+threads="${FLOW_THREADS:-6}"
+liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+fail() { echo "SCAN SHIFT FAIL: $*"; exit 1; }
+
+mkdir -p "$work"
+[ -f "$chains" ] || fail "chain report $chains not found"
+[ -f "$liberty" ] || fail "kit Liberty $liberty not found"
+
+# Netlist
+if [ $# -ge 1 ]; then
+    netlist="$1"
+    [ -f "$netlist" ] || fail "netlist $netlist not found"
+else
+    database="$build_dir/3_place.odb"
+    [ -f "$database" ] || fail "database $database not found"
+    netlist="$work/fdn_core_scan.v"
+    echo "read_db $database; write_verilog $netlist" > "$work/write_netlist.tcl"
+    openroad -exit -no_init -no_splash -threads "$threads" "$work/write_netlist.tcl" \
+        > "$work/write_netlist.log" 2>&1 || { tail "$work/write_netlist.log"; fail "write_verilog"; }
+fi
+
+# Cell models from the kit's Liberty, without timing. The clock gate has
+# none there and comes from the testbench's folder.
+yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
+    > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; fail "cell models"; }
+
+verilator --binary --timing -j "$threads" --top-module scan_shift_tb \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH \
+    --timescale 1ns/1ps -CFLAGS -O1 --Mdir "$work/obj" -o scan_shift \
+    tests/scan_shift/scan_shift_tb.sv tests/scan_shift/sg13g2_slgcp_1.v \
+    tests/scan_shift/sram_stubs.v "$work/cells.v" "$netlist" \
+    > "$work/compile.log" 2>&1 || { tail -30 "$work/compile.log"; fail "compile"; }
+
+start=$(date +%s)
+timeout 1800 "$work/obj/scan_shift" +chains="$chains" +verilator+rand+reset+2 +verilator+seed+1 \
+    > "$work/run.log" 2>&1 || true
+echo "scan_shift: run took $(( $(date +%s) - start )) s" >> "$work/run.log"
+cat "$work/run.log"
+grep -q "^SCAN SHIFT PASS" "$work/run.log" || fail "see $work/run.log"
