@@ -32,14 +32,14 @@ R2   32-bit Hadamard registers wrap. With f0   high      39-bit registers hold t
                                                          Input terms are added before the
                                                          passes.
 R3   Functional paths between scan groups are  medium    Shift constraints carry a setup         shift-mode timing at slow and
-     timed in shift mode in 2.5 to 7.5 ns,               multicycle of 2 and a hold multicycle   fast, scan shift simulation
-     because the scan flip-flop and the clock            of 1 for each forward pair of shift     through every chain
-     gate check D and GATE whatever the scan             clocks, with the reason beside them.
+     timed in shift mode in 2.5 to 7.5 ns,               multicycle of 2 and a hold multicycle   fast (not run yet);
+     because the scan flip-flop and the clock            of 1 for each forward pair of shift     scan_shift.sh through every
+     gate check D and GATE whatever the scan             clocks, with the reason beside them.    chain (passes)
      enable, so 11 ns paths fail by up to 7
      ns.
-R4   Scan groups drawn by floorplan region     medium    Chain length is the flip-flop count     chain-balance check on the
-     cannot give sixteen chains within 5%.               over 16, and group borders follow       stitched netlist
-                                                         flip-flop count.
+R4   Scan groups drawn by floorplan region     medium    Chain length is the flip-flop count     check_chains.tcl on the
+     cannot give sixteen chains within 5%.               over 16, and group borders follow       stitched database (passes,
+                                                         flip-flop count.                        lengths 429 to 432)
 R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     stagger measurement on the
      adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     routed database, slow and
      the 2.0 ns stagger floor.                                                                   fast, shift mode
@@ -73,9 +73,9 @@ R11  A third lane chosen by cell count alone   medium    LANES stays 2 or 3 by c
 A second reading of the plan found the cases below. Each held for the plan
 and is fixed in the specification.
 
-===  ========================================  ========  ======================================  ============================
+===  ========================================  ========  ======================================  =============================
 No.  Failing case                              Severity  Fix                                     Covered by
-===  ========================================  ========  ======================================  ============================
+===  ========================================  ========  ======================================  =============================
 S1   Samples for a disabled slot fill its      high      Samples for a disabled slot are         bench:enable_rate
      pair and pending word, and the next                 accepted and dropped. Disabling
      RIGHT holds the stream for good,                    empties the pair and pending word.
@@ -90,13 +90,13 @@ S3   A preset of 128 coefficient words loaded  medium    A configuration beat is
      16 free coefficient cycles of each slot-
      sample take it, so later writes are
      lost.
-S4   Scan capture loads the unknown macro      medium    The read capture registers take their   rule in the specification,
-     outputs into the 608 read capture                   scan input at the capture edge too,     section 8; scan capture
-     registers.                                          since test_mode alone drives their      simulation after scan
-                                                         scan enable.                            insertion
+S4   Scan capture loads the unknown macro      medium    The read capture registers take SCE     check_chains.tcl
+     outputs into the 608 read capture                   from test_mode, so they load their      capture_enable item (passes);
+     registers.                                          scan input at the capture edge too.     scan capture simulation (not
+                                                                                                 run yet)
 S5   A return stream held for 2,000 cycles     medium    A slot-sample starts only with a free   bench:backpressure
      fills the eight-entry FIFO, and the next            return FIFO entry, counting those
      slot-sample's return has no entry.                  running.
 S6   The plan does not say how L and R form    medium    x = (L + R) >>> 1, formed once per      bench:workload and every run
      the single input sample.                            slot-sample.                            against the reference model
-===  ========================================  ========  ======================================  ============================
+===  ========================================  ========  ======================================  =============================

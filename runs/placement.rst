@@ -78,3 +78,34 @@ Macro Metal4 to Metal5 connection removed    PSM-0039 unconnected VDD! and VDDAR
 u_bank1 flipped, ain_valid on south edge     check_floorplan: 4 items failed
 Reset of the FIFO count removed              reset_xcheck: 2,600 unknown cycles
 ===========================================  ==================================
+
+5. After Scan Stitching
+=======================
+
+The stitched runs placed the netlist with sixteen chains, and the return
+sums take the lane products through a register of their own in out_tx. The
+runs are listed below, at the slow corner in func mode with ideal clocks.
+
+=====  ====================================  =======  ========  ========
+Run    RTL and flow                          Threads  WNS (ns)  TNS (ns)
+=====  ====================================  =======  ========  ========
+D2     before out_tx input registers         6        -1.822    -24.2
+F      out_tx input registers                4        -0.232    -1.6
+G      59e242c (macro gates off in shift)    8        -0.593    -4.1
+H      G with set_max_transition 2.0 ns      8        -0.657    -8.8
+=====  ====================================  =======  ========  ========
+
+Run D2 failed on the path from u_slot_sched.sum_lane into the 53-bit return
+sums, where an a221oi_1 drove 111 fF at 2.18 ns slew. The register stage of
+run F fixed it. Between F and G only the enables of the four macro clock
+gates changed, and the worst path moved to u_coef.rd_q into u_state.b_din_q,
+in which a nor2b_1 and an a21oi_2 drive a long wire at 5.4 and 7.1 ns of
+slew. Those slews lie inside the kit's limits, so repair left them.
+
+Run H held data slews to 2.0 ns to remove that path. The path was fixed,
+but another from the scheduler's tap select into a lane operand register
+came out at -0.657 ns, so the change was dropped. The spread of about 0.4
+ns between runs F, G and H comes from placement alone and is the margin
+that the remaining paths need. They are lane operand and multiplier paths,
+the coefficient RAM data input (macro setup) and the modulator, each
+between -0.2 and -0.6 ns.
