@@ -126,6 +126,76 @@ congestion: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/congestion.sha
 	$(call flow_stage,congestion)
 
 # ------------------------------------------------------------------------------
+#  Clock tree: tree, then repair on the propagated clocks
+# ------------------------------------------------------------------------------
+FLOW_CLOCKED_STAMPS = $(addprefix $(FLOW_STAMPS)/,cts.sha cts_repair.sha global_route.sha final.sha)
+
+$(FLOW_CLOCKED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
+	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
+
+.PHONY: cts
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(call flow_stage,cts)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_STAMPS)/cts_repair.sha
+	$(call flow_stage,cts_repair)
+
+# Insertion, skew, group spread and memory clock lead at the slow corner.
+.PHONY: clock-report
+clock-report: $(FLOW_BUILD)/4_cts.odb
+	CLOCK_ODB=$(FLOW_BUILD)/4_cts.odb $(FLOW_OPENROAD) scripts/clock_report.tcl
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+.PHONY: route
+route: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/global_route.sha
+	$(call flow_stage,global_route)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
+	$(call flow_stage,detail_route)
+
+# ------------------------------------------------------------------------------
+#  Final database and GDS
+# ------------------------------------------------------------------------------
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_SRAMS    = RM_IHPSG13_1P_2048x64_c2_bm_bist \
+                RM_IHPSG13_1P_1024x64_c2_bm_bist \
+                RM_IHPSG13_2P_1024x32_c2_bm_bist
+FLOW_LEFS     = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+                $(foreach m,$(FLOW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+FLOW_GDS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                $(foreach m,$(FLOW_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+
+.PHONY: final
+final: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(call flow_stage,final)
+
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written beside the DEF. Streamed from elsewhere, the GDS loses its vias.
+# The memories' LEFs name bit-cell kit cells that their GDS leaves empty.
+FLOW_EMPTY_CELLS = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(FLOW_BUILD)/klayout.lyt \
+	    --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(FLOW_BUILD)) \
+	    --map-files $(FLOW_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(FLOW_EMPTY_CELLS)' /usr/bin/time -f "gds: %e s" -o $(FLOW_BUILD)/logs/gds.time \
+	    klayout -zz -rd design_name=fdn_core -rd in_def=$(FLOW_BUILD)/6_final.def \
+	    -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1)
+	@cat $(FLOW_BUILD)/logs/gds.time
+
+# ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
 .PHONY: floorplan-check

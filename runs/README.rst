@@ -14,11 +14,16 @@ area of the netlist after the ABC buffers are removed.
 
 The runs are listed below.
 
-===  ==============  ====================  ========  ========  =========  ========  ===  ===============  ===================
-No.  RTL             Stage                 WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (mm2)  Record
-===  ==============  ====================  ========  ========  =========  ========  ===  ===============  ===================
-1    before ca0c75e  synthesis, LANES = 3                                                1.023            synthesis_lanes.rst
-2    cdccd1a         synthesis, LANES = 2                                                0.886            synthesis_lanes.rst
-3    ca0c75e         placement (run C)     -1.969    -18.3     -0.585     0              0.886            placement.rst
-4    cdccd1a         placement (run E)     -0.452    -4.2      -0.621     0              0.886            placement.rst
-===  ==============  ====================  ========  ========  =========  ========  ===  ===============  ===================
+===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
+No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cell area (mm2)  Record
+===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
+1    before ca0c75e  synthesis, LANES = 3                                                     1.023            synthesis_lanes.rst
+2    cdccd1a         synthesis, LANES = 2                                                     0.886            synthesis_lanes.rst
+3    ca0c75e         placement (run C)          -1.969    -18.3     -0.585     0              0.886            placement.rst
+4    cdccd1a         placement (run E)          -0.452    -4.2      -0.621     0              0.886            placement.rst
+5    before 59e242c  placement, stitched (F)    -0.232    -1.6      -0.569                                     placement.rst
+6    59e242c         placement, stitched (G)    -0.593    -4.1      -0.615                                     placement.rst
+7    59e242c         placement, slew limit (H)  -0.657    -8.8      -0.615                                     placement.rst
+8    before 59e242c  trial clock tree                                                                          scan_and_trial_tree.rst
+9    before 59e242c  routed, extracted          +1.070    0         -0.558     0         1                     first_route.rst
+===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================

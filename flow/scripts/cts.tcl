@@ -1,0 +1,515 @@
+# ==============================================================================
+#  cts.tcl  functional clock tree on the placed design
+# ==============================================================================
+source flow/scripts/load.tcl
+
+read_stage $build_dir/3_place.odb
+set_layer_parasitics
+set_signal_layers
+
+set ::clock_tree_built 0
+read_constraints
+
+# ------------------------------------------------------------------------------
+#  Clock wires
+# ------------------------------------------------------------------------------
+# Trunks are routed on Metal4 and Metal5 only, so the tree is sized with
+# Metal5's resistance in place of the platform's clock average, which is
+# about 3.6 times higher.
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $flow_min_signal_layer-$flow_max_signal_layer -clock Metal4-Metal5
+
+create_ndr -name clock_trunk \
+    -width   "$flow_min_signal_layer:$flow_max_signal_layer *2" \
+    -spacing "$flow_min_signal_layer:$flow_max_signal_layer *2"
+
+# ------------------------------------------------------------------------------
+#  Group muxes
+# ------------------------------------------------------------------------------
+# mux2_1 drives the root buffer of a group with a 0.6 ns slew.
+set block [ord::get_db_block]
+set muxes {}
+for {set group 0} {$group < 4} {incr group} {
+    set mux [$block findInst "g_clk\\\[$group\\\].u_clk_mux.u_mux"]
+    if {$mux eq "NULL"} {
+        error "cts: group mux $group not found"
+    }
+    $mux swapMaster [[ord::get_db] findMaster sg13g2_mux2_2]
+    lappend muxes $mux
+    lappend mux_locations [$mux getLocation]
+}
+
+# ------------------------------------------------------------------------------
+#  Tree walks and edits
+# ------------------------------------------------------------------------------
+# Registers, memory clock pins and clock gates below a clock net.
+proc clock_sinks {root} {
+    set registers {}
+    set memories  {}
+    set gates     {}
+    set pending   [list $root]
+    set visited   [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master]} {
+                if {[$iterm getMTerm] ne [[$inst getMaster] findMTerm [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]} continue
+                if {$master eq "sg13g2_slgcp_1"} {
+                    lappend gates $inst
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$inst getMaster] isBlock]} {
+                lappend memories $iterm
+            } elseif {[[$inst getMaster] isSequential]} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return [list $registers $memories $gates]
+}
+
+proc arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# Nets of a tree from its root down through buffers.
+proc tree_nets {root} {
+    set nets    {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+    return $nets
+}
+
+# A buffer between a clock net and one of its loads, placed on the load.
+proc insert_clock_buffer {load name {master sg13g2_buf_16}} {
+    set block  [ord::get_db_block]
+    set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$load getNet]
+    [$inst findITerm X] connect $net
+    $load disconnect
+    $load connect $net
+    $inst setLocation {*}[[$load getInst] getLocation]
+    $inst setPlacementStatus PLACED
+}
+
+# Buffers left with an empty output net go with it. The tree builder's
+# dummy loads, whose output is unconnected, stay.
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm X] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+# ------------------------------------------------------------------------------
+#  Tree
+# ------------------------------------------------------------------------------
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most 8 sinks. The rule is assigned to the trunks below, after the tree, because repair
+# after a tree built with its own rules stops with ODB-0445.
+set cluster_size    8
+set buffer_distance 400
+
+clock_tree_synthesis \
+    -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable \
+    -sink_clustering_size $cluster_size \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers $buffer_distance \
+    -balance_levels \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+#  Clock corner and trunks
+# ------------------------------------------------------------------------------
+# The tree builder moves the four muxes to the middle of their trees and
+# adds an H-tree from the clk pin out to them, about 0.9 ns on top of the
+# wire. The muxes go back beside the clock pins, which drive them directly,
+# and each group's trunk runs from its mux north along the west corridor
+# and east along the middle channel to its tree, buffered every
+# buffer_distance.
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+foreach mux $muxes location $mux_locations {
+    $mux setLocation {*}$location
+    set input [$mux findITerm A0]
+    $input disconnect
+    $input connect $clock_net
+}
+puts "cts: [remove_idle_buffers] buffers removed between clk and the group muxes"
+
+set state_box [[$block findInst u_state.u_ram] getBBox]
+set coef_box  [[$block findInst u_coef.u_ram] getBBox]
+set south_row [[$block findInst u_bank4.u_ram] getBBox]
+set trunk_x     [expr {[$south_row xMin] / 2}]
+set band_middle [expr {([$state_box yMax] + [$coef_box yMin]) / 2}]
+set step        [expr {round($buffer_distance * $dbu)}]
+
+foreach mux $muxes {
+    set root [[$mux findITerm X] getNet]
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set end_x 0
+    set end_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr end_x $x
+        incr end_y $y
+    }
+    set end_x [expr {$end_x / [llength $loads]}]
+    set end_y [expr {$end_y / [llength $loads]}]
+    lassign [$mux getLocation] start_x start_y
+
+    # Corridor path: north, then east, then to the tree
+    set corners [list [list $start_x $start_y] [list $trunk_x $start_y] [list $trunk_x $band_middle] \
+                      [list $end_x $band_middle] [list $end_x $end_y]]
+    set points {}
+    set travelled 0
+    set next $step
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$length > 0 && $next <= $travelled + $length} {
+            set fraction [expr {double($next - $travelled) / $length}]
+            lappend points [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+            incr next $step
+        }
+        incr travelled $length
+    }
+    if {[llength $points] && $travelled - ($next - $step) < $step / 2} {
+        set points [lrange $points 0 end-1]
+    }
+
+    # Chain from the mux to the tree's root net
+    set group [regsub -all {[^0-9]} [$mux getName] ""]
+    set driver [$mux findITerm X]
+    $driver disconnect
+    set net [odb::dbNet_create $block clock_trunk_${group}_0]
+    $net setSigType CLOCK
+    $driver connect $net
+    set index 0
+    foreach point $points {
+        incr index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_trunk_buffer_${group}_$index]
+        [$buffer findITerm A] connect $net
+        if {$index == [llength $points]} {
+            set net $root
+        } else {
+            set net [odb::dbNet_create $block clock_trunk_${group}_$index]
+            $net setSigType CLOCK
+        }
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}$point
+        $buffer setPlacementStatus PLACED
+    }
+    if {![llength $points]} {
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        odb::dbNet_destroy $root
+    }
+    puts [format "cts: group %s trunk %.0f um, %d buffers" $group [expr {double($travelled) / $dbu}] [llength $points]]
+}
+
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+foreach mux $muxes {
+    puts [format "cts: %s input at %.3f ns" [$mux getName] [arrival [$mux findITerm A0]]]
+}
+
+foreach mux $muxes {
+    lassign [clock_sinks [[$mux findITerm X] getNet]] registers memories gates
+    puts [format "cts: %s %d registers, %d memory clock pins, %d gates" [$mux getName] [llength $registers] [llength $memories] [llength $gates]]
+}
+
+# ------------------------------------------------------------------------------
+#  Late leaves
+# ------------------------------------------------------------------------------
+# A few registers lie far from the rest of their group, and the tree reaches
+# them over leaf wires of up to a millimetre, 0.4 ns late. A leaf buffer whose
+# registers arrive more than late_limit after the group mean is moved to the
+# nearest upper net of its tree that arrives up to 0.15 ns ahead of the time
+# wanted.
+set late_limit 0.12
+set moved 0
+foreach mux $muxes {
+    set root [[$mux findITerm X] getNet]
+    set registers [lindex [clock_sinks $root] 0]
+    set group_mean [mean_arrival $registers]
+
+    set leaves [dict create]
+    foreach iterm $registers {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend leaves [[$driver getInst] getName] $iterm
+    }
+
+    set candidates {}
+    foreach net [tree_nets $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > 7} continue
+        if {![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isSequential]} {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            lappend candidates [list $net {*}[[$driver getInst] getLocation] [arrival $driver]]
+        }
+    }
+
+    dict for {name sinks} $leaves {
+        set late [expr {[mean_arrival $sinks] - $group_mean}]
+        if {$late <= $late_limit} continue
+        set buffer [$block findInst $name]
+        set input  [$buffer findITerm A]
+        set wanted [expr {[arrival $input] - $late}]
+        lassign [$buffer getLocation] x y
+        set best {}
+        set best_distance 1e18
+        foreach candidate $candidates {
+            lassign $candidate net cx cy time
+            if {$time > $wanted || $time < $wanted - 0.15} continue
+            if {$net eq [$input getNet] || [llength [$net getITerms]] > 7} continue
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} continue
+        $input disconnect
+        $input connect $best
+        incr moved
+    }
+}
+puts "cts: $moved late leaf buffers moved up their tree"
+puts "cts: [remove_idle_buffers] idle buffers removed"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Memory clock lead
+# ------------------------------------------------------------------------------
+# Each memory clock is moved ahead of its interface registers by at least
+# memory_lead, to relieve hold at the memory inputs. The gate that drives
+# the memory clock is moved up its own clock path to the latest net that
+# gives that lead, and buffered when the tree gives too much.
+set memory_lead 0.25
+set memory_interface [dict create]
+set buffer_step 0.10
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set inputs  [get_pins -quiet "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN $name/B_ADDR* $name/B_DIN* $name/B_MEN $name/B_WEN $name/B_REN"]
+    set outputs [get_pins -quiet "$name/A_DOUT* $name/B_DOUT*"]
+    set interface {}
+    foreach cell [concat [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
+                         [get_fanout -from $outputs -endpoints_only -flat -only_cells]] {
+        if {[regexp {^sg13g2_s?dfr} [get_property $cell ref_name]]} {
+            lappend interface [get_full_name $cell]/CLK
+        }
+    }
+    set interface_mean 0.0
+    foreach pin [lsort -unique $interface] {
+        set interface_mean [expr {$interface_mean + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set interface_mean [expr {$interface_mean / [llength [lsort -unique $interface]]}]
+
+    foreach port {A B} {
+        set clock_pin [$inst findITerm ${port}_CLK]
+        if {$clock_pin eq "NULL"} continue
+
+        # Gate above the memory clock
+        set gate [[$clock_pin getNet] getFirstOutput]
+        while {[[[$gate getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+            set gate [[[[$gate getInst] findITerm A] getNet] getFirstOutput]
+        }
+        set gate [[$gate getInst] findITerm CLK]
+        set memory_clock [arrival $clock_pin]
+        set shift [expr {$interface_mean - $memory_lead - $memory_clock}]
+
+        if {$shift < 0} {
+            # Up the clock path
+            set gate_arrival [arrival $gate]
+            set best [$gate getNet]
+            set best_error 1e9
+            set driver [[$gate getNet] getFirstOutput]
+            while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+                set upstream [[[$driver getInst] findITerm A] getNet]
+                set upstream_driver [$upstream getFirstOutput]
+                if {$upstream_driver eq "NULL"} break
+                set error [expr {[arrival $upstream_driver] - $gate_arrival - $shift}]
+                if {$error <= 0 && abs($error) < $best_error && [llength [$upstream getITerms]] < 8} {
+                    set best $upstream
+                    set best_error $error
+                }
+                set driver $upstream_driver
+            }
+            if {$best ne [$gate getNet]} {
+                $gate disconnect
+                $gate connect $best
+            }
+        } else {
+            for {set k 0} {$k < round($shift / $buffer_step)} {incr k} {
+                insert_clock_buffer $gate memory_clock_delay_[regsub -all {[^A-Za-z0-9]+} $name _]_${port}_$k
+            }
+        }
+        dict set memory_interface [list $name $port] $interface_mean
+        puts [format "cts: %-16s %s interface %.3f clock %.3f shift %+.3f" $name $port $interface_mean $memory_clock $shift]
+    }
+}
+puts "cts: [remove_idle_buffers] idle buffers removed"
+estimate_parasitics -placement
+
+# Small buffers ahead of the gate then trim a lead over lead_limit, in three
+# rounds at most.
+set lead_limit 0.30
+for {set round 0} {$round < 3} {incr round} {
+    set trimmed 0
+    dict for {pin interface_mean} $memory_interface {
+        lassign $pin name port
+        set clock_pin [[$block findInst $name] findITerm ${port}_CLK]
+        if {$interface_mean - [arrival $clock_pin] <= $lead_limit} continue
+        set gate [[$clock_pin getNet] getFirstOutput]
+        while {[[[$gate getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+            set gate [[[[$gate getInst] findITerm A] getNet] getFirstOutput]
+        }
+        insert_clock_buffer [[$gate getInst] findITerm CLK] \
+            memory_clock_trim_[regsub -all {[^A-Za-z0-9]+} $name _]_${port}_$round sg13g2_buf_2
+        incr trimmed
+    }
+    estimate_parasitics -placement
+    puts "cts: trim round $round, $trimmed memory clocks delayed"
+    if {!$trimmed} break
+}
+
+# ------------------------------------------------------------------------------
+#  Group balance
+# ------------------------------------------------------------------------------
+# The tree builder balances each group on its own. Groups that arrive early
+# get buffers between the clk pin and their mux, two rounds of measurement.
+for {set round 0} {$round < 2} {incr round} {
+    set means {}
+    foreach mux $muxes {
+        lappend means [mean_arrival [lindex [clock_sinks [[$mux findITerm X] getNet]] 0]]
+    }
+    set latest [tcl::mathfunc::max {*}$means]
+    foreach mux $muxes mean $means {
+        set count [expr {round(($latest - $mean) / $buffer_step)}]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_clock_buffer [$mux findITerm A0] group_clock_delay_[llength [$block getInsts]]
+        }
+        puts [format "cts: round %d, %s mean %.3f, %d buffers" $round [$mux getName] $mean $count]
+    }
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
+#  Trunk rule
+# ------------------------------------------------------------------------------
+# The tree is walked from the clk port through buffers, inverters, the group
+# muxes and the clock gates. A net is a trunk when no register or memory
+# clock pin hangs on it.
+set block   [ord::get_db_block]
+set ndr     [$block findNonDefaultRule clock_trunk]
+set pending [list [[$block findBTerm clk] getNet]]
+set visited [dict create]
+set trunks  0
+set leaves  0
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        set pin    [[$iterm getMTerm] getName]
+        if {[$master isBlock] || [$master isSequential]} {
+            set leaf 1
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate|mux2|slgcp)} [$master getName]] && $pin in {A A0 A1 CLK}} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    if {$leaf} {
+        incr leaves
+    } else {
+        $net setNonDefaultRule $ndr
+        incr trunks
+    }
+}
+puts "cts: $trunks trunk nets on clock_trunk, $leaves leaf nets on the default rule"
+
+# ------------------------------------------------------------------------------
+#  Legal placement
+# ------------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/4_1_cts.odb
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage_timing 4_1_cts

@@ -1,0 +1,20 @@
+# ==============================================================================
+#  final.tcl  final database, DEF and extracted timing
+# ==============================================================================
+source flow/scripts/load.tcl
+
+read_stage $build_dir/5_route.odb
+global_connect
+
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+# ------------------------------------------------------------------------------
+#  Extracted timing
+# ------------------------------------------------------------------------------
+set_layer_parasitics
+set ::clock_tree_built 1
+read_constraints
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+report_stage_timing 6_final

@@ -1,0 +1,245 @@
+# ==============================================================================
+#  clock_report.tcl  clock tree latency, skew and group spread
+# ==============================================================================
+# Run from the project root: openroad -exit -no_init scripts/clock_report.tcl
+# CLOCK_ODB names the database (default build/flow/4_cts.odb), CLOCK_MODE the
+# SDC mode (func), CLOCK_CORNER the corner (slow or fast) and CLOCK_SPEF an
+# optional parasitics file. Without one, a routed database is extracted and a
+# placed one estimated with Metal5 clock wires, as the tree was built.
+
+set database [expr {[info exists ::env(CLOCK_ODB)]    ? $::env(CLOCK_ODB)    : "build/flow/4_cts.odb"}]
+set mode     [expr {[info exists ::env(CLOCK_MODE)]   ? $::env(CLOCK_MODE)   : "func"}]
+set corner   [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set spef     [expr {[info exists ::env(CLOCK_SPEF)]   ? $::env(CLOCK_SPEF)   : ""}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+
+# ------------------------------------------------------------------------------
+#  Targets
+# ------------------------------------------------------------------------------
+set max_insertion   3.0
+set max_skew        0.6
+set max_spread      0.35
+set max_mean_spread 0.1
+set macro_lead      {0.25 0.30}
+
+# ------------------------------------------------------------------------------
+#  Views
+# ------------------------------------------------------------------------------
+set platform_dir $flow_home/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_macros  {
+    RM_IHPSG13_1P_2048x64_c2_bm_bist
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_2P_1024x32_c2_bm_bist
+}
+set library_corner [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
+
+if {![file exists $database]} {
+    error "clock_report: $database not found"
+}
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach macro $sram_macros {
+    read_lef $sram_dir/lef/$macro.lef
+}
+read_liberty $platform_dir/lib/sg13g2_stdcell_${corner}_[lindex $library_corner 0].lib
+foreach macro $sram_macros {
+    read_liberty $sram_dir/lib/${macro}_${corner}_[lindex $library_corner 1].lib
+}
+read_db $database
+
+set ::clock_tree_built 1
+read_sdc constraints/fdn_core_$mode.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "SPEF $spef"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    set parasitics "extracted"
+} else {
+    set_wire_rc -clock -layer Metal5
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+# ------------------------------------------------------------------------------
+#  Sinks of each group
+# ------------------------------------------------------------------------------
+# Each group mux output is walked through buffers, inverters and clock gates
+# to its register and memory clock pins.
+proc group_sinks {mux} {
+    set registers {}
+    set memories  {}
+    set pending   [list [[$mux findITerm X] getNet]]
+    set visited   [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            set name   "[$inst getName]/$pin"
+            if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} [$master getName]]} {
+                if {$pin ni {A CLK}} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[$master isBlock]} {
+                lappend memories $name
+            } elseif {[$master isSequential]} {
+                lappend registers $name
+            }
+        }
+    }
+    return [list $registers $memories]
+}
+
+# Latest rising arrival at a clock pin, less the clock's own edge, in ns.
+proc latency {name} {
+    set pin [get_pins $name]
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$clock eq ""} {
+        return ""
+    }
+    set edge [sta::time_sta_ui [$clock time rise]]
+    return [expr {[get_property $pin arrival_max_rise] - $edge}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# ------------------------------------------------------------------------------
+#  Measurement
+# ------------------------------------------------------------------------------
+set all_registers {}
+set all_sinks     {}
+set group_means   {}
+set unclocked     0
+puts "clock_report: $database, mode $mode, corner $corner, $parasitics"
+puts [format "%-6s %9s %8s %9s %9s %9s %9s %9s" group registers memories reg_min reg_mean reg_max mem_min mem_max]
+for {set group 0} {$group < 4} {incr group} {
+    set mux [$block findInst "g_clk\\\[$group\\\].u_clk_mux.u_mux"]
+    if {$mux eq "NULL"} {
+        error "clock_report: group mux $group not found"
+    }
+    lassign [group_sinks $mux] registers memories
+    set register_times {}
+    foreach name $registers {
+        set time [latency $name]
+        if {$time eq ""} {
+            incr unclocked
+            continue
+        }
+        lappend register_times $time
+    }
+    set memory_times {}
+    foreach name $memories {
+        set time [latency $name]
+        if {$time eq ""} {
+            incr unclocked
+            continue
+        }
+        lappend memory_times $time
+    }
+    if {![llength $register_times]} {
+        error "clock_report: group $group reaches no clocked register"
+    }
+    set memory_range {- -}
+    if {[llength $memory_times]} {
+        set memory_range [list [format %.3f [tcl::mathfunc::min {*}$memory_times]] \
+                               [format %.3f [tcl::mathfunc::max {*}$memory_times]]]
+    }
+    puts [format "%-6s %9d %8d %9.3f %9.3f %9.3f %9s %9s" $group [llength $register_times] [llength $memory_times] \
+        [tcl::mathfunc::min {*}$register_times] [mean $register_times] [tcl::mathfunc::max {*}$register_times] \
+        {*}$memory_range]
+    lappend group_means [mean $register_times]
+    lappend all_registers {*}$register_times
+    lappend all_sinks {*}$register_times {*}$memory_times
+}
+
+# ------------------------------------------------------------------------------
+#  Memory clock lead
+# ------------------------------------------------------------------------------
+# A memory's interface registers drive its functional inputs or capture its
+# read data. The lead is their mean latency less that of the memory's clock.
+set leads {}
+puts [format "%-16s %6s %9s %9s %9s" memory regs clock interface lead]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set inputs  [get_pins -quiet "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN $name/B_ADDR* $name/B_DIN* $name/B_MEN $name/B_WEN $name/B_REN"]
+    set outputs [get_pins -quiet "$name/A_DOUT* $name/B_DOUT*"]
+    set interface {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+        lappend interface $cell
+    }
+    foreach cell [get_fanout -from $outputs -endpoints_only -flat -only_cells] {
+        lappend interface $cell
+    }
+    set times {}
+    foreach cell [lsort -unique $interface] {
+        if {![regexp {^sg13g2_s?dfr} [get_property $cell ref_name]]} continue
+        set time [latency [get_full_name $cell]/CLK]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    set clock [latency $name/A_CLK]
+    if {![llength $times] || $clock eq ""} {
+        error "clock_report: $name has no clocked interface register"
+    }
+    set lead [expr {[mean $times] - $clock}]
+    lappend leads $lead
+    puts [format "%-16s %6d %9.3f %9.3f %9.3f" $name [llength $times] $clock [mean $times] $lead]
+}
+
+# ------------------------------------------------------------------------------
+#  Figures against targets
+# ------------------------------------------------------------------------------
+set failures 0
+proc item {ok name value target} {
+    global failures
+    puts [format "%-4s %-24s %8s   %s" [expr {$ok ? "PASS" : "FAIL"}] $name $value $target]
+    if {!$ok} {
+        incr failures
+    }
+}
+
+set insertion   [tcl::mathfunc::max {*}$all_sinks]
+set skew        [expr {$insertion - [tcl::mathfunc::min {*}$all_sinks]}]
+set spread      [expr {[tcl::mathfunc::max {*}$all_registers] - [tcl::mathfunc::min {*}$all_registers]}]
+set mean_spread [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
+set lead_min    [tcl::mathfunc::min {*}$leads]
+set lead_max    [tcl::mathfunc::max {*}$leads]
+
+item [expr {$unclocked == 0}] unclocked_sinks $unclocked "0"
+item [expr {$insertion <= $max_insertion}] insertion_ns [format %.3f $insertion] "at most $max_insertion"
+item [expr {$skew <= $max_skew}] skew_ns [format %.3f $skew] "at most $max_skew, memory clock pins included"
+item [expr {$spread <= $max_spread}] register_spread_ns [format %.3f $spread] "at most $max_spread over the four groups"
+item [expr {$mean_spread <= $max_mean_spread}] group_mean_spread_ns [format %.3f $mean_spread] "at most $max_mean_spread"
+item [expr {$lead_min >= [lindex $macro_lead 0] && $lead_max <= [lindex $macro_lead 1]}] macro_lead_ns \
+    [format "%.3f..%.3f" $lead_min $lead_max] "within [lindex $macro_lead 0] to [lindex $macro_lead 1]"
+
+if {$failures > 0} {
+    puts "clock_report: $failures items failed"
+    exit 1
+}
+puts "clock_report: all items passed"
