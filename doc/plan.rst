@@ -577,9 +577,12 @@ corner, and test access and scan the south edge. Soft blockages keep logic
 out of the 40 um gaps between banks. The five clock trunks run in reserved
 Metal4 and Metal5 corridors with a double-width rule.
 
-The power grid uses Metal5 horizontal straps over the whole core, crossing
-the macros' Metal4 VDD!, VDDARRAY! and VSS! pins, TopMetal1 vertical straps
-over the full height, and TopMetal2 straps along the north and south edges.
+The power grid uses Metal5 horizontal straps over the macros, crossing their
+Metal4 VDD!, VDDARRAY! and VSS! pins, TopMetal1 vertical straps over the full
+height, and TopMetal2 straps along the north and south edges. Over the
+standard cells the TopMetal1 straps connect straight to the Metal1 rails,
+because Metal5 straps there would run parallel to the rails, which the grid
+generator does not connect, and Metal5 is left to signal routing.
 Supply enters at six taps per rail, three on the north edge and three on the
 south, which are the grid's only sources. Signal and clock routing stay on
 Metal1 to Metal5. A TopMetal2 line wider than 5 um keeps 5 um to any
