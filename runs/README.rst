@@ -25,5 +25,5 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
 6    59e242c         placement, stitched (G)    -0.593    -4.1      -0.615                                     placement.rst
 7    59e242c         placement, slew limit (H)  -0.657    -8.8      -0.615                                     placement.rst
 8    before 59e242c  trial clock tree                                                                          scan_and_trial_tree.rst
-9    before 59e242c  routed, extracted          +1.070    0         -0.558     0         1                     first_route.rst
+9    before 59e242c  routed, signoff            -0.956    -58.74    -0.119     0         1                     first_route.rst
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================

@@ -73,3 +73,32 @@ drive 16 loads against the kit's limit of 8, and the A_BIST_EN net, held by
 case analysis, was left at 12 ns of slew. The shift, capture and bist modes,
 the stagger and the clock figures on the routed database were not measured.
 runs/routed.png shows the routed layout.
+
+4. Sign-off Groups on the Routed Database
+=========================================
+
+``signoff run --only placement,macros,grid,routing,antenna,corners,
+parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` was run on
+this routed database with its own extraction. Its results are listed
+below. Its setup figure differs from the flow's own extraction by about
+2 ns, and the sign-off figure is the one that counts.
+
+==================  =======  ==================================================
+Check               Result   Figure
+==================  =======  ==================================================
+placement           pass     3 of 3
+macros              pass     15 of 15
+grid                pass     7 of 7
+corners             pass     18 of 18
+sdc                 pass     47 of 47
+constrained         pass     33 of 33
+exceptions          pass     3 of 3
+routing             fail     1 short, VSS to clk on Metal2 at (21.58, 0.05) um
+antenna             fail     37 nets, worst ratio 515 on Metal3
+parasitics          fail     12 clock delay nets without parasitics
+slack               fail     setup -0.956 ns (Hadamard to out_tx overflow flag,
+                             246 endpoints), hold -0.119 ns fast (69 endpoints)
+clocks              fail     clock pin slew 155 ps at typical on one register
+electrical          fail     A_BIST_EN slew 12.75 ns, A_DOUT loads up to 101 fF,
+                             fanout 16 on 22 clock buffers
+==================  =======  ==================================================
