@@ -86,7 +86,10 @@ module hadamard16 (
     end
   end
 
-  // Valid in the cycle of the last pass, when the return beat is written
-  assign clipped = pass & last & (|clip);
+  // Registered here, beside the sums, because the flag crosses the die to
+  // out_tx. Valid in the cycle after the last pass.
+  always_ff @(posedge clk) begin
+    clipped <= pass & last & (|clip);
+  end
 
 endmodule

@@ -34,6 +34,7 @@ module out_tx (
 
   // The lane products cross the band to the sums in a cycle of their own,
   // and the push is delayed with them so that it still follows the last sum.
+  // The clip flag comes registered from the Hadamard unit, a cycle late.
   logic signed [47:0] product_q;
   logic               sum_left_q;
   logic               sum_right_q;
@@ -41,14 +42,12 @@ module out_tx (
   logic               push_in_q;
   logic [2:0]         push_slot_in_q;
   logic               push_phase_in_q;
-  logic               push_clipped_in_q;
 
   always_ff @(posedge clk) begin
     product_q         <= product;
     sum_first_q       <= sum_first;
     push_slot_in_q    <= push_slot;
     push_phase_in_q   <= push_phase;
-    push_clipped_in_q <= push_clipped;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -105,7 +104,7 @@ module out_tx (
     right_round_q  <= round_return(right_q);
     push_slot_q    <= push_slot_in_q;
     push_phase_q   <= push_phase_in_q;
-    push_clipped_q <= push_clipped_in_q;
+    push_clipped_q <= push_clipped;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -58,6 +58,65 @@ stage  = "layout"
 reason = "scan chains are stitched by placement after global placement"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["aout_data[64]", "aout_data[65]", "aout_data[66]"]
+reason = "bits 66:64 of a return beat are zero (specification, Return Beats)"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage_q1", "u_rst_sync.stage_q2"]
+modes  = ["func", "bist"]
+reason = "rst_n is asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["capture"]
+reason = "test_mode bypasses reset_sync, so the tester drives every register's clear from rst_n while the clocks are stopped"
+
+[[crossing]]
+scheme = "reset"
+from   = ["jtag_trst_n"]
+to     = ["u_jtag_tap.u_rst_sync.stage_q1", "u_jtag_tap.u_rst_sync.stage_q2"]
+reason = "jtag_trst_n is released to the TAP's data registers through their own reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["jtag_trst_n"]
+to     = ["u_jtag_tap.state_q"]
+reason = "IEEE 1149.1 clears the TAP controller asynchronously on TRST. jtag_tms is held high across the release, so the controller stays in Test-Logic-Reset whichever edge sees it first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_jtag_tap.control_q"]
+to     = ["u_mbist_ctrl.u_sync_run.sync_q1"]
+reason = "the MBIST run bit enters the core clock through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_jtag_tap.control_q"]
+to     = ["u_mbist_ctrl.select_q"]
+reason = "the memory select is held in the control register and sampled on the synchronised rise of the run bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.busy", "u_mbist_ctrl.done"]
+reason = "busy and done return to jtag_tck through two-stage synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist_ctrl.fail", "u_mbist_ctrl.fail_mem"]
+to     = ["u_jtag_tap.dr_shift_q"]
+reason = "the fail flags are stable while done is high and are read through an AND with the synchronised done"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 # The grid is fed only at the chip's TopMetal2 taps, three per rail on the
