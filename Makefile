@@ -32,7 +32,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 xcheck:
 	scripts/reset_xcheck.sh

@@ -128,7 +128,7 @@ congestion: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/congestion.sha
 # ------------------------------------------------------------------------------
 #  Clock tree: tree, then repair on the propagated clocks
 # ------------------------------------------------------------------------------
-FLOW_CLOCKED_STAMPS = $(addprefix $(FLOW_STAMPS)/,cts.sha cts_repair.sha global_route.sha final.sha)
+FLOW_CLOCKED_STAMPS = $(addprefix $(FLOW_STAMPS)/,cts.sha cts_repair.sha global_route.sha eco.sha final.sha)
 
 $(FLOW_CLOCKED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
@@ -159,6 +159,10 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/global_route.s
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
 	$(call flow_stage,detail_route)
 
+# Hold repair on the extracted routes, rerouting only the nets it touches
+$(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/eco.sha
+	$(call flow_stage,eco)
+
 # ------------------------------------------------------------------------------
 #  Final database and GDS
 # ------------------------------------------------------------------------------
@@ -174,7 +178,7 @@ FLOW_GDS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 .PHONY: final
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,final)
 
 # The technology file names its LEFs relative to the DEF's folder, so it is
@@ -201,6 +205,18 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 .PHONY: floorplan-check
 floorplan-check: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# Insertion, skew, group spread, stagger and memory clock lead in every mode
+# at both corners, on the routed database and its extraction
+.PHONY: clock-modes
+clock-modes: $(FLOW_BUILD)/6_final.odb
+	CLOCK_MODES_DIR=$(FLOW_BUILD)/clock_modes CLOCK_SPEF_SLOW=$(FLOW_BUILD)/6_final.spef \
+	    CLOCK_SPEF_FAST=$(FLOW_BUILD)/6_final.spef scripts/clock_modes.sh $(FLOW_BUILD)/6_final.odb
+
+# Hold buffers against 10% of the standard-cell area
+.PHONY: hold-area
+hold-area: $(FLOW_BUILD)/6_final.odb
+	HOLD_ODB=$(FLOW_BUILD)/6_final.odb $(FLOW_OPENROAD) scripts/hold_area.tcl
 
 .PHONY: clean-flow
 clean-flow:

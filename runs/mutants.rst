@@ -10,13 +10,17 @@ Mutant Survivors
 1. Result
 =========
 
-``signoff run signoff/fdn_core.toml --only mutants,coverage`` passed on the
-RTL after the clock-group change of the scan work, with 27 of 30 mutants
-caught over all modules and 16 of 20 in control logic. Coverage of lines
-and branches passed. The first draw, on commit ca0c75e, left seven
-survivors. One of them (102) is now caught by mbist_pass, which starts ten
-more runs of the state RAM while pairs complete across the cycle in which
-the request reaches the core.
+``signoff run signoff/fdn_core.toml --only lock,design,bench,coverage,mutants``
+passed on commit c820f18, which registers the Hadamard clip flag, with 27 of
+30 mutants caught over all modules and 16 of 20 in control logic. Twelve
+mutants were set aside by the command's rule (idle RAM pins, unused reads or
+scan mode) and redrawn. Coverage of lines and branches passed. The draw on
+that commit left six survivors (17, 18, 92, 95, 103 and 108). Mutant 108 is
+the former 107, renumbered because the draw changed where the RTL did. The
+first draw, on commit ca0c75e, left seven survivors, and one of them (102)
+is now caught by mbist_pass, which starts ten more runs of the state RAM
+while pairs complete across the cycle in which the request reaches the
+core.
 
 2. Survivors
 ============
@@ -30,7 +34,8 @@ No.    Mutant                                  Reason it survives
 =====  ======================================  ===============================================
 12     clk_mux select stuck at 0 (group 0)     Acts only with test_mode and scan_en high, which
                                                the bench holds at 0. The scan shift simulation
-                                               on the netlist drives them.
+                                               on the netlist drives them. Set aside by the
+                                               command's scan-mode rule on c820f18.
 17     bank write-back ignores a bank read     The slot is marked free 1 to 3 cycles early, so
                                                the clear of a re-enabled slot starts early.
                                                Memory contents and returns are unchanged, and
@@ -45,7 +50,7 @@ No.    Mutant                                  Reason it survives
 103    MBIST hold released without core_idle   ain_ready rises 4 cycles earlier after the final
                                                clear, less than the uncertainty of reading
                                                busy through the TAP.
-107    start ignores full_pending_q            hold_q is always 1 while full_pending_q is 1,
+108    start ignores full_pending_q            hold_q is always 1 while full_pending_q is 1,
                                                shown by a Yosys induction proof, so the start
                                                is blocked either way.
 =====  ======================================  ===============================================

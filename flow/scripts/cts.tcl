@@ -115,7 +115,7 @@ proc tree_nets {root} {
 proc insert_clock_buffer {load name {master sg13g2_buf_16}} {
     set block  [ord::get_db_block]
     set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$inst findITerm A] connect [$load getNet]
     [$inst findITerm X] connect $net
@@ -165,6 +165,79 @@ clock_tree_synthesis \
     -balance_levels \
     -apply_ndr none \
     -repair_clock_nets
+
+# ------------------------------------------------------------------------------
+#  Wide clock nets
+# ------------------------------------------------------------------------------
+# Below a clock gate with up to 16 registers the tree builder puts one root
+# buffer that drives them all, against the kit's fanout limit of 8. The
+# sinks of such a net are split by position into groups of at most 8, each
+# on a copy of that buffer placed at its centre.
+proc split_wide_clock_net {net limit} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+    }
+    if {[llength $sinks] <= $limit} {
+        return 0
+    }
+    set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+    set size   [expr {([llength $sinks] + $groups - 1) / $groups}]
+    set sinks  [lsort -integer -index 1 $sinks]
+
+    # A buffer's twin on the same input adds no level. Below a gate, a new
+    # level is unavoidable.
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+        set source [[$driver findITerm A] getNet]
+        set first  $size
+    } else {
+        set source $net
+        set master sg13g2_buf_8
+        set first  0
+    }
+    set added 0
+    for {} {$first < [llength $sinks]} {incr first $size} {
+        set members [lrange $sinks $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+            incr x [lindex $member 1]
+            incr y [lindex $member 2]
+        }
+        set name clock_split_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]_$added
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set output [odb::dbNet_create $block ${name}_clk]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $output
+        foreach member $members {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    return $added
+}
+
+set split 0
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match clkbuf_* [$inst getName]]} {
+        incr split [split_wide_clock_net $net 8]
+    }
+}
+puts "cts: $split buffers added on clock nets with more than 8 loads"
 
 # ------------------------------------------------------------------------------
 #  Clock corner and trunks
@@ -281,22 +354,9 @@ foreach mux $muxes {
 # A few registers lie far from the rest of their group, and the tree reaches
 # them over leaf wires of up to a millimetre, 0.4 ns late. A leaf buffer whose
 # registers arrive more than late_limit after the group mean is moved to the
-# nearest upper net of its tree that arrives up to 0.15 ns ahead of the time
+# nearest upper net of its tree that arrives up to 0.3 ns ahead of the time
 # wanted.
-set late_limit 0.12
-set moved 0
-foreach mux $muxes {
-    set root [[$mux findITerm X] getNet]
-    set registers [lindex [clock_sinks $root] 0]
-    set group_mean [mean_arrival $registers]
-
-    set leaves [dict create]
-    foreach iterm $registers {
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-        dict lappend leaves [[$driver getInst] getName] $iterm
-    }
-
+proc branch_candidates {root} {
     set candidates {}
     foreach net [tree_nets $root] {
         set driver [$net getFirstOutput]
@@ -312,19 +372,49 @@ foreach mux $muxes {
             lappend candidates [list $net {*}[[$driver getInst] getLocation] [arrival $driver]]
         }
     }
+    return $candidates
+}
 
+set late_limit 0.12
+set moved 0
+foreach mux $muxes {
+    set root [[$mux findITerm X] getNet]
+    set registers [lindex [clock_sinks $root] 0]
+    set group_mean [mean_arrival $registers]
+
+    set leaves [dict create]
+    foreach iterm $registers {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend leaves [[$driver getInst] getName] $iterm
+    }
+
+    # A leaf moves only within the branch below its own gate or mux, so
+    # that no register loses its clock gate.
+    set branches [dict create]
     dict for {name sinks} $leaves {
         set late [expr {[mean_arrival $sinks] - $group_mean}]
         if {$late <= $late_limit} continue
         set buffer [$block findInst $name]
         set input  [$buffer findITerm A]
         set wanted [expr {[arrival $input] - $late}]
+
+        set branch [$input getNet]
+        while {1} {
+            set driver [$branch getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+            set branch [[[$driver getInst] findITerm A] getNet]
+        }
+        if {![dict exists $branches [$branch getName]]} {
+            dict set branches [$branch getName] [branch_candidates $branch]
+        }
+        set candidates [dict get $branches [$branch getName]]
         lassign [$buffer getLocation] x y
         set best {}
         set best_distance 1e18
         foreach candidate $candidates {
             lassign $candidate net cx cy time
-            if {$time > $wanted || $time < $wanted - 0.15} continue
+            if {$time > $wanted || $time < $wanted - 0.3} continue
             if {$net eq [$input getNet] || [llength [$net getITerms]] > 7} continue
             set distance [expr {abs($cx - $x) + abs($cy - $y)}]
             if {$distance < $best_distance} {
@@ -332,13 +422,63 @@ foreach mux $muxes {
                 set best_distance $distance
             }
         }
-        if {$best eq ""} continue
+        if {$best eq ""} {
+            puts [format "cts: leaf %s %.3f ns late, no upper net in reach" $name $late]
+            continue
+        }
         $input disconnect
         $input connect $best
         incr moved
     }
 }
 puts "cts: $moved late leaf buffers moved up their tree"
+puts "cts: [remove_idle_buffers] idle buffers removed"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Late gated branches
+# ------------------------------------------------------------------------------
+# The tree builder balances a gated branch against the free ones coarsely,
+# and the registers below some gates arrived 0.15 ns after their group. Such
+# a gate's clock input is moved up its own clock path by about that much.
+set gate_limit 0.08
+set moved 0
+foreach mux $muxes {
+    lassign [clock_sinks [[$mux findITerm X] getNet]] registers memories gates
+    set group_mean [mean_arrival $registers]
+    foreach gate $gates {
+        set below [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+        if {![llength $below]} continue
+        set late [expr {[mean_arrival $below] - $group_mean}]
+        if {$late <= $gate_limit} continue
+
+        set clock  [$gate findITerm CLK]
+        set start  [arrival $clock]
+        set best   [$clock getNet]
+        set best_error 1e9
+        set driver [[$clock getNet] getFirstOutput]
+        while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            set upstream [[[$driver getInst] findITerm A] getNet]
+            set upstream_driver [$upstream getFirstOutput]
+            if {$upstream_driver eq "NULL"} break
+            set gain [expr {$start - [arrival $upstream_driver]}]
+            set error [expr {abs($gain - $late)}]
+            if {$error < $late && $error < $best_error && [llength [$upstream getITerms]] < 9} {
+                set best $upstream
+                set best_error $error
+            }
+            set driver $upstream_driver
+        }
+        if {$best eq [$clock getNet]} {
+            puts [format "cts: gate %s %.3f ns late, no upper net in reach" [$gate getName] $late]
+            continue
+        }
+        $clock disconnect
+        $clock connect $best
+        incr moved
+    }
+}
+puts "cts: $moved late clock gates moved up their path"
 puts "cts: [remove_idle_buffers] idle buffers removed"
 estimate_parasitics -placement
 
@@ -443,6 +583,9 @@ for {set round 0} {$round < 3} {incr round} {
 # ------------------------------------------------------------------------------
 # The tree builder balances each group on its own. Groups that arrive early
 # get buffers between the clk pin and their mux, two rounds of measurement.
+# The shift clock input of each mux gets as many, so that the four groups
+# stay balanced in shift mode too.
+set balance [dict create]
 for {set round 0} {$round < 2} {incr round} {
     set means {}
     foreach mux $muxes {
@@ -454,9 +597,15 @@ for {set round 0} {$round < 2} {incr round} {
         for {set k 0} {$k < $count} {incr k} {
             insert_clock_buffer [$mux findITerm A0] group_clock_delay_[llength [$block getInsts]]
         }
+        dict incr balance [$mux getName] $count
         puts [format "cts: round %d, %s mean %.3f, %d buffers" $round [$mux getName] $mean $count]
     }
     estimate_parasitics -placement
+}
+foreach mux $muxes {
+    for {set k 0} {$k < [dict get $balance [$mux getName]]} {incr k} {
+        insert_clock_buffer [$mux findITerm A1] shift_clock_delay_[llength [$block getInsts]]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -493,6 +642,10 @@ while {[llength $pending]} {
         }
     }
     if {$leaf} {
+        incr leaves
+    } elseif {[llength [$net getBTerms]]} {
+        # The clk port's own net stays on the default rule: at double
+        # spacing its Metal2 pin access shorted to the VSS rail beside it.
         incr leaves
     } else {
         $net setNonDefaultRule $ndr

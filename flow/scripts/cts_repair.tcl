@@ -59,11 +59,19 @@ if {[llength $chains] > 0} {
 # electrical repair and held again afterwards, as the mode SDC holds them.
 # Liberty allows 2.5 ns of slew, at which an a221oi_1 drove 0.1 pF of wire
 # in 1.8 ns and setup repair never buffered it, so repair works to 0.8 ns.
+# The MBIST enable register, held off in func mode, drives the ten memories'
+# BIST_EN pins across the die (12 ns of slew on the first route), and the
+# memory read data pins allow 64 fF, which routed wires exceeded by up to
+# 40 fF: repair keeps a 40% margin on capacitance.
+set bist_enable_pin [get_pins -of_objects \
+    [get_fanin -to [get_pins u_coef.u_ram/A_BIST_EN] -startpoints_only -flat -only_cells] -filter "name == Q"]
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis $bist_enable_pin
 set_max_transition 0.8 [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 40 -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $bist_enable_pin
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

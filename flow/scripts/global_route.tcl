@@ -23,6 +23,37 @@ pin_access
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------
+#  Repair on routed wires
+# ------------------------------------------------------------------------------
+# Hold repaired on placement estimates missed by up to 0.12 ns at the fast
+# corner once extracted, on the memory data inputs, so hold is repaired
+# again here on the global routes with a 0.05 ns margin. Slew and load are
+# repaired first with the test and MBIST enables released, as at the tree.
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_before_repair
+
+set bist_enable_pin [get_pins -of_objects \
+    [get_fanin -to [get_pins u_coef.u_ram/A_BIST_EN] -startpoints_only -flat -only_cells] -filter "name == Q"]
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis $bist_enable_pin
+set_max_transition 0.8 [current_design]
+repair_design -cap_margin 20 -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $bist_enable_pin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -max_iterations 30
+repair_timing -hold -hold_margin 0.05
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair_timing.rpt
+
+# ------------------------------------------------------------------------------
 #  Antennas
 # ------------------------------------------------------------------------------
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
