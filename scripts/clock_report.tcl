@@ -6,11 +6,14 @@
 # SDC mode (func), CLOCK_CORNER the corner (slow or fast) and CLOCK_SPEF an
 # optional parasitics file. Without one, a routed database is extracted and a
 # placed one estimated with Metal5 clock wires, as the tree was built.
+# CLOCK_SPEF_OUT keeps an extraction for later runs, and CLOCK_TARGETS
+# overrides targets as name value pairs ("max_skew 0.5").
 
 set database [expr {[info exists ::env(CLOCK_ODB)]    ? $::env(CLOCK_ODB)    : "build/flow/4_cts.odb"}]
 set mode     [expr {[info exists ::env(CLOCK_MODE)]   ? $::env(CLOCK_MODE)   : "func"}]
 set corner   [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 set spef     [expr {[info exists ::env(CLOCK_SPEF)]   ? $::env(CLOCK_SPEF)   : ""}]
+set spef_out [expr {[info exists ::env(CLOCK_SPEF_OUT)] ? $::env(CLOCK_SPEF_OUT) : ""}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 
 # ------------------------------------------------------------------------------
@@ -21,6 +24,17 @@ set max_skew        0.6
 set max_spread      0.35
 set max_mean_spread 0.1
 set macro_lead      {0.25 0.30}
+set stagger         {2.5 0.5}
+
+if {[info exists ::env(CLOCK_TARGETS)]} {
+    foreach {name value} $::env(CLOCK_TARGETS) {
+        if {$name ni {max_insertion max_skew max_spread max_mean_spread macro_lead stagger}} {
+            error "clock_report: no target $name"
+        }
+        set $name $value
+        puts "clock_report: target $name set to $value"
+    }
+}
 
 # ------------------------------------------------------------------------------
 #  Views
@@ -60,13 +74,90 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$spef ne ""} {
-    read_spef $spef
-    set parasitics "SPEF $spef"
-} elseif {$routed} {
+
+# ------------------------------------------------------------------------------
+#  Parasitics
+# ------------------------------------------------------------------------------
+# OpenSTA reads a SPEF node NAME:N as pin N of instance NAME when there is
+# one, and drops the wires of a net named after an instance. Such nets are
+# renamed with a _net suffix, and their SPEF must name them so.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} {
+        error "clock_report: cannot rename net $name, ${name}_net exists"
+    }
+    $net rename ${name}_net
+    incr renamed
+}
+if {$renamed > 0} {
+    puts "clock_report: $renamed nets named after instances renamed with _net"
+}
+
+# extract_parasitics leaves the timer without wires, which reach it only
+# through a SPEF, so an extraction is written out and read back.
+set parasitics "SPEF $spef"
+if {$spef eq "" && $routed} {
+    if {$spef_out ne ""} {
+        set spef $spef_out
+        set parasitics "extracted to $spef"
+    } else {
+        close [file tempfile spef clock_report.spef]
+        set parasitics "extracted"
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    set parasitics "extracted"
+    write_spef $spef
+}
+
+if {$spef ne ""} {
+    if {![file readable $spef]} {
+        error "clock_report: $spef not found"
+    }
+    utl::teeStringBegin
+    set read_error [catch {read_spef $spef} message]
+    set messages [utl::teeStringEnd]
+    if {$parasitics eq "extracted"} {
+        file delete $spef
+    }
+    if {$read_error} {
+        error "clock_report: $message"
+    }
+    set unread [regexp -all -line {^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $messages]
+    if {$unread > 0} {
+        error "clock_report: $unread warnings reading $spef, which does not match $database"
+    }
+
+    # Drivers left without wires are fine on nets without loads, such as the
+    # tree builder's dummy loads and unused outputs.
+    utl::redirectStringBegin
+    report_parasitic_annotation -report_unannotated
+    set annotation [utl::redirectStringEnd]
+    if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+        error "clock_report: no parasitic annotation report"
+    }
+    set unannotated [string range $annotation [string first "unannotated drivers." $annotation] \
+        [string first "partially unannotated" $annotation]]
+    set bare 0
+    foreach line [lrange [split $unannotated \n] 1 end-1] {
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set term [$block findITerm $name]
+        if {$term eq "NULL"} {
+            set term [$block findBTerm $name]
+        }
+        if {$term eq "NULL"} {
+            error "clock_report: unannotated driver $name not found"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr bare
+        }
+    }
+    if {$partial > 0 || $bare > 0} {
+        error "clock_report: $spef leaves $partial nets partly and $bare nets wholly without wires"
+    }
 } else {
     set_wire_rc -clock -layer Metal5
     estimate_parasitics -placement
@@ -111,6 +202,15 @@ proc group_sinks {mux} {
     return [list $registers $memories]
 }
 
+# Clocks at a pin, each with its rising edge in ns.
+proc pin_clocks {name} {
+    set clocks {}
+    foreach clock [get_property [get_pins $name] clocks] {
+        lappend clocks [get_property $clock full_name] [sta::time_sta_ui [$clock time rise]]
+    }
+    return $clocks
+}
+
 # Latest rising arrival at a clock pin, less the clock's own edge, in ns.
 proc latency {name} {
     set pin [get_pins $name]
@@ -132,6 +232,7 @@ proc mean {values} {
 set all_registers {}
 set all_sinks     {}
 set group_means   {}
+set group_clocks  {}
 set unclocked     0
 puts "clock_report: $database, mode $mode, corner $corner, $parasitics"
 puts [format "%-6s %9s %8s %9s %9s %9s %9s %9s" group registers memories reg_min reg_mean reg_max mem_min mem_max]
@@ -142,6 +243,7 @@ for {set group 0} {$group < 4} {incr group} {
     }
     lassign [group_sinks $mux] registers memories
     set register_times {}
+    set clocks [dict create]
     foreach name $registers {
         set time [latency $name]
         if {$time eq ""} {
@@ -149,6 +251,7 @@ for {set group 0} {$group < 4} {incr group} {
             continue
         }
         lappend register_times $time
+        set clocks [dict merge $clocks [pin_clocks $name]]
     }
     set memory_times {}
     foreach name $memories {
@@ -171,6 +274,7 @@ for {set group 0} {$group < 4} {incr group} {
         [tcl::mathfunc::min {*}$register_times] [mean $register_times] [tcl::mathfunc::max {*}$register_times] \
         {*}$memory_range]
     lappend group_means [mean $register_times]
+    lappend group_clocks $clocks
     lappend all_registers {*}$register_times
     lappend all_sinks {*}$register_times {*}$memory_times
 }
@@ -212,6 +316,31 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+#  Shift stagger
+# ------------------------------------------------------------------------------
+# The stagger at the flip-flops of adjacent groups is the offset of their
+# clock edges plus the difference of their mean register latencies. A group
+# whose registers see more than one clock has no stagger.
+set staggers {}
+if {$mode eq "shift"} {
+    puts [format "%-6s %-22s %8s %10s %9s" pair clocks offset mean_diff stagger]
+    for {set group 0} {$group < 3} {incr group} {
+        set first  [lindex $group_clocks $group]
+        set second [lindex $group_clocks $group+1]
+        if {[dict size $first] != 1 || [dict size $second] != 1} {
+            puts [format "%-6s %-22s" $group-[expr {$group + 1}] "[dict keys $first] / [dict keys $second]"]
+            lappend staggers ""
+            continue
+        }
+        set offset [expr {[lindex [dict values $second] 0] - [lindex [dict values $first] 0]}]
+        set difference [expr {[lindex $group_means $group+1] - [lindex $group_means $group]}]
+        lappend staggers [expr {$offset + $difference}]
+        puts [format "%-6s %-22s %8.3f %10.3f %9.3f" $group-[expr {$group + 1}] "[dict keys $first] [dict keys $second]" \
+            $offset $difference [lindex $staggers end]]
+    }
+}
+
+# ------------------------------------------------------------------------------
 #  Figures against targets
 # ------------------------------------------------------------------------------
 set failures 0
@@ -237,6 +366,17 @@ item [expr {$spread <= $max_spread}] register_spread_ns [format %.3f $spread] "a
 item [expr {$mean_spread <= $max_mean_spread}] group_mean_spread_ns [format %.3f $mean_spread] "at most $max_mean_spread"
 item [expr {$lead_min >= [lindex $macro_lead 0] && $lead_max <= [lindex $macro_lead 1]}] macro_lead_ns \
     [format "%.3f..%.3f" $lead_min $lead_max] "within [lindex $macro_lead 0] to [lindex $macro_lead 1]"
+if {$mode eq "shift"} {
+    lassign $stagger nominal tolerance
+    if {"" in $staggers} {
+        item 0 stagger_ns - "$nominal +/- $tolerance, each group on one clock"
+    } else {
+        set stagger_min [tcl::mathfunc::min {*}$staggers]
+        set stagger_max [tcl::mathfunc::max {*}$staggers]
+        item [expr {$stagger_min >= $nominal - $tolerance && $stagger_max <= $nominal + $tolerance}] stagger_ns \
+            [format "%.3f..%.3f" $stagger_min $stagger_max] "$nominal +/- $tolerance between adjacent groups"
+    }
+}
 
 if {$failures > 0} {
     puts "clock_report: $failures items failed"
