@@ -57,8 +57,35 @@ scan-shift: place
 # ----------------------------------------------------------------------
 ci: model-test vectors-check mutants xcheck place early floorplan-check chains-check scan-shift
 
-signoff:
-	signoff run $(CONFIG)
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+# Builds synthesis to GDS, then runs the sign-off command and every own
+# check on the final database. All of them run, and the target fails if
+# any of them fails.
+OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes hold-area
+
+.PHONY: scan-shift-final own-checks
+scan-shift-final: final
+	mkdir -p build/scan_shift_final
+	echo "read_db $(FLOW_BUILD)/6_final.odb; write_verilog build/scan_shift_final/fdn_core_final.v" \
+	    > build/scan_shift_final/write_netlist.tcl
+	$(FLOW_OPENROAD) build/scan_shift_final/write_netlist.tcl > build/scan_shift_final/write_netlist.log 2>&1
+	SCAN_SHIFT_WORK=build/scan_shift_final scripts/scan_shift.sh build/scan_shift_final/fdn_core_final.v
+
+own-checks: final
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

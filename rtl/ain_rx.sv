@@ -70,18 +70,18 @@ module ain_rx (
   logic [6:0]  packet_addr_q;
   logic [31:0] packet_low_q;
 
-  logic [7:0]  pending_valid_q;
-  logic [31:0] pending_left_q [8];
-  logic [7:0]  pair_full_q;
-  logic [31:0] pair_left_q [8];
-  logic [31:0] pair_right_q [8];
-  logic [2:0]  older_writes_q [8];
-  logic [7:0]  older_pair_q [8];
+  logic [7:0]       pending_valid_q;
+  logic [7:0][31:0] pending_left_q;
+  logic [7:0]       pair_full_q;
+  logic [7:0][31:0] pair_left_q;
+  logic [7:0][31:0] pair_right_q;
+  logic [2:0]       older_writes_q [8];
+  logic [7:0]       older_pair_q [8];
 
-  logic [QUEUE_DEPTH-1:0] queue_valid_q;
-  logic [2:0]  queue_slot_q [QUEUE_DEPTH];
-  logic [6:0]  queue_addr_q [QUEUE_DEPTH];
-  logic [63:0] queue_data_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]      queue_valid_q;
+  logic [2:0]                  queue_slot_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][6:0] queue_addr_q;
+  logic [63:0]                 queue_data_q [QUEUE_DEPTH];
 
   // ====================================================================
   // Input stage

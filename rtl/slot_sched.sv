@@ -211,10 +211,10 @@ module slot_sched #(
   // Declarations
   // ====================================================================
 
-  logic [STAGES-1:0] tok_v;
-  logic [3:0]        tok_line [STAGES];
-  logic [1:0]        tok_lane [STAGES];
-  logic              tok_ctx [STAGES];
+  logic [STAGES-1:0]      tok_v;
+  logic [STAGES-1:0][3:0] tok_line;
+  logic [STAGES-1:0][1:0] tok_lane;
+  logic                   tok_ctx [STAGES];
 
   logic [1:0]        ctx_active_q;
   logic [2:0]        ctx_slot_q [2];
