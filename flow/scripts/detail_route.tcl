@@ -15,17 +15,10 @@ detailed_route {*}$route_args
 # ------------------------------------------------------------------------------
 #  Antennas
 # ------------------------------------------------------------------------------
-# Global-route repair left 37 nets over the ratio once the router had chosen
-# its layers, so diodes are added on the routed nets and the router runs
-# again, three rounds at most.
-for {set round 0} {$round < 3} {incr round} {
-    set violations [check_antennas]
-    puts "detail_route: antenna round $round, $violations nets over the ratio"
-    if {$violations == 0} break
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route {*}$route_args
-}
-
+# Diodes cannot be placed here, among the filler that the router needed:
+# legalisation failed on all 47 of them (DPL-0036) in that session. The nets
+# still over the ratio are repaired in the ECO stage, which starts without
+# filler.
 check_antennas -report_file $build_dir/5_route_antennas.rpt
 
 write_db $build_dir/5_route.odb
