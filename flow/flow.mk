@@ -159,8 +159,11 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/global_route.s
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
 	$(call flow_stage,detail_route)
 
+$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/extract.sha
+	$(call flow_stage,extract)
+
 # Hold repair on the extracted routes, rerouting only the nets it touches
-$(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/eco.sha
+$(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_STAMPS)/eco.sha
 	$(call flow_stage,eco)
 
 # ------------------------------------------------------------------------------

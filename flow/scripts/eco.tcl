@@ -15,25 +15,25 @@ read_constraints
 # ------------------------------------------------------------------------------
 #  Extracted timing
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/5_2_eco_routed.spef
-read_spef $build_dir/5_2_eco_routed.spef
+read_spef $build_dir/5_route.spef
 report_stage_timing 5_2_eco_routed
 
 # ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
-# Each net's pins and each cell's master are noted, so that only the nets
-# that the repair touches lose their wires, and only new or resized cells
-# move in legalisation.
+# Each net's pins, with their cells' masters, places and orientations, and
+# each cell's master are noted, so that only the nets that the repair
+# touches lose their wires, and only new or resized cells move in
+# legalisation.
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         set members {}
         foreach iterm [$net getITerms] {
-            lappend members [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+            set inst [$iterm getInst]
+            lappend members [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
         }
         dict set pins [$net getName] [lsort $members]
     }
@@ -50,7 +50,11 @@ remove_fillers
 set pins_before [net_pins]
 global_route -start_incremental
 
+# The scan enable is released, so that the chains' shift paths are held
+# too. The flow otherwise times func mode only, with scan_en held at 0.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03
+set_case_analysis 0 [get_ports scan_en]
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -66,6 +70,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+global_route -end_incremental
+
 set pins_after [net_pins]
 set touched 0
 dict for {name members} $pins_after {
@@ -76,22 +82,26 @@ dict for {name members} $pins_after {
     }
     incr touched
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets rerouted"
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        incr added
+    }
+}
+puts "eco: $added cells added, $touched nets rerouted"
 
-global_route -end_incremental
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
 #  Route
 # ------------------------------------------------------------------------------
-set route_args [list -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1
 for {set round 0} {$round < 3} {incr round} {
     set violations [check_antennas]
     puts "eco: antenna round $round, $violations nets over the ratio"
     if {$violations == 0} break
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route {*}$route_args
+    detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
