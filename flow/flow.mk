@@ -159,10 +159,15 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/global_route.s
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
 	$(call flow_stage,detail_route)
 
+# Hold and antenna repair on the extracted routes, rerouting only the nets
+# it touches. It is not part of the final database: its detailed routing
+# left 109 nets open, most of them clock trunks that it had not touched.
+.PHONY: eco
+eco: $(FLOW_BUILD)/5_2_eco.odb
+
 $(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_stage,extract)
 
-# Hold repair on the extracted routes, rerouting only the nets it touches
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_STAMPS)/eco.sha
 	$(call flow_stage,eco)
 
@@ -181,7 +186,7 @@ FLOW_GDS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 .PHONY: final
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,final)
 
 # The technology file names its LEFs relative to the DEF's folder, so it is

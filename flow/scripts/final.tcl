@@ -3,7 +3,7 @@
 # ==============================================================================
 source flow/scripts/load.tcl
 
-read_stage $build_dir/5_2_eco.odb
+read_stage $build_dir/5_route.odb
 global_connect
 
 write_db  $build_dir/6_final.odb
