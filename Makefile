@@ -4,6 +4,7 @@
 # ======================================================================
 SHELL  := /bin/bash
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 CONFIG  = signoff/fdn_core.toml
 
 .PHONY: all ci vectors vectors-check model-test bench mutants xcheck early signoff clean
@@ -63,7 +64,8 @@ ci: model-test vectors-check mutants xcheck place early floorplan-check chains-c
 # Builds synthesis to GDS, then runs the sign-off command and every own
 # check on the final database. All of them run, and the target fails if
 # any of them fails.
-OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes hold-area
+OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes hold-area \
+             ir-drop tm2-spacing
 
 .PHONY: scan-shift-final own-checks
 scan-shift-final: final

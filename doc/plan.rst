@@ -1,8 +1,3 @@
-.. TEMPORARY NOTE FOR THE RTL, MODEL AND TESTBENCH ENGINEERS (removed before commit):
-.. the binding RTL contract between the two RTL authors (the text that reads EOF_PLACEHOLDER
-.. in the core RTL brief) is /tmp/rtl_contract.txt; project rules and the Style paragraph
-.. are /tmp/common_rules.txt. Read both now.
-
 .. ======================================================================
 .. plan.rst
 .. fdn_core specification, floorplan and clocking

@@ -226,6 +226,18 @@ clock-modes: $(FLOW_BUILD)/6_final.odb
 hold-area: $(FLOW_BUILD)/6_final.odb
 	HOLD_ODB=$(FLOW_BUILD)/6_final.odb $(FLOW_OPENROAD) scripts/hold_area.tcl
 
+# Static IR drop per rail at 1.25 times the heavier of the workload and
+# scan shift power, at the grid's taps (about 30 minutes)
+.PHONY: ir-drop
+ir-drop: $(FLOW_BUILD)/6_final.odb
+	IR_WORK=$(FLOW_BUILD)/ir_drop IR_SPEF=$(FLOW_BUILD)/6_final.spef scripts/ir_drop.sh
+
+# TopMetal2 lines over 5 um wide keep 5 um to a neighbour beside them for
+# over 50 um
+.PHONY: tm2-spacing
+tm2-spacing: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FLOW_BUILD)/6_final.gds
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)

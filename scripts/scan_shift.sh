@@ -5,11 +5,13 @@
 # ======================================================================
 # Usage: scripts/scan_shift.sh [NETLIST]
 # Without NETLIST the netlist is written from $FLOW_BUILD/3_place.odb.
+# SCAN_SHIFT_VCD=FILE dumps the last shift cycles of the run to FILE, and
+# SCAN_SHIFT_WORK names another work folder.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build_dir="${FLOW_BUILD:-build/flow}"
-work=build/scan_shift
+work="${SCAN_SHIFT_WORK:-build/scan_shift}"
 chains="$build_dir/scan_chains.txt"
 threads="${FLOW_THREADS:-6}"
 liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -37,15 +39,32 @@ fi
 yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
     > "$work/cells.log" 2>&1 || { cat "$work/cells.log"; fail "cell models"; }
 
-verilator --binary --timing -j "$threads" --top-module scan_shift_tb \
+# Waveform of the netlist's own nets. Verilator 5.046 stops with an internal
+# error in V3Localize when it traces this design, so the testbench and
+# unpacked arrays stay out of the trace and every signal is kept public.
+# The traced model is compiled at -O0, because at -O1 its compile takes
+# about four times as long. Nets whose names begin with an underscore or
+# hold a dot are not traced.
+trace=()
+plusargs=()
+optimize=-O1
+if [ -n "${SCAN_SHIFT_VCD:-}" ]; then
+    printf '%s\n' '`verilator_config' 'tracing_off -scope "scan_shift_tb"' \
+        'tracing_on -scope "scan_shift_tb.dut" -levels 1' > "$work/trace.vlt"
+    trace=(--trace --trace-max-array 1 --public-flat-rw "$work/trace.vlt")
+    plusargs=(+vcd="$SCAN_SHIFT_VCD")
+    optimize=-O0
+fi
+
+verilator --binary --timing -j "$threads" --top-module scan_shift_tb "${trace[@]}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH \
-    --timescale 1ns/1ps -CFLAGS -O1 --Mdir "$work/obj" -o scan_shift \
+    --timescale 1ns/1ps -CFLAGS "$optimize" --Mdir "$work/obj" -o scan_shift \
     tests/scan_shift/scan_shift_tb.sv tests/scan_shift/sg13g2_slgcp_1.v \
     tests/scan_shift/sram_stubs.v "$work/cells.v" "$netlist" \
     > "$work/compile.log" 2>&1 || { tail -30 "$work/compile.log"; fail "compile"; }
 
 start=$(date +%s)
-timeout 1800 "$work/obj/scan_shift" +chains="$chains" +verilator+rand+reset+2 +verilator+seed+1 \
+timeout 1800 "$work/obj/scan_shift" +chains="$chains" +verilator+rand+reset+2 +verilator+seed+1 "${plusargs[@]}" \
     > "$work/run.log" 2>&1 || true
 echo "scan_shift: run took $(( $(date +%s) - start )) s" >> "$work/run.log"
 cat "$work/run.log"

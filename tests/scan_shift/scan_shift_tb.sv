@@ -189,6 +189,32 @@ module scan_shift_tb;
   end
 
   // ====================================================================
+  // Waveform
+  // ====================================================================
+
+  // +vcd=FILE dumps the last +vcd_cycles=N shift cycles of group 0 (256
+  // by default). The dump runs to the end of the simulation, because
+  // $dumpoff has no effect in this simulator. The window may not start
+  // before every chain holds pattern bits.
+  initial begin
+    string vcd_path;
+    int    vcd_cycles;
+
+    if ($value$plusargs("vcd=%s", vcd_path)) begin
+      vcd_cycles = 256;
+      void'($value$plusargs("vcd_cycles=%d", vcd_cycles));
+      #2;
+      if (vcd_cycles < 1 || 3 * vcd_cycles > 2 * cycles) begin
+        $fatal(1, "scan_shift: +vcd_cycles=%0d outside 1 to %0d", vcd_cycles, 2 * cycles / 3);
+      end
+      wait (edges[0] == cycles - vcd_cycles);
+      $dumpfile(vcd_path);
+      $dumpvars(1, dut);
+      $display("scan_shift: dumping %0d shift cycles to %s from %0t", vcd_cycles, vcd_path, $realtime);
+    end
+  end
+
+  // ====================================================================
   // Result
   // ====================================================================
 
