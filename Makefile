@@ -65,7 +65,7 @@ ci: model-test vectors-check mutants xcheck place early floorplan-check chains-c
 # check on the final database. All of them run, and the target fails if
 # any of them fails.
 OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes hold-area \
-             ir-drop tm2-spacing
+             ir-drop tm2-spacing reset-drivers timed-reset scan-shift-timed
 
 .PHONY: scan-shift-final own-checks
 scan-shift-final: final

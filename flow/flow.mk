@@ -238,6 +238,21 @@ ir-drop: $(FLOW_BUILD)/6_final.odb
 tm2-spacing: $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FLOW_BUILD)/6_final.gds
 
+# No register that drives a memory's address, data or enables has a live
+# asynchronous reset (design review R8)
+.PHONY: reset-drivers
+reset-drivers: $(FLOW_BUILD)/6_final.odb
+	RESET_ODB=$(FLOW_BUILD)/6_final.odb $(FLOW_OPENROAD) scripts/reset_macro_drivers.tcl
+
+# Timed netlist runs: rst_n asserted 0.3 ns after a memory write edge (R8),
+# and every chain shifted with the four staggered clocks (R3)
+.PHONY: timed-reset scan-shift-timed
+timed-reset: $(FLOW_BUILD)/6_final.odb
+	TIMED_WORK=$(FLOW_BUILD)/timed_reset scripts/timed_reset.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
+
+scan-shift-timed: $(FLOW_BUILD)/6_final.odb
+	TIMED_WORK=$(FLOW_BUILD)/scan_shift_timed scripts/scan_shift_timed.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
