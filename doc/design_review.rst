@@ -31,30 +31,41 @@ R2   32-bit Hadamard registers wrap. With f0   high      39-bit registers hold t
      which wraps to -0.5.                                one saturation after the last pass.
                                                          Input terms are added before the
                                                          passes.
-R3   Functional paths between scan groups are  medium    Shift constraints carry a setup         shift-mode timing at slow and
-     timed in shift mode in 2.5 to 7.5 ns,               multicycle of 2 and a hold multicycle   fast (not run yet);
-     because the scan flip-flop and the clock            of 1 for each forward pair of shift     scan_shift.sh through every
-     gate check D and GATE whatever the scan             clocks, with the reason beside them.    chain (passes)
-     enable, so 11 ns paths fail by up to 7
-     ns.
+R3   Functional paths between scan groups are  medium    Shift constraints carry a setup         sign-off in shift mode at
+     timed in shift mode in 2.5 to 7.5 ns,               multicycle of 2 and a hold multicycle   slow and fast (setup met,
+     because the scan flip-flop and the clock            of 1 for each forward pair of shift     hold -0.046 ns on 3 scan-in
+     gate check D and GATE whatever the scan             clocks, with the reason beside them.    endpoints at fast, run 12);
+     enable, so 11 ns paths fail by up to 7                                                      scan_shift_timed.sh through
+     ns.                                                                                         every chain with the
+                                                                                                 staggered clocks on the final
+                                                                                                 netlist (passes)
 R4   Scan groups drawn by floorplan region     medium    Chain length is the flip-flop count     check_chains.tcl on the
      cannot give sixteen chains within 5%.               over 16, and group borders follow       stitched database (passes,
                                                          flip-flop count.                        lengths 429 to 432)
-R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     stagger measurement on the
-     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     routed database, slow and
-     the 2.0 ns stagger floor.                                                                   fast, shift mode
-R6   Hold at the macro inputs (0.85 to 1.05    medium    Macro clocks lead their interface       hold repair in all modes with
-     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       the hold-cell area check
-     pin, about 11% of cell area.                        inputs have no register at each macro,
-                                                         and BIST masks are tied high.
+R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     clock_modes.sh on the final
+     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     database: group means within
+     the 2.0 ns stagger floor.                                                                   0.071 ns, register spread
+                                                                                                 0.789 ns at slow (misses);
+                                                                                                 shift-mode stagger not
+                                                                                                 measured (the report stops on
+                                                                                                 the gated memory clocks)
+R6   Hold at the macro inputs (0.85 to 1.05    medium    Macro clocks lead their interface       sign-off hold in all modes
+     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (-0.046 ns worst, run 12);
+     pin, about 11% of cell area.                        inputs have no register at each macro,  hold_area.tcl on the final
+                                                         and BIST masks are tied high.           database (643 buffers, 0.83%
+                                                                                                 of cell area, passes)
 R7   Insertion delay to the far end of the     medium    Trunks in reserved wide Metal4 and      trial tree on the placed
-     u_bank3 pin edge reaches about 3.3 ns.              Metal5 corridors, gates at the taps,    floorplan, insertion and skew
-                                                         at most three leaf levels.              measurement in all modes
-R8   An asynchronous clear 0.3 ns after a      medium    Registers driving macro address and     netlist query on the reset
-     write edge moves address and data inside            data pins have no reset. Enable         pins of macro drivers, timed
-     the macro hold window and corrupts a                registers clear synchronously. Enables  netlist run across a write
-     word.                                               are low one cycle either side of a      cycle
-                                                         BIST_EN change.
+     u_bank3 pin edge reaches about 3.3 ns.              Metal5 corridors, gates at the taps,    floorplan (2.962 ns
+                                                         at most three leaf levels.              estimated); clock_modes.sh on
+                                                                                                 the final database, 3.553 ns
+                                                                                                 insertion and 0.899 ns skew
+                                                                                                 at slow (misses)
+R8   An asynchronous clear 0.3 ns after a      medium    Registers driving macro address and     reset_macro_drivers.tcl on
+     write edge moves address and data inside            data pins have no reset. Enable         the final database (passes,
+     the macro hold window and corrupts a                registers clear synchronously. Enables  755 registers, none with a
+     word.                                               are low one cycle either side of a      live reset); timed_reset.sh
+                                                         BIST_EN change.                         across a write cycle on the
+                                                                                                 final netlist (passes)
 R9   One staging register per slot tears       medium    A pending left word and a complete      bench:frame_offset
      stereo pairs when a slot starts between             pair per slot. Only complete pairs
      L(n) and R(n).                                      start a slot-sample.
@@ -93,7 +104,7 @@ S3   A preset of 128 coefficient words loaded  medium    A configuration beat is
 S4   Scan capture loads the unknown macro      medium    The read capture registers take SCE     check_chains.tcl
      outputs into the 608 read capture                   from test_mode, so they load their      capture_enable item (passes);
      registers.                                          scan input at the capture edge too.     scan capture simulation (not
-                                                                                                 run yet)
+                                                                                                 run)
 S5   A return stream held for 2,000 cycles     medium    A slot-sample starts only with a free   bench:backpressure
      fills the eight-entry FIFO, and the next            return FIFO entry, counting those
      slot-sample's return has no entry.                  running.

@@ -9,7 +9,9 @@ fdn_core Runs
 
 Each run that decided something has a record beside this table. Timing is
 at the slow corner in func mode with ideal clocks, and hold is before hold
-repair, unless the record says otherwise. Cell area is the standard-cell
+repair, unless the record says otherwise. Run 10 gives the global-route
+estimate after repair. Runs 11 and 12 give the sign-off figures, with hold
+the worst over all modes and corners. Cell area is the standard-cell
 area of the netlist after the ABC buffers are removed.
 
 The runs are listed below.
@@ -26,4 +28,9 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
 7    59e242c         placement, slew limit (H)  -0.657    -8.8      -0.615                                     placement.rst
 8    before 59e242c  trial clock tree                                                                          scan_and_trial_tree.rst
 9    before 59e242c  routed, signoff            -0.956    -58.74    -0.119     0         1                     first_route.rst
+10   c820f18         trial to detailed route    -1.142    -101.6    +0.046     0         0    0.887            second_route.rst
+11   1fd21ab         clean build, after ECO     -0.870    -19.13    -0.153     0         109                   second_route.rst
+                     stage, signoff                                                      opens
+12   1fd21ab         clean build, final,        -0.928    -18.57    -0.046     0         1    0.879            second_route.rst
+                     signoff
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
