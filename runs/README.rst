@@ -29,8 +29,8 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
 8    before 59e242c  trial clock tree                                                                          scan_and_trial_tree.rst
 9    before 59e242c  routed, signoff            -0.956    -58.74    -0.119     0         1                     first_route.rst
 10   c820f18         trial to detailed route    -1.142    -101.6    +0.046     0         0    0.887            second_route.rst
-11   1fd21ab         clean build, after ECO     -0.870    -19.13    -0.153     0         109                   second_route.rst
-                     stage, signoff                                                      opens
+11   1fd21ab         clean build, after ECO     -0.870    -19.13    -0.153     0         217                   second_route.rst
+                     stage, signoff, 109 opens
 12   1fd21ab         clean build, final,        -0.928    -18.57    -0.046     0         1    0.879            second_route.rst
                      signoff
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
