@@ -151,7 +151,7 @@ touched:
       reach g_clk[2].u_clk_mux.u_mux/X), ...
     fail rules/Min_Area/Metal5: 130 ... clknet_0_g_clk[0].u_clk_mux...
 
-The router's own rule check on it counted 217 faults (one short, 213
+The sign-off routing check on it counted 217 faults (one short, 213
 Min_Area and 3 Metal4 spacing), and LVS agreed on the opens (109,
 g_clk[3].u_clk_mux.clk_out in three pieces). The
 extraction of the database before the ECO has clock_trunk_2_1 whole, and
