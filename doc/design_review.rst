@@ -42,13 +42,14 @@ R3   Functional paths between scan groups are  medium    Shift constraints carry
 R4   Scan groups drawn by floorplan region     medium    Chain length is the flip-flop count     check_chains.tcl on the
      cannot give sixteen chains within 5%.               over 16, and group borders follow       stitched database (passes,
                                                          flip-flop count.                        lengths 429 to 432)
-R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     clock_modes.sh on the final
-     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     database: group means within
-     the 2.0 ns stagger floor.                                                                   0.071 ns, register spread
-                                                                                                 0.789 ns at slow (misses);
-                                                                                                 shift-mode stagger not
-                                                                                                 measured (the report stops on
-                                                                                                 the gated memory clocks)
+R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     clock_report.tcl in shift
+     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     mode on the final database:
+     the 2.0 ns stagger floor.                                                                   stagger 2.405 to 2.585 ns at
+                                                                                                 slow and 2.469 to 2.536 ns at
+                                                                                                 fast (passes), group means
+                                                                                                 within 0.095 ns; register
+                                                                                                 spread 0.789 ns at slow in
+                                                                                                 func (misses)
 R6   Hold at the macro inputs (0.85 to 1.05    medium    Macro clocks lead their interface       sign-off hold in all modes
      ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (-0.046 ns worst, run 12);
      pin, about 11% of cell area.                        inputs have no register at each macro,  hold_area.tcl on the final

@@ -227,7 +227,10 @@ clock_modes            fail      slow: insertion 3.553 ns, skew 0.899 ns, regist
                                  spread 0.789 ns, means 0.071 ns, macro lead 0.160
                                  to 0.423 ns; fast: spread 0.467 ns, lead 0.070 to
                                  0.160 ns; shift mode stopped on the gated memory
-                                 clocks, so the stagger was not measured
+                                 clocks. After the report skipped the memory lead
+                                 in shift mode: stagger 2.405 to 2.585 ns slow and
+                                 2.469 to 2.536 ns fast (pass), group means 0.095
+                                 ns, 22 sinks with no shift clock (not examined)
 ir_drop                fail      could not run: 6,739 of 6,963 registers matched
                                  the RTL workload run, under its 99% floor
 =====================  ========  ===================================================

@@ -116,8 +116,8 @@ for corner in "${corners[@]}"; do
         fi
 
         # Figures and verdict
-        items=(unclocked_sinks insertion_ns skew_ns register_spread_ns group_mean_spread_ns macro_lead_ns)
-        [ "$mode" = shift ] && items+=(stagger_ns)
+        items=(unclocked_sinks insertion_ns skew_ns register_spread_ns group_mean_spread_ns)
+        if [ "$mode" = shift ]; then items+=(stagger_ns); else items+=(macro_lead_ns); fi
         declare -A value=()
         while read -r result name figure; do
             [ "$result" = FAIL ] && figure="$figure*"
@@ -150,7 +150,7 @@ for corner in "${corners[@]}"; do
 
         row[$mode,$corner]=$(printf "%-8s %-6s %9s %7s %10s %11s %14s %14s  %s" "$mode" "$corner" \
             "${value[insertion_ns]:-?}" "${value[skew_ns]:-?}" "${value[register_spread_ns]:-?}" \
-            "${value[group_mean_spread_ns]:-?}" "${value[stagger_ns]:--}" "${value[macro_lead_ns]:-?}" "$verdict")
+            "${value[group_mean_spread_ns]:-?}" "${value[stagger_ns]:--}" "${value[macro_lead_ns]:--}" "$verdict")
         unset value
     done
 done

@@ -284,9 +284,12 @@ for {set group 0} {$group < 4} {incr group} {
 # ------------------------------------------------------------------------------
 # A memory's interface registers drive its functional inputs or capture its
 # read data. The lead is their mean latency less that of the memory's clock.
+# scan_en closes the memory clock gates in shift mode, so there is no lead
+# to judge there.
 set leads {}
 puts [format "%-16s %6s %9s %9s %9s" memory regs clock interface lead]
 foreach inst [$block getInsts] {
+    if {$mode eq "shift"} break
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set inputs  [get_pins -quiet "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN $name/B_ADDR* $name/B_DIN* $name/B_MEN $name/B_WEN $name/B_REN"]
@@ -356,16 +359,18 @@ set insertion   [tcl::mathfunc::max {*}$all_sinks]
 set skew        [expr {$insertion - [tcl::mathfunc::min {*}$all_sinks]}]
 set spread      [expr {[tcl::mathfunc::max {*}$all_registers] - [tcl::mathfunc::min {*}$all_registers]}]
 set mean_spread [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
-set lead_min    [tcl::mathfunc::min {*}$leads]
-set lead_max    [tcl::mathfunc::max {*}$leads]
 
 item [expr {$unclocked == 0}] unclocked_sinks $unclocked "0"
 item [expr {$insertion <= $max_insertion}] insertion_ns [format %.3f $insertion] "at most $max_insertion"
 item [expr {$skew <= $max_skew}] skew_ns [format %.3f $skew] "at most $max_skew, memory clock pins included"
 item [expr {$spread <= $max_spread}] register_spread_ns [format %.3f $spread] "at most $max_spread over the four groups"
 item [expr {$mean_spread <= $max_mean_spread}] group_mean_spread_ns [format %.3f $mean_spread] "at most $max_mean_spread"
-item [expr {$lead_min >= [lindex $macro_lead 0] && $lead_max <= [lindex $macro_lead 1]}] macro_lead_ns \
-    [format "%.3f..%.3f" $lead_min $lead_max] "within [lindex $macro_lead 0] to [lindex $macro_lead 1]"
+if {$mode ne "shift"} {
+    set lead_min [tcl::mathfunc::min {*}$leads]
+    set lead_max [tcl::mathfunc::max {*}$leads]
+    item [expr {$lead_min >= [lindex $macro_lead 0] && $lead_max <= [lindex $macro_lead 1]}] macro_lead_ns \
+        [format "%.3f..%.3f" $lead_min $lead_max] "within [lindex $macro_lead 0] to [lindex $macro_lead 1]"
+}
 if {$mode eq "shift"} {
     lassign $stagger nominal tolerance
     if {"" in $staggers} {
