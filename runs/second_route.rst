@@ -230,7 +230,9 @@ clock_modes            fail      slow: insertion 3.553 ns, skew 0.899 ns, regist
                                  clocks. After the report skipped the memory lead
                                  in shift mode: stagger 2.405 to 2.585 ns slow and
                                  2.469 to 2.536 ns fast (pass), group means 0.095
-                                 ns, 22 sinks with no shift clock (not examined)
+                                 ns, 22 sinks with no shift clock (not examined).
+                                 clock_modes.sh at 1c5c66b then gave a result in
+                                 all eight runs, each a miss
 ir_drop                fail      could not run: 6,739 of 6,963 registers matched
                                  the RTL workload run, under its 99% floor
 =====================  ========  ===================================================
