@@ -287,35 +287,36 @@ for {set group 0} {$group < 4} {incr group} {
 # scan_en closes the memory clock gates in shift mode, so there is no lead
 # to judge there.
 set leads {}
-puts [format "%-16s %6s %9s %9s %9s" memory regs clock interface lead]
-foreach inst [$block getInsts] {
-    if {$mode eq "shift"} break
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set inputs  [get_pins -quiet "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN $name/B_ADDR* $name/B_DIN* $name/B_MEN $name/B_WEN $name/B_REN"]
-    set outputs [get_pins -quiet "$name/A_DOUT* $name/B_DOUT*"]
-    set interface {}
-    foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
-        lappend interface $cell
-    }
-    foreach cell [get_fanout -from $outputs -endpoints_only -flat -only_cells] {
-        lappend interface $cell
-    }
-    set times {}
-    foreach cell [lsort -unique $interface] {
-        if {![regexp {^sg13g2_s?dfr} [get_property $cell ref_name]]} continue
-        set time [latency [get_full_name $cell]/CLK]
-        if {$time ne ""} {
-            lappend times $time
+if {$mode ne "shift"} {
+    puts [format "%-16s %6s %9s %9s %9s" memory regs clock interface lead]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set inputs  [get_pins -quiet "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN $name/B_ADDR* $name/B_DIN* $name/B_MEN $name/B_WEN $name/B_REN"]
+        set outputs [get_pins -quiet "$name/A_DOUT* $name/B_DOUT*"]
+        set interface {}
+        foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+            lappend interface $cell
         }
+        foreach cell [get_fanout -from $outputs -endpoints_only -flat -only_cells] {
+            lappend interface $cell
+        }
+        set times {}
+        foreach cell [lsort -unique $interface] {
+            if {![regexp {^sg13g2_s?dfr} [get_property $cell ref_name]]} continue
+            set time [latency [get_full_name $cell]/CLK]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        set clock [latency $name/A_CLK]
+        if {![llength $times] || $clock eq ""} {
+            error "clock_report: $name has no clocked interface register"
+        }
+        set lead [expr {[mean $times] - $clock}]
+        lappend leads $lead
+        puts [format "%-16s %6d %9.3f %9.3f %9.3f" $name [llength $times] $clock [mean $times] $lead]
     }
-    set clock [latency $name/A_CLK]
-    if {![llength $times] || $clock eq ""} {
-        error "clock_report: $name has no clocked interface register"
-    }
-    set lead [expr {[mean $times] - $clock}]
-    lappend leads $lead
-    puts [format "%-16s %6d %9.3f %9.3f %9.3f" $name [llength $times] $clock [mean $times] $lead]
 }
 
 # ------------------------------------------------------------------------------
@@ -370,8 +371,7 @@ if {$mode ne "shift"} {
     set lead_max [tcl::mathfunc::max {*}$leads]
     item [expr {$lead_min >= [lindex $macro_lead 0] && $lead_max <= [lindex $macro_lead 1]}] macro_lead_ns \
         [format "%.3f..%.3f" $lead_min $lead_max] "within [lindex $macro_lead 0] to [lindex $macro_lead 1]"
-}
-if {$mode eq "shift"} {
+} else {
     lassign $stagger nominal tolerance
     if {"" in $staggers} {
         item 0 stagger_ns - "$nominal +/- $tolerance, each group on one clock"

@@ -95,13 +95,14 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 #  Route
 # ------------------------------------------------------------------------------
-detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
 for {set round 0} {$round < 3} {incr round} {
     set violations [check_antennas]
     puts "eco: antenna round $round, $violations nets over the ratio"
     if {$violations == 0} break
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1
+    detailed_route {*}$route_args
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
