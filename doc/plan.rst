@@ -395,7 +395,8 @@ Cycle      Action
 =========  ===================================================================
 159, 160   lane 1 multiplies gl and gr of line 15 by f
 160        h of line 15 is in the Hadamard registers
-160 - 163  four butterfly passes, the last one scaled by 1/4 and saturated
+160 - 163  four butterfly passes; from cycle 164, w is their result scaled by
+           1/4 and saturated on the way out of the registers
 161, 162   the last gl and gr products join the return sums
 163        the returns are rounded and registered with the overflow flag of
            the last pass

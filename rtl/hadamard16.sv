@@ -19,9 +19,9 @@ module hadamard16 (
 
   logic signed [38:0] sum_q [16];
   logic signed [38:0] butterfly [16];
-  logic signed [36:0] scaled [16];
-  logic [31:0] saturated [16];
+  logic [31:0] scaled [16];
   logic [15:0] clip;
+  logic        done_q;
 
   // ====================================================================
   // One rank of eight butterflies
@@ -37,29 +37,13 @@ module hadamard16 (
   end
 
   // ====================================================================
-  // Scale by 1/4 and saturate
-  // ====================================================================
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      scaled[j] = 37'((butterfly[j] + 39'sd2) >>> 2);
-      if (scaled[j] > 37'sh0_7FFF_FFFF) begin
-        saturated[j] = 32'h7FFF_FFFF;
-        clip[j]      = 1'b1;
-      end else if (scaled[j] < -37'sh0_8000_0000) begin
-        saturated[j] = 32'h8000_0000;
-        clip[j]      = 1'b1;
-      end else begin
-        saturated[j] = scaled[j][31:0];
-        clip[j]      = 1'b0;
-      end
-    end
-  end
-
-  // ====================================================================
   // Registers
   // ====================================================================
 
+  // All four passes store the full 39-bit sums. The last pass does not
+  // scale or saturate on its way into the registers: the add, the
+  // rounding and the range check in one cycle missed setup at the slow
+  // corner by 0.93 ns.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < 16; j++) begin
@@ -68,10 +52,6 @@ module hadamard16 (
     end else begin
       if (load) begin
         sum_q[index] <= {{4{h[34]}}, h};
-      end else if (pass && last) begin
-        for (int j = 0; j < 16; j++) begin
-          sum_q[j] <= {{7{saturated[j][31]}}, saturated[j]};
-        end
       end else if (pass) begin
         for (int j = 0; j < 16; j++) begin
           sum_q[j] <= butterfly[j];
@@ -80,16 +60,40 @@ module hadamard16 (
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      w[j] = sum_q[j][31:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+    end else begin
+      done_q <= pass & last;
     end
   end
 
-  // Registered here, beside the sums, because the flag crosses the die to
-  // out_tx. Valid in the cycle after the last pass.
-  always_ff @(posedge clk) begin
-    clipped <= pass & last & (|clip);
+  // ====================================================================
+  // Scale by 1/4 and saturate on the way out
+  // ====================================================================
+
+  // w = sat_32((e + 2) >>> 2). Only bits 33 to 2 of e + 2 reach w, and
+  // e + 2 carries into bit 2 exactly when bit 1 of e is set, so the
+  // rounding is a 32-bit increment. The range checks compare e itself:
+  // (e + 2) >>> 2 > 2^31 - 1 when e >= 2^33 - 2, and
+  // (e + 2) >>> 2 < -2^31 when e < -2^33 - 2.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      scaled[j] = sum_q[j][33:2] + 32'(sum_q[j][1]);
+      if (sum_q[j] >= 39'sh2_0000_0000 - 39'sd2) begin
+        w[j]    = 32'h7FFF_FFFF;
+        clip[j] = 1'b1;
+      end else if (sum_q[j] < -39'sh2_0000_0000 - 39'sd2) begin
+        w[j]    = 32'h8000_0000;
+        clip[j] = 1'b1;
+      end else begin
+        w[j]    = scaled[j];
+        clip[j] = 1'b0;
+      end
+    end
   end
+
+  // Valid in the cycle after the last pass, when w holds the result.
+  assign clipped = done_q & (|clip);
 
 endmodule

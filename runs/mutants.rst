@@ -11,16 +11,23 @@ Mutant Survivors
 =========
 
 ``signoff run signoff/fdn_core.toml --only lock,design,bench,coverage,mutants``
-passed on commit c820f18, which registers the Hadamard clip flag, with 27 of
-30 mutants caught over all modules and 16 of 20 in control logic. Twelve
-mutants were set aside by the command's rule (idle RAM pins, unused reads or
-scan mode) and redrawn. Coverage of lines and branches passed. The draw on
-that commit left six survivors (17, 18, 92, 95, 103 and 108). Mutant 108 is
-the former 107, renumbered because the draw changed where the RTL did. The
-first draw, on commit ca0c75e, left seven survivors, and one of them (102)
-is now caught by mbist_pass, which starts ten more runs of the state RAM
-while pairs complete across the cycle in which the request reaches the
-core.
+passed on the working tree of the Hadamard change (the commit that moves
+the Hadamard's scaling and saturation to its outputs), with 28 of 30 mutants
+caught over all modules and 17 of 20 in control logic. Twelve mutants were
+set aside by the command's rule (idle RAM pins, unused reads or scan mode)
+and redrawn. Coverage of lines and branches passed. The draw changed where
+the RTL did, and left five survivors: 17, 18, 93, 96 and 105. Numbers 93, 96
+and 105 are the former 92, 95 and 103, renumbered. The former 108 (start
+ignores full_pending_q) is not in this draw. One new mutant in the
+Hadamard, 25 (the load of a sum register stuck), was proved equivalent by
+the command, and one (9, the last-pass flag stuck at 0) is caught by
+hadamard_overflow.
+
+The draw on commit c820f18 caught 27 of 30 and 16 of 20 and left six
+survivors (17, 18, 92, 95, 103 and 108). The first draw, on commit ca0c75e,
+left seven survivors, and one of them (102) is caught by mbist_pass, which
+starts ten more runs of the state RAM while pairs complete across the cycle
+in which the request reaches the core.
 
 2. Survivors
 ============
@@ -42,15 +49,16 @@ No.    Mutant                                  Reason it survives
                                                the specification gives no clear duration.
 18     bit 11 of a Lagrange difference stuck   Both operands are shifted left by 16, so the
        at 0                                    bit is always 0. No input changes an output.
-92     ready_q stuck at 1 in the transfer      A beat offered while ain_ready is low is taken
+93     ready_q stuck at 1 in the transfer      A beat offered while ain_ready is low is taken
                                                twice, which acts as once for every beat kind.
                                                Returns move 1 cycle earlier, within the bound.
-95     state_ram read_q stuck at 1             Proved equal in the first draw and left
+96     state_ram read_q stuck at 1             Proved equal in the first draw and left
                                                undecided in the second. Not examined further.
-103    MBIST hold released without core_idle   ain_ready rises 4 cycles earlier after the final
+105    MBIST hold released without core_idle   ain_ready rises 4 cycles earlier after the final
                                                clear, less than the uncertainty of reading
                                                busy through the TAP.
 108    start ignores full_pending_q            hold_q is always 1 while full_pending_q is 1,
                                                shown by a Yosys induction proof, so the start
-                                               is blocked either way.
+                                               is blocked either way. In the c820f18 draw
+                                               only.
 =====  ======================================  ===============================================
