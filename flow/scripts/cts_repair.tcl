@@ -63,8 +63,7 @@ if {[llength $chains] > 0} {
 # BIST_EN pins across the die (12 ns of slew on the first route), and the
 # memory read data pins allow 64 fF, which routed wires exceeded by up to
 # 40 fF: repair keeps a 40% margin on capacitance.
-set bist_enable_pin [get_pins -of_objects \
-    [get_fanin -to [get_pins u_coef.u_ram/A_BIST_EN] -startpoints_only -flat -only_cells] -filter "name == Q"]
+source constraints/fdn_core_bist_enable.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis $bist_enable_pin
 set_max_transition 0.8 [current_design]
@@ -80,9 +79,12 @@ estimate_parasitics -placement
 # Setup repair sizes and swaps only, and for a bounded number of iterations:
 # with buffering and unbuffering it made no progress on its first endpoint in
 # ten minutes. Hold is repaired at both corners with a margin, because the
-# placement estimate reads hold better than the extracted layout does.
+# placement estimate reads hold better than the extracted layout does, and
+# with the scan enable released, so that shift paths are held as well.
 repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -max_iterations 50
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.08
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 optimize_mirroring

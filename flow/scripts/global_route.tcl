@@ -27,17 +27,22 @@ global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 # ------------------------------------------------------------------------------
 # Hold repaired on placement estimates missed by up to 0.12 ns at the fast
 # corner once extracted, on the memory data inputs, so hold is repaired
-# again here on the global routes with a 0.05 ns margin. Slew and load are
-# repaired first with the test and MBIST enables released, as at the tree.
+# again here on the global routes. A 0.05 ns margin left -0.009 ns at the
+# slow corner after extraction, so the margin is 0.08 ns. The scan enable is
+# released for hold repair, so that the shift paths from scan_in and between
+# chain neighbours are held too: with it held at 0 they were never repaired,
+# and scan_in[14] missed hold by 0.046 ns in shift mode. Slew and load are
+# repaired first with the test and MBIST enables released, as at the tree;
+# routed memory read data wires exceeded their 64 fF with a 20% margin, so
+# the margin is 40%.
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_before_repair
 
-set bist_enable_pin [get_pins -of_objects \
-    [get_fanin -to [get_pins u_coef.u_ram/A_BIST_EN] -startpoints_only -flat -only_cells] -filter "name == Q"]
+source constraints/fdn_core_bist_enable.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis $bist_enable_pin
 set_max_transition 0.8 [current_design]
-repair_design -cap_margin 20 -slew_margin 10
+repair_design -cap_margin 40 -slew_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 0 $bist_enable_pin
 
@@ -47,7 +52,9 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -max_iterations 30
-repair_timing -hold -hold_margin 0.05
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.08
+set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental
 detailed_placement
@@ -56,7 +63,7 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 # ------------------------------------------------------------------------------
 #  Antennas
 # ------------------------------------------------------------------------------
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $build_dir/5_1_antennas.rpt
 
 # ------------------------------------------------------------------------------
