@@ -18,6 +18,16 @@ set flow_macro_halo       10.0
 set flow_trunk_width      20.0
 
 # ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+# TopMetal1 straps, VSS and VDD in turn, offset to the first strap's centre.
+# Their via stacks reach the Metal1 rails on the die's south and north edges,
+# so pins.tcl keeps the edge pins clear of them.
+set flow_tm1_width        6.0
+set flow_tm1_pitch        75.6
+set flow_tm1_offset       18.9
+
+# ------------------------------------------------------------------------------
 #  Routing
 # ------------------------------------------------------------------------------
 set flow_min_signal_layer Metal2

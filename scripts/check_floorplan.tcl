@@ -293,6 +293,58 @@ foreach bterm [$block getBTerms] {
 }
 item [expr {![llength $misplaced]}] port_sides "[llength [$block getBTerms]] ports, misplaced: [expr {[llength $misplaced] ? [join $misplaced {, }] : {none}}]"
 
+# Pins and the grid: the supply straps' via stacks reach the Metal1 rails on
+# the die's edges, with pads on every layer between. A port pin must keep
+# the layer's minimum spacing from every supply shape on its own layer.
+set edge_reach [expr {round(2.0 * $dbu)}]
+set supply_shapes [dict create]
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape yMin] > [$die yMin] + $edge_reach && [$shape yMax] < [$die yMax] - $edge_reach
+                && [$shape xMin] > [$die xMin] + $edge_reach && [$shape xMax] < [$die xMax] - $edge_reach} continue
+            if {![$shape isVia]} {
+                dict lappend supply_shapes [[$shape getTechLayer] getName] \
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $name]
+                continue
+            }
+            # A via's boxes are relative to its origin.
+            set via [$shape getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$shape getTechVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq "NULL"} continue
+                dict lappend supply_shapes [[$box getTechLayer] getName] \
+                    [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $name]
+            }
+        }
+    }
+}
+set pin_clashes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set layer [$shape getTechLayer]
+            if {![dict exists $supply_shapes [$layer getName]]} continue
+            set space [$layer getSpacing]
+            foreach supply [dict get $supply_shapes [$layer getName]] {
+                lassign $supply x0 y0 x1 y1 net
+                if {[$shape xMin] < $x1 + $space && [$shape xMax] > $x0 - $space
+                    && [$shape yMin] < $y1 + $space && [$shape yMax] > $y0 - $space} {
+                    lappend pin_clashes "[$bterm getName] and $net on [$layer getName]"
+                    break
+                }
+            }
+        }
+    }
+}
+item [expr {![llength $pin_clashes]}] pins_off_supply \
+    "[llength $pin_clashes] port pins within spacing of a supply shape[expr {[llength $pin_clashes] ? ": [join [lrange $pin_clashes 0 9] {, }]" : ""}]"
+
 # ------------------------------------------------------------------------------
 #  Routing layers
 # ------------------------------------------------------------------------------

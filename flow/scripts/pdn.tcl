@@ -31,8 +31,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # along the north and south edges, where the chip's straps feed it.
 set m5_width   2.2
 set m5_pitch   37.8
-set tm1_width  6.0
-set tm1_pitch  75.6
+set tm1_width  $flow_tm1_width
+set tm1_pitch  $flow_tm1_pitch
 set tm2_width  20.0
 set tm2_space  6.0
 set tm2_margin 2.0
@@ -42,7 +42,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
-    -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -offset 18.9
+    -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -offset $flow_tm1_offset
 
 # Offsets are to the strap centres. VDD takes the outer strap on the south
 # edge and the inner one on the north edge, VSS the other two, with the pitch

@@ -33,10 +33,31 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+#  TopMetal1 straps
+# ------------------------------------------------------------------------------
+# The pins are placed before the grid exists. The straps' via stacks reach
+# the Metal1 rails on the die's south and north edges with pads on Metal2 to
+# Metal5, where a pin on the strap's x range shorts to the supply: the clk
+# pin did on every routed database until pins kept 1 um clear of the straps.
+set strap_clearance 1.0
+set strap_excludes {}
+for {set centre $flow_tm1_offset} {$centre - $flow_tm1_width / 2 < $die_width} \
+        {set centre [expr {$centre + $flow_tm1_pitch / 2}]} {
+    set west [expr {max(0, int(floor($centre - $flow_tm1_width / 2 - $strap_clearance)))}]
+    set east [expr {min(int(floor($die_width)), int(ceil($centre + $flow_tm1_width / 2 + $strap_clearance)))}]
+    foreach edge {bottom top} {
+        lappend strap_excludes -exclude $edge:$west-$east
+    }
+}
+
+# ------------------------------------------------------------------------------
 #  Clock corner
 # ------------------------------------------------------------------------------
-# The core clock and the four shift clocks enter beside the group muxes.
-set_io_pin_constraint -region bottom:2-30 -group -order \
+# The core clock and the four shift clocks enter beside the group muxes, in
+# the gap between the first two TopMetal1 straps.
+set clock_west [expr {int(ceil($flow_tm1_offset + $flow_tm1_width / 2 + $strap_clearance))}]
+set clock_east [expr {int(floor($flow_tm1_offset + $flow_tm1_pitch / 2 - $flow_tm1_width / 2 - $strap_clearance))}]
+set_io_pin_constraint -region bottom:$clock_west-$clock_east -group -order \
     -pin_names [ports_matching {clk|scan_clk0|scan_clk1|scan_clk2|scan_clk3}]
 
 # ------------------------------------------------------------------------------
@@ -56,6 +77,7 @@ set test_east [expr {round($strip_east - $flow_macro_halo - 5.0)}]
 set_io_pin_constraint -region bottom:40-$test_east \
     -pin_names [ports_matching {jtag_tck|jtag_tms|jtag_tdi|jtag_trst_n|jtag_tdo|test_mode|scan_en|scan_in|scan_out}]
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks \
+    {*}$strap_excludes
 
 write_db $build_dir/2_3_pins.odb
