@@ -240,6 +240,40 @@ foreach net [$block getNets] {
 puts "cts: $split buffers added on clock nets with more than 8 loads"
 
 # ------------------------------------------------------------------------------
+#  Clock gate outputs
+# ------------------------------------------------------------------------------
+# sg13g2_slgcp_1 is the kit's only clock gate with a test enable, and its
+# output is weak. On the routed database of the second route, the gates that
+# drove the split buffers of a capture branch over 76 to 89 fF took 0.61 to
+# 0.76 ns with 0.48 to 0.57 ns of slew, and their registers arrived up to
+# 0.55 ns after the rest of their group. Each gate now drives one buffer
+# placed on it, which drives the branch.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    }
+}
+set gate_buffers 0
+foreach gate $gates {
+    set gclk   [$gate findITerm GCLK]
+    set branch [$gclk getNet]
+    if {$branch eq "NULL" || [llength [$branch getITerms]] < 2} continue
+    set name   clock_gate_buffer_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set net    [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    $gclk disconnect
+    $gclk connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+}
+puts "cts: $gate_buffers clock gates drive their branch through a buffer"
+
+# ------------------------------------------------------------------------------
 #  Clock corner and trunks
 # ------------------------------------------------------------------------------
 # The tree builder moves the four muxes to the middle of their trees and
