@@ -77,8 +77,13 @@ EOF
 printf '%s\n' '`verilator_config' 'tracing_off -scope "fdn_core_tb"' \
     'tracing_on -scope "fdn_core_tb.dut"' > "$IR_WORK/workload.vlt"
 
+# Verilator traces no unpacked array of more than --trace-max-array
+# elements, 32 by default. slot_sched's stage arrays have 36, and the
+# registers that synthesis names after them (nl, nn, tok_ctx) had no
+# waveform: 224 of 6963 registers, under the 99% floor.
 rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-verilator --binary --timing -j "$threads" --top-module fdn_core_tb --trace-saif "$IR_WORK/workload.vlt" \
+verilator --binary --timing -j "$threads" --top-module fdn_core_tb --trace-saif --trace-max-array 64 \
+    "$IR_WORK/workload.vlt" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH \
     --timescale 1ns/1ps -CFLAGS -O1 --Mdir "$IR_WORK/workload_obj" -o workload \
     tb/fdn_core_tb.sv "$IR_WORK/workload_window.sv" $rtl_files tb/models/*.v \
