@@ -69,11 +69,7 @@ OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes ho
 
 .PHONY: scan-shift-final own-checks
 scan-shift-final: final
-	mkdir -p build/scan_shift_final
-	echo "read_db $(FLOW_BUILD)/6_final.odb; write_verilog build/scan_shift_final/fdn_core_final.v" \
-	    > build/scan_shift_final/write_netlist.tcl
-	$(FLOW_OPENROAD) build/scan_shift_final/write_netlist.tcl > build/scan_shift_final/write_netlist.log 2>&1
-	SCAN_SHIFT_WORK=build/scan_shift_final scripts/scan_shift.sh build/scan_shift_final/fdn_core_final.v
+	SCAN_SHIFT_WORK=build/scan_shift_final scripts/scan_shift.sh $(FLOW_BUILD)/6_final.odb
 
 own-checks: final
 	@failed=""; \

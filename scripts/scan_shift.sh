@@ -3,8 +3,10 @@
 # scan_shift.sh
 # Scan shift simulation of the stitched netlist
 # ======================================================================
-# Usage: scripts/scan_shift.sh [NETLIST]
-# Without NETLIST the netlist is written from $FLOW_BUILD/3_place.odb.
+# Usage: scripts/scan_shift.sh [NETLIST | DATABASE.odb]
+# The netlist is written from a database argument, or from
+# $FLOW_BUILD/3_place.odb without one. The chain report is
+# $FLOW_BUILD/scan_chains.txt in every case.
 # SCAN_SHIFT_VCD=FILE dumps the last shift cycles of the run to FILE, and
 # SCAN_SHIFT_WORK names another work folder.
 set -euo pipefail
@@ -22,16 +24,16 @@ mkdir -p "$work"
 [ -f "$liberty" ] || fail "kit Liberty $liberty not found"
 
 # Netlist
-if [ $# -ge 1 ]; then
-    netlist="$1"
-    [ -f "$netlist" ] || fail "netlist $netlist not found"
-else
-    database="$build_dir/3_place.odb"
-    [ -f "$database" ] || fail "database $database not found"
+input="${1:-$build_dir/3_place.odb}"
+if [[ "$input" == *.odb ]]; then
+    [ -f "$input" ] || fail "database $input not found"
     netlist="$work/fdn_core_scan.v"
-    echo "read_db $database; write_verilog $netlist" > "$work/write_netlist.tcl"
+    echo "read_db $input; write_verilog $netlist" > "$work/write_netlist.tcl"
     openroad -exit -no_init -no_splash -threads "$threads" "$work/write_netlist.tcl" \
         > "$work/write_netlist.log" 2>&1 || { tail "$work/write_netlist.log"; fail "write_verilog"; }
+else
+    netlist="$input"
+    [ -f "$netlist" ] || fail "netlist $netlist not found"
 fi
 
 # Cell models from the kit's Liberty, without timing. The clock gate has

@@ -10,58 +10,17 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build_dir="${FLOW_BUILD:-build/flow}"
-database="${1:-$build_dir/3_place.odb}"
+database="${1:-${FLOW_BUILD:-build/flow}/3_place.odb}"
 spef="${2:-}"
-corner="${TIMED_CORNER:-slow}"
-select="${TIMED_SELECT:-min}"
 targets="${TIMED_TARGETS:-u_bank0.u_ram.A u_state.u_ram.B u_coef.u_ram.A}"
 offset="${TIMED_OFFSET:-0.3}"
 work="${TIMED_WORK:-build/timedsim/timed_reset}"
-kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
+sdc=constraints/fdn_core_func.sdc
 fail() { echo "TIMED RESET FAIL: $*"; exit 1; }
 
-for tool in openroad python3 iverilog vvp; do
-    command -v "$tool" > /dev/null || fail "$tool not found"
-done
-mkdir -p "$work"
-rm -f "$work"/*.log
-[ -f "$database" ] || fail "database $database not found"
-[ -z "$spef" ] || [ -f "$spef" ] || fail "SPEF $spef not found"
-for file in "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"; do
-    [ -f "$file" ] || fail "kit model $file not found"
-done
-srams=""
-for macro in RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist; do
-    [ -f "$kit/sg13g2_sram/verilog/$macro.v" ] || fail "kit model $macro.v not found"
-    srams="$srams $kit/sg13g2_sram/verilog/$macro.v"
-done
+source scripts/timed_setup.sh
 
-# Clocks are ideal before clock tree synthesis (stages 1 to 3).
-case "$(basename "$database")" in
-    [123]_*) ideal=1 ;;
-    *)       ideal=0 ;;
-esac
-
-# ----------------------------------------------------------------------
-# Netlist and delays
-# ----------------------------------------------------------------------
-# The database is copied first, because the flow may rewrite it.
-cp "$database" "$work/design.odb"
-if [ -n "$spef" ]; then
-    cp "$spef" "$work/design.spef"
-fi
-start=$(date +%s)
-TIMED_ODB="$work/design.odb" TIMED_SPEF="${spef:+$work/design.spef}" TIMED_SDC=constraints/fdn_core_func.sdc \
-TIMED_CORNER="$corner" TIMED_IDEAL="$ideal" TIMED_OUT="$work" \
-    openroad -exit -no_init -no_splash -threads 2 scripts/timed_sdf.tcl > "$work/sdf.log" 2>&1 \
-    || { tail -20 "$work/sdf.log"; fail "SDF"; }
-grep "^timed_sdf:" "$work/sdf.log"
-
-python3 scripts/timed_netlist.py --sdf "$work/netlist.sdf" --netlist "$work/netlist.v" --out "$work" \
-    --select "$select" --models "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $srams \
-    | tee "$work/netlist.log" || fail "timed netlist"
-
+# Testbench compile
 iverilog -g2012 -gspecify -o "$work/timed_reset.vvp" -s timed_reset_tb tests/timed_reset/timed_reset_tb.sv \
     "$work/timed_netlist.v" "$work/timed_cells.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

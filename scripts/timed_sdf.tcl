@@ -1,8 +1,8 @@
 # ==============================================================================
 #  timed_sdf.tcl  netlist and SDF of a database for timed simulation
 # ==============================================================================
-# Run from the project root by scripts/timed_reset.sh and
-# scripts/scan_shift_timed.sh, with the settings below in the environment.
+# Run from the project root by scripts/timed_setup.sh, with the settings
+# below in the environment.
 
 set database $::env(TIMED_ODB)
 set spef     [expr {[info exists ::env(TIMED_SPEF)] ? $::env(TIMED_SPEF) : ""}]
