@@ -9,6 +9,7 @@
 
 corner="${TIMED_CORNER:-slow}"
 select="${TIMED_SELECT:-min}"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 
 # Tools and inputs
