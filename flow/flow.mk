@@ -238,6 +238,12 @@ ir-drop: $(FLOW_BUILD)/6_final.odb
 tm2-spacing: $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FLOW_BUILD)/6_final.gds
 
+# Picture of the final layout for the run records
+.PHONY: layout-picture
+layout-picture: $(FLOW_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py \
+	    -rd def=$(FLOW_BUILD)/6_final.def -rd png=$(FLOW_BUILD)/routed.png
+
 # No register that drives a memory's address, data or enables has a live
 # asynchronous reset (design review R8)
 .PHONY: reset-drivers
