@@ -10,7 +10,8 @@ set_signal_layers
 set ::clock_tree_built 0
 read_constraints
 
-# Wire length alone drives it (no timing or routability mode); repair follows.
-global_placement -density $flow_place_density
+# Timing-driven: with wire length alone, the lane multipliers and the
+# address unit's Lagrange products missed setup by 1.16 ns at global route.
+global_placement -density $flow_place_density -timing_driven
 
 write_db $build_dir/3_1_global_place.odb
