@@ -267,20 +267,32 @@ foreach order $chains {
 # ------------------------------------------------------------------------------
 # The registers loaded straight from a macro's read data take SCE from
 # test_mode alone, so they load their scan input at the capture edge as well
-# and never capture the unknown macro output.
+# and never capture the unknown macro output. The read data is followed
+# through buffers: timing-driven global placement leaves some on it, and
+# three capture registers behind them kept SCE on scan_en.
 set test_mode [[$block findBTerm test_mode] getNet]
 set capture_registers 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     foreach output [$macro getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-            set inst [$load getInst]
-            if {[[$load getMTerm] getName] ne "D" || [[$inst getMaster] findMTerm SCE] eq "NULL"} continue
-            set enable [$inst findITerm SCE]
-            $enable disconnect
-            $enable connect $test_mode
-            incr capture_registers
+        set pending [list [$output getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm X] getNet]
+                    continue
+                }
+                if {[[$load getMTerm] getName] ne "D" || [[$inst getMaster] findMTerm SCE] eq "NULL"} continue
+                set enable [$inst findITerm SCE]
+                $enable disconnect
+                $enable connect $test_mode
+                incr capture_registers
+            }
         }
     }
 }
