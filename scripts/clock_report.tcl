@@ -234,6 +234,7 @@ set all_sinks     {}
 set group_means   {}
 set group_clocks  {}
 set unclocked     0
+set gated_memories 0
 puts "clock_report: $database, mode $mode, corner $corner, $parasitics"
 puts [format "%-6s %9s %8s %9s %9s %9s %9s %9s" group registers memories reg_min reg_mean reg_max mem_min mem_max]
 for {set group 0} {$group < 4} {incr group} {
@@ -253,9 +254,15 @@ for {set group 0} {$group < 4} {incr group} {
         lappend register_times $time
         set clocks [dict merge $clocks [pin_clocks $name]]
     }
+    # scan_en closes the memory clock gates in shift mode, so there the
+    # memory clock pins have no clock by design.
     set memory_times {}
     foreach name $memories {
         set time [latency $name]
+        if {$time eq "" && $mode eq "shift"} {
+            incr gated_memories
+            continue
+        }
         if {$time eq ""} {
             incr unclocked
             continue
@@ -361,6 +368,9 @@ set skew        [expr {$insertion - [tcl::mathfunc::min {*}$all_sinks]}]
 set spread      [expr {[tcl::mathfunc::max {*}$all_registers] - [tcl::mathfunc::min {*}$all_registers]}]
 set mean_spread [expr {[tcl::mathfunc::max {*}$group_means] - [tcl::mathfunc::min {*}$group_means]}]
 
+if {$mode eq "shift"} {
+    puts "clock_report: $gated_memories memory clock pins closed by scan_en"
+}
 item [expr {$unclocked == 0}] unclocked_sinks $unclocked "0"
 item [expr {$insertion <= $max_insertion}] insertion_ns [format %.3f $insertion] "at most $max_insertion"
 item [expr {$skew <= $max_skew}] skew_ns [format %.3f $skew] "at most $max_skew, memory clock pins included"
