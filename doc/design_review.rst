@@ -28,13 +28,13 @@ R1   The memories are never cleared. A gate-   high      All ten memories are cl
      re-enabled slot replays its old tail.               clear.
 R2   32-bit Hadamard registers wrap. With f0   high      39-bit registers hold the sums          bench:hadamard_overflow
      = f8 = 0.75 the first pass gives 1.5,               exactly, with one scaling by 1/4 and
-     which wraps to -0.5.                                one saturation after the last pass.
+     which wraps to -0.5.                                one saturation on the way out.
                                                          Input terms are added before the
                                                          passes.
 R3   Functional paths between scan groups are  medium    Shift constraints carry a setup         sign-off in shift mode at
      timed in shift mode in 2.5 to 7.5 ns,               multicycle of 2 and a hold multicycle   slow and fast (setup met,
-     because the scan flip-flop and the clock            of 1 for each forward pair of shift     hold -0.046 ns on 3 scan-in
-     gate check D and GATE whatever the scan             clocks, with the reason beside them.    endpoints at fast, run 12);
+     because the scan flip-flop and the clock            of 1 for each forward pair of shift     hold -0.010 ns on 1
+     gate check D and GATE whatever the scan             clocks, with the reason beside them.    endpoint at fast, run 16);
      enable, so 11 ns paths fail by up to 7                                                      scan_shift_timed.sh through
      ns.                                                                                         every chain with the
                                                                                                  staggered clocks on the final
@@ -43,24 +43,24 @@ R4   Scan groups drawn by floorplan region     medium    Chain length is the fli
      cannot give sixteen chains within 5%.               over 16, and group borders follow       stitched database (passes,
                                                          flip-flop count.                        lengths 429 to 432)
 R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     clock_report.tcl in shift
-     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     mode on the final database:
-     the 2.0 ns stagger floor.                                                                   stagger 2.405 to 2.585 ns at
-                                                                                                 slow and 2.469 to 2.536 ns at
-                                                                                                 fast (passes), group means
-                                                                                                 within 0.095 ns; register
-                                                                                                 spread 0.789 ns at slow in
-                                                                                                 func (misses)
+     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     mode on run 16's final
+     the 2.0 ns stagger floor.                                                                   database: stagger 2.358 to
+                                                                                                 2.649 ns at slow and 2.431
+                                                                                                 to 2.569 ns at fast
+                                                                                                 (passes); group means 0.149
+                                                                                                 ns and register spread 0.598
+                                                                                                 ns at slow (misses)
 R6   Hold at the macro inputs (0.85 to 1.05    medium    Macro clocks lead their interface       sign-off hold in all modes
-     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (-0.046 ns worst, run 12);
+     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (-0.010 ns worst, run 16);
      pin, about 11% of cell area.                        inputs have no register at each macro,  hold_area.tcl on the final
-                                                         and BIST masks are tied high.           database (643 buffers, 0.83%
-                                                                                                 of cell area, passes)
+                                                         and BIST masks are tied high.           database (0.80% of cell
+                                                                                                 area, run 16, passes)
 R7   Insertion delay to the far end of the     medium    Trunks in reserved wide Metal4 and      trial tree on the placed
      u_bank3 pin edge reaches about 3.3 ns.              Metal5 corridors, gates at the taps,    floorplan (2.962 ns
                                                          at most three leaf levels.              estimated); clock_modes.sh on
-                                                                                                 the final database, 3.553 ns
-                                                                                                 insertion and 0.899 ns skew
-                                                                                                 at slow (misses)
+                                                                                                 run 16's final database,
+                                                                                                 3.257 ns insertion and 0.609
+                                                                                                 ns skew at slow (misses)
 R8   An asynchronous clear 0.3 ns after a      medium    Registers driving macro address and     reset_macro_drivers.tcl on
      write edge moves address and data inside            data pins have no reset. Enable         the final database (passes,
      the macro hold window and corrupts a                registers clear synchronously. Enables  755 registers, none with a

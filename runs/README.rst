@@ -10,9 +10,10 @@ fdn_core Runs
 Each run that decided something has a record beside this table. Timing is
 at the slow corner in func mode with ideal clocks, and hold is before hold
 repair, unless the record says otherwise. Run 10 gives the global-route
-estimate after repair. Runs 11 and 12 give the sign-off figures, with hold
-the worst over all modes and corners. Cell area is the standard-cell
-area of the netlist after the ABC buffers are removed.
+estimate after repair. Runs 11 to 16 give the sign-off figures, with hold
+the worst over all modes and corners, and DRC is the count of the router's
+violations and shorts. Cell area is the standard-cell area of the netlist
+after the ABC buffers are removed.
 
 The runs are listed below.
 
@@ -33,4 +34,13 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      stage, signoff, 109 opens
 12   1fd21ab         clean build, final,        -0.928    -18.57    -0.046     0         1    0.879            second_route.rst
                      signoff
+13   75b25dd         make signoff, clean        -0.928    -18.57    -0.046     0         1    0.879            third_route.rst
+                     clone, sign-off killed
+                     (out of memory) in DRC
+14   67699c2         repairs, signoff, DRC      -0.794    -19.14    -0.027     0         0    0.856            third_route.rst
+                     clean
+15   19cc583         timing-driven placement,   -0.044    -0.05     +0.010     0         0    0.856            third_route.rst
+                     signoff, DRC clean
+16   ca2e187         stitch repaired, signoff   -0.117    -0.14     -0.010     0         0    0.856            third_route.rst
+                     without DRC
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
