@@ -678,8 +678,9 @@ while {[llength $pending]} {
     if {$leaf} {
         incr leaves
     } elseif {[llength [$net getBTerms]]} {
-        # The clk port's own net stays on the default rule: at double
-        # spacing its Metal2 pin access shorted to the VSS rail beside it.
+        # The clk port's own net stays on the default rule. Its short to
+        # VSS, once put down to the rule, came from the grid's via stack
+        # under the pin (see pins.tcl).
         incr leaves
     } else {
         $net setNonDefaultRule $ndr
