@@ -128,10 +128,16 @@ congestion: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/congestion.sha
 # ------------------------------------------------------------------------------
 #  Clock tree: tree, then repair on the propagated clocks
 # ------------------------------------------------------------------------------
-FLOW_CLOCKED_STAMPS = $(addprefix $(FLOW_STAMPS)/,cts.sha cts_repair.sha global_route.sha eco.sha final.sha)
+FLOW_CLOCKED_STAMPS = $(addprefix $(FLOW_STAMPS)/,cts.sha cts_repair.sha global_route.sha)
 
 $(FLOW_CLOCKED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
+
+# Stages that read the extraction at the corners' spread
+FLOW_EXTRACTED_STAMPS = $(addprefix $(FLOW_STAMPS)/,eco.sha final.sha)
+
+$(FLOW_EXTRACTED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
+	$(call flow_stamp,flow/scripts/$*.tcl flow/scripts/corner_parasitics.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
 
 .PHONY: cts
 cts: $(FLOW_BUILD)/4_cts.odb
@@ -159,9 +165,8 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_STAMPS)/global_route.s
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/detail_route.sha
 	$(call flow_stage,detail_route)
 
-# Hold and antenna repair on the extracted routes, rerouting only the nets
-# it touches. It is not part of the final database: its detailed routing
-# left 109 nets open, most of them clock trunks that it had not touched.
+# Slew, setup and hold repair on the extraction at the corners' spread, then
+# detailed routing again in full
 .PHONY: eco
 eco: $(FLOW_BUILD)/5_2_eco.odb
 
@@ -186,7 +191,7 @@ FLOW_GDS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 .PHONY: final
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,final)
 
 # The technology file names its LEFs relative to the DEF's folder, so it is
@@ -215,11 +220,12 @@ floorplan-check: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 # Insertion, skew, group spread, stagger and memory clock lead in every mode
-# at both corners, on the routed database and its extraction
+# at both corners, on the routed database and its extraction at each
+# corner's capacitance spread
 .PHONY: clock-modes
 clock-modes: $(FLOW_BUILD)/6_final.odb
-	CLOCK_MODES_DIR=$(FLOW_BUILD)/clock_modes CLOCK_SPEF_SLOW=$(FLOW_BUILD)/6_final.spef \
-	    CLOCK_SPEF_FAST=$(FLOW_BUILD)/6_final.spef scripts/clock_modes.sh $(FLOW_BUILD)/6_final.odb
+	CLOCK_MODES_DIR=$(FLOW_BUILD)/clock_modes CLOCK_SPEF_SLOW=$(FLOW_BUILD)/6_final_slow.spef \
+	    CLOCK_SPEF_FAST=$(FLOW_BUILD)/6_final_fast.spef scripts/clock_modes.sh $(FLOW_BUILD)/6_final.odb
 
 # Hold buffers against 10% of the standard-cell area
 .PHONY: hold-area

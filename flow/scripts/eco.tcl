@@ -1,9 +1,15 @@
 # ==============================================================================
-#  eco.tcl  hold repair on the routed database
+#  eco.tcl  last repairs on the routed and extracted database
 # ==============================================================================
+# Slew, setup and hold are repaired on the extraction of the routed design,
+# at the sign-off's capacitance spread, with the scan, test and MBIST enables
+# released as in the earlier repairs. The changed cells are legalised with
+# every unchanged cell locked, and the design is then routed again in full
+# from its guides: an earlier form of this stage rerouted only the nets it
+# touched, and its router left 109 untouched nets open, most of them clock
+# trunks on their non-default rule (runs record, second route, section 4).
 source flow/scripts/load.tcl
-
-set_thread_count 8
+source flow/scripts/corner_parasitics.tcl
 
 read_stage $build_dir/5_route.odb
 set_layer_parasitics
@@ -12,33 +18,15 @@ set_routing_layers -signal $flow_min_signal_layer-$flow_max_signal_layer -clock 
 set ::clock_tree_built 1
 read_constraints
 
-# ------------------------------------------------------------------------------
-#  Extracted timing
-# ------------------------------------------------------------------------------
-read_spef $build_dir/5_route.spef
-report_stage_timing 5_2_eco_routed
-
-# ------------------------------------------------------------------------------
-#  Repair
-# ------------------------------------------------------------------------------
-# Each net's pins, with their cells' masters, places and orientations, and
-# each cell's master are noted, so that only the nets that the repair
-# touches lose their wires, and only new or resized cells move in
-# legalisation.
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        set members {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend members [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set pins [$net getName] [lsort $members]
-    }
-    return $pins
-}
+# The placement estimate is made first and the extraction read over it, so
+# that every routed net is timed on its extraction and a net that the repair
+# makes or changes on its estimate. With the extraction alone, such a net
+# had no wire at all: repair_design then put a sg13g2_buf_1 on 0.25 pF of
+# routed read data, 1.55 ns of slew once routed, and the three memory
+# inputs it repaired came out at 0.67 to 1.10 ns.
+estimate_parasitics -placement
+read_corner_parasitics $build_dir/5_route.spef
+report_stage_timing 5_2_eco_before
 
 set block [ord::get_db_block]
 set masters [dict create]
@@ -46,16 +34,40 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Global routing resources as in the global-route stage, so that the nets
+# that the repair changes get guides against the same capacity.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
 remove_fillers
-set pins_before [net_pins]
 global_route -start_incremental
 
-# The scan enable is released, so that the chains' shift paths are held
-# too. The flow otherwise times func mode only, with scan_en held at 0.
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
+# Slew into the memories' inputs was over their 0.595 ns limit at slow on
+# six pins in run 16, where the earlier stages had repaired on estimates
+# with a 10% margin. Setup missed by 0.117 ns on two endpoints and hold by
+# 0.010 ns on two; the margins below cover the spread between runs.
+source constraints/fdn_core_bist_enable.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis $bist_enable_pin
+set_max_transition 0.8 [current_design]
+repair_design -cap_margin 40 -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 $bist_enable_pin
+
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_iterations 50
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03
 set_case_analysis 0 [get_ports scan_en]
+report_stage_timing 5_2_eco_repaired
 
+# ------------------------------------------------------------------------------
+#  Legalisation
+# ------------------------------------------------------------------------------
+# Only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -69,45 +81,54 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-
-global_route -end_incremental
-
-set pins_after [net_pins]
-set touched 0
-dict for {name members} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-}
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
         incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
     }
 }
-puts "eco: $added cells added, $touched nets rerouted"
+puts "eco: $added cells added, $resized resized"
 
+global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
 #  Route
 # ------------------------------------------------------------------------------
-set route_args [list -output_drc $build_dir/5_2_eco_drc.rpt -verbose 1]
+# Every wire is taken out and the router starts again from the guides.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+puts "eco: $destroyed nets to route"
+
+# The router runs on eight threads, as in the detailed-route stage.
+set_thread_count 8
+set route_args [list -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+
+# Diodes as in the detailed-route stage.
 for {set round 0} {$round < 3} {incr round} {
     set violations [check_antennas]
     puts "eco: antenna round $round, $violations nets over the ratio"
     if {$violations == 0} break
+    remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
     detailed_route {*}$route_args
 }
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
 check_antennas -report_file $build_dir/5_2_eco_antennas.rpt
 
 write_db $build_dir/5_2_eco.odb
