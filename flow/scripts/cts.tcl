@@ -281,7 +281,18 @@ puts "cts: $gate_buffers clock gates drive their branch through a buffer"
 # wire. The muxes go back beside the clock pins, which drive them directly,
 # and each group's trunk runs from its mux north along the west corridor
 # and east along the middle channel to its tree, buffered every
-# buffer_distance.
+# trunk_distance on the double-width rule.
+#
+# On run 16's extraction at the slow corner, each 400 um stage of the
+# eastern groups' trunks took 0.13 to 0.15 ns, and a buf_16 stage with
+# little wire 0.10 to 0.12 ns: most of a stage is the buffer's own delay.
+# The trunks of groups 1 and 2 took about 1.6 ns of the 3.0 ns to their
+# registers, and the other two groups were delayed at their roots to match.
+# With a stage every 800 um the group means fell from 2.80 to 2.48 ns on
+# the placement estimate of the same placement. The mux2_2 then took 0.43 ns
+# to drive the first 800 um with 0.30 ns of slew, so the first trunk buffer
+# stands on the mux.
+set trunk_distance 800
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 foreach mux $muxes location $mux_locations {
@@ -297,7 +308,7 @@ set coef_box  [[$block findInst u_coef.u_ram] getBBox]
 set south_row [[$block findInst u_bank4.u_ram] getBBox]
 set trunk_x     [expr {[$south_row xMin] / 2}]
 set band_middle [expr {([$state_box yMax] + [$coef_box yMin]) / 2}]
-set step        [expr {round($buffer_distance * $dbu)}]
+set step        [expr {round($trunk_distance * $dbu)}]
 
 foreach mux $muxes {
     set root [[$mux findITerm X] getNet]
@@ -321,7 +332,7 @@ foreach mux $muxes {
     # Corridor path: north, then east, then to the tree
     set corners [list [list $start_x $start_y] [list $trunk_x $start_y] [list $trunk_x $band_middle] \
                       [list $end_x $band_middle] [list $end_x $end_y]]
-    set points {}
+    set points [list [list $start_x $start_y]]
     set travelled 0
     set next $step
     foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
