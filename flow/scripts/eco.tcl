@@ -17,14 +17,6 @@ set_routing_layers -signal $flow_min_signal_layer-$flow_max_signal_layer -clock 
 
 set ::clock_tree_built 1
 read_constraints
-
-# The placement estimate is made first and the extraction read over it, so
-# that every routed net is timed on its extraction and a net that the repair
-# makes or changes on its estimate. With the extraction alone, such a net
-# had no wire at all: repair_design then put a sg13g2_buf_1 on 0.25 pF of
-# routed read data, 1.55 ns of slew once routed, and the three memory
-# inputs it repaired came out at 0.67 to 1.10 ns.
-estimate_parasitics -placement
 read_corner_parasitics $build_dir/5_route.spef
 report_stage_timing 5_2_eco_before
 
@@ -46,18 +38,92 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
-# Slew into the memories' inputs was over their 0.595 ns limit at slow on
-# six pins in run 16, where the earlier stages had repaired on estimates
-# with a 10% margin. Setup missed by 0.117 ns on two endpoints and hold by
-# 0.010 ns on two; the margins below cover the spread between runs.
+# Only nets of the extraction are timed here: a net that the repair makes
+# has no wire until it is routed. repair_design is therefore not run. In
+# run 18 it buffered 475 nets, and put a sg13g2_buf_1 on 0.25 pF of routed
+# read data (1.55 ns of slew once routed). With a placement estimate under
+# the extraction it stopped with EST-0104. Sizing keeps each net, and with
+# it the net's extraction.
+#
+# Slew into the memories' inputs was over their Liberty limit of 0.5952 ns
+# at slow on six pins in run 16. Each memory input over memory_slew of that
+# limit has the cell that drives it sized up one step at a time, three
+# rounds at most. The design limit is set to that fraction while the pins
+# are listed, and only memory pins are taken from the list. The scan, test
+# and MBIST enables are released, as in the earlier repairs, so that the
+# MBIST inputs count.
+set memory_slew_limit 0.5952
+set memory_slew       0.9
+
+proc memory_slew_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -digits 4
+    set text [utl::redirectStringEnd]
+    set block [ord::get_db_block]
+    set over {}
+    set parsed 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+} $line -> name pin limit slew]} continue
+        incr parsed
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend over [list $name/$pin $slew]
+        }
+    }
+    if {$parsed < [regexp -all -line {VIOLATED} $text]} {
+        error "eco: [regexp -all -line {VIOLATED} $text] slew violations reported, $parsed read"
+    }
+    return [lsort -unique -index 0 $over]
+}
+
+# The next drive strength of a cell, or "" when there is none to use.
+proc next_drive {master} {
+    if {![regexp {^(sg13g2_\w+?_)([0-9]+)$} $master -> stem drive]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells */${stem}*] {
+        set name [get_name $cell]
+        if {![regexp "^${stem}(\[0-9\]+)\$" $name -> other] || $other <= $drive
+            || [get_property $cell dont_use]} continue
+        if {$best eq "" || $other < [lindex $best 1]} {
+            set best [list $name $other]
+        }
+    }
+    return [lindex $best 0]
+}
+
 source constraints/fdn_core_bist_enable.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis $bist_enable_pin
+set_max_transition [expr {$memory_slew_limit * $memory_slew}] [current_design]
+for {set round 0} {$round < 3} {incr round} {
+    set over [memory_slew_violators]
+    puts [format "eco: slew round %d, %d memory inputs over %.3f ns" $round [llength $over] \
+        [expr {$memory_slew_limit * $memory_slew}]]
+    if {![llength $over]} break
+    foreach entry $over {
+        lassign $entry pin slew
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "eco: $pin has no single driver"
+        }
+        set cell   [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set bigger [next_drive $master]
+        puts [format "eco:   %s %.3f ns, driver %s %s -> %s" $pin $slew \
+            [get_full_name $cell] $master [expr {$bigger eq "" ? "none" : $bigger}]]
+        if {$bigger ne ""} {
+            replace_cell $cell $bigger
+        }
+    }
+}
 set_max_transition 0.8 [current_design]
-repair_design -cap_margin 40 -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 0 $bist_enable_pin
 
+# Setup missed by 0.117 ns on two endpoints and hold by 0.010 ns on two in
+# run 16; the margins cover the spread of the reroute.
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_iterations 50
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03
