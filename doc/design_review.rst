@@ -32,9 +32,9 @@ R2   32-bit Hadamard registers wrap. With f0   high      39-bit registers hold t
                                                          Input terms are added before the
                                                          passes.
 R3   Functional paths between scan groups are  medium    Shift constraints carry a setup         sign-off in shift mode at
-     timed in shift mode in 2.5 to 7.5 ns,               multicycle of 2 and a hold multicycle   slow and fast (setup met,
-     because the scan flip-flop and the clock            of 1 for each forward pair of shift     hold -0.010 ns on 1
-     gate check D and GATE whatever the scan             clocks, with the reason beside them.    endpoint at fast, run 16);
+     timed in shift mode in 2.5 to 7.5 ns,               multicycle of 2 and a hold multicycle   slow and fast (setup and
+     because the scan flip-flop and the clock            of 1 for each forward pair of shift     hold met, run 19);
+     gate check D and GATE whatever the scan             clocks, with the reason beside them.
      enable, so 11 ns paths fail by up to 7                                                      scan_shift_timed.sh through
      ns.                                                                                         every chain with the
                                                                                                  staggered clocks on the final
@@ -43,24 +43,26 @@ R4   Scan groups drawn by floorplan region     medium    Chain length is the fli
      cannot give sixteen chains within 5%.               over 16, and group borders follow       stitched database (passes,
                                                          flip-flop count.                        lengths 429 to 432)
 R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     clock_report.tcl in shift
-     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     mode on run 16's final
-     the 2.0 ns stagger floor.                                                                   database: stagger 2.358 to
-                                                                                                 2.649 ns at slow and 2.431
-                                                                                                 to 2.569 ns at fast
-                                                                                                 (passes); group means 0.149
-                                                                                                 ns and register spread 0.598
-                                                                                                 ns at slow (misses)
+     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     mode on run 19's final
+     the 2.0 ns stagger floor.                                                                   database: stagger 2.490 to
+                                                                                                 2.543 ns at slow and 2.493
+                                                                                                 to 2.532 ns at fast, group
+                                                                                                 means 0.043 ns (pass);
+                                                                                                 register spread 0.647 ns at
+                                                                                                 slow (misses)
 R6   Hold at the macro inputs (0.85 to 1.05    medium    Macro clocks lead their interface       sign-off hold in all modes
-     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (-0.010 ns worst, run 16);
+     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (met, +0.032 ns, run 19);
      pin, about 11% of cell area.                        inputs have no register at each macro,  hold_area.tcl on the final
-                                                         and BIST masks are tied high.           database (0.80% of cell
-                                                                                                 area, run 16, passes)
+                                                         and BIST masks are tied high.           database (0.77% of cell
+                                                                                                 area, run 19, passes)
 R7   Insertion delay to the far end of the     medium    Trunks in reserved wide Metal4 and      trial tree on the placed
      u_bank3 pin edge reaches about 3.3 ns.              Metal5 corridors, gates at the taps,    floorplan (2.962 ns
                                                          at most three leaf levels.              estimated); clock_modes.sh on
-                                                                                                 run 16's final database,
-                                                                                                 3.257 ns insertion and 0.609
-                                                                                                 ns skew at slow (misses)
+                                                                                                 run 19's final database:
+                                                                                                 insertion 2.873 ns (2.986 ns
+                                                                                                 in shift mode) at slow
+                                                                                                 (passes), skew 0.730 ns
+                                                                                                 (misses)
 R8   An asynchronous clear 0.3 ns after a      medium    Registers driving macro address and     reset_macro_drivers.tcl on
      write edge moves address and data inside            data pins have no reset. Enable         the final database (passes,
      the macro hold window and corrupts a                registers clear synchronously. Enables  755 registers, none with a

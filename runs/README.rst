@@ -10,7 +10,7 @@ fdn_core Runs
 Each run that decided something has a record beside this table. Timing is
 at the slow corner in func mode with ideal clocks, and hold is before hold
 repair, unless the record says otherwise. Run 10 gives the global-route
-estimate after repair. Runs 11 to 16 give the sign-off figures, with hold
+estimate after repair. Runs 11 to 19 give the sign-off figures, with hold
 the worst over all modes and corners, and DRC is the count of the router's
 violations and shorts. Cell area is the standard-cell area of the netlist
 after the ABC buffers are removed.
@@ -43,4 +43,18 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      signoff, DRC clean
 16   ca2e187         stitch repaired, signoff   -0.117    -0.14     -0.010     0         0    0.856            third_route.rst
                      without DRC
+17   71ae8d6         make signoff, clean        -0.117    -0.14     -0.010     0         0    0.856            fourth_route.rst
+                     clone, FAIL (record),
+                     DRC clean
+18   ad79c3f         ECO stage on run 16's      -0.432    -0.65     +0.020     0         0    0.856            fourth_route.rst
+                     routing, signoff
+                     without DRC
+19   1575446         trunk stages and ECO,      -0.073    -0.07     +0.032     0         0    0.856            fourth_route.rst
+                     full signoff OPEN, DRC
+                     clean
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
+
+signoff.csv holds the main figures of run 19's full sign-off. The sign-off
+command wrote it (``signoff run signoff/fdn_core.toml --record``), and it
+is not edited by hand. The command's record check compares each later run
+with it.
