@@ -89,3 +89,9 @@ min = 4461000
 [[goal]]
 figure = "bench_slot_cycles"
 max = 144
+
+# Outline fixed at RTL freeze: 3646.08 x 2804.76 um, 1.3:1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 10200000
+max = 10250000
