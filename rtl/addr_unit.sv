@@ -129,7 +129,7 @@ module addr_unit (
   logic signed [17:0] mc_q;
   logic [31:0]        square_q;
   logic signed [35:0] p2_q;
-  logic signed [17:0] half_b;
+  logic signed [17:0] half_b_q;
   logic signed [34:0] half_high;
   logic signed [34:0] half_low;
   logic signed [34:0] half_high_q;
@@ -148,9 +148,18 @@ module addr_unit (
     end
   end
 
-  assign half_b    = step_q[1] ? mc_q : $signed({2'b00, m_q});
-  assign half_high = $signed({1'b0, square_q[31:16]}) * half_b;
-  assign half_low  = $signed({1'b0, square_q[15:0]}) * half_b;
+  // The second factor is registered a cycle ahead, so that no select lies
+  // between a register and the two multipliers (mc in step 1, m in step 2).
+  always_ff @(posedge clk) begin
+    if (step_q[0]) begin
+      half_b_q <= mc_q;
+    end else if (step_q[1]) begin
+      half_b_q <= $signed({2'b00, m_q});
+    end
+  end
+
+  assign half_high = $signed({1'b0, square_q[31:16]}) * half_b_q;
+  assign half_low  = $signed({1'b0, square_q[15:0]}) * half_b_q;
 
   always_ff @(posedge clk) begin
     if (step_q[1] || step_q[2]) begin
