@@ -13,15 +13,15 @@ patience = 4
 # the MBIST fail run; with no plusarg they are the kit's behaviour.
 [[macro]]
 name  = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 [[macro]]
 name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 [[macro]]
 name  = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 # ----------------------------------------------------------------------
 # Modes

@@ -43,80 +43,28 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
   input [63:0] A_BIST_DIN;
   input [63:0] A_BIST_BM;
 
-  // Contents are left uninitialised on purpose, so a design that reads
-  // a word before writing it shows unknown or random data.
-  reg [63:0] memory [0:2047];
-  reg [63:0] read_data;
-  reg [63:0] word;
-
-  // BIST pin select
-  wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
-  wire enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
-  wire write = A_BIST_EN ? A_BIST_WEN : A_WEN;
-  wire read = A_BIST_EN ? A_BIST_REN : A_REN;
-  wire [10:0] address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  wire [63:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
-  wire [63:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
-
-  assign A_DOUT = read_data;
-
-  // Stuck bit for the MBIST fail test
-  // +mem_fault=NAME arms every instance whose path contains NAME.
-  reg fault_armed = 1'b0;
-  reg [10:0] fault_address = 1992;
-  integer fault_bit = 5;
-  reg fault_value = 1'b1;
-
-  initial begin : fault_setup
-    string target;
-    string path;
-    integer index;
-
-    path = $sformatf("%m");
-    if ($value$plusargs("mem_fault=%s", target)) begin
-      for (index = 0; index + target.len() <= path.len(); index = index + 1)
-        if (path.substr(index, index + target.len() - 1) == target)
-          fault_armed = 1'b1;
-      void'($value$plusargs("mem_fault_address=%d", fault_address));
-      void'($value$plusargs("mem_fault_bit=%d", fault_bit));
-      void'($value$plusargs("mem_fault_value=%d", fault_value));
-      if (fault_armed)
-        $display("memory fault in %m: word %0d bit %0d stuck at %0d", fault_address, fault_bit, fault_value);
-    end
-  end
-
-  // Access
-  always @(posedge clock) begin
-    if (enable && write) begin
-      word = (memory[address] & ~mask) | (data & mask);
-      if (fault_armed && address == fault_address)
-        word[fault_bit] = fault_value;
-      memory[address] <= word;
-      if (read)
-        read_data <= word;
-    end else if (enable && read) begin
-      word = memory[address];
-      if (fault_armed && address == fault_address)
-        word[fault_bit] = fault_value;
-      read_data <= word;
-    end
-  end
-
-  // Enables around a change of A_BIST_EN
-  // The datasheet forbids any access in the cycle before and after the
-  // change. Checks start after 32 edges so a random start is not judged.
-  reg bist_select_last = 1'b0;
-  reg [1:0] enables_last = 2'b00;
-  integer edges = 0;
-
-  always @(posedge clock) begin
-    if (edges >= 32 && A_BIST_EN !== bist_select_last && (enables_last != 2'b00 || A_MEN || A_BIST_MEN))
-      $error("%m: A_BIST_EN %b to %b with A_MEN, A_BIST_MEN %b before and %b%b after the change",
-             bist_select_last, A_BIST_EN, enables_last, A_MEN, A_BIST_MEN);
-    bist_select_last <= A_BIST_EN;
-    enables_last <= {A_MEN, A_BIST_MEN};
-    if (edges < 32)
-      edges <= edges + 1;
-  end
+  sram_model #(
+    .WORDS         (2048),
+    .BITS          (64),
+    .PORTS         (1),
+    .FAULT_ADDRESS (1992)
+  ) u_core (
+    .CLK       (A_CLK),
+    .MEN       (A_MEN),
+    .WEN       (A_WEN),
+    .REN       (A_REN),
+    .ADDR      (A_ADDR),
+    .DIN       (A_DIN),
+    .DOUT      (A_DOUT),
+    .BM        (A_BM),
+    .BIST_CLK  (A_BIST_CLK),
+    .BIST_EN   (A_BIST_EN),
+    .BIST_MEN  (A_BIST_MEN),
+    .BIST_WEN  (A_BIST_WEN),
+    .BIST_REN  (A_BIST_REN),
+    .BIST_ADDR (A_BIST_ADDR),
+    .BIST_DIN  (A_BIST_DIN),
+    .BIST_BM   (A_BIST_BM)
+  );
 
 endmodule
