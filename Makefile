@@ -7,7 +7,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 CONFIG  = signoff/fdn_core.toml
 
-.PHONY: all ci vectors vectors-check model-test bench mutants xcheck early signoff clean
+.PHONY: all ci vectors vectors-check spacing-check model-test bench mutants xcheck early signoff clean
 
 all: place
 
@@ -25,6 +25,18 @@ vectors-check:
 	rm -rf build/vectors-check
 	$(PYTHON) model/gen_vectors.py --out build/vectors-check
 	diff -r tests/cases/vectors build/vectors-check
+
+# slot_sched's list of refused start spacings must be exactly what the
+# generator derives from the line program. SLOT_SCHED can name another
+# file, such as tests/cases/slot_spacing_bad/spacing_allowed_bad.sv.
+SLOT_SCHED ?= rtl/slot_sched.sv
+
+spacing-check:
+	mkdir -p build/spacing-check
+	$(PYTHON) model/gen_slot_spacing.py > build/spacing-check/generated.sv
+	sed -n '/allowed = (spacing >= /,/return allowed;/p' $(SLOT_SCHED) | sed '1d;$$d' \
+	    > build/spacing-check/rtl.sv
+	diff build/spacing-check/generated.sv build/spacing-check/rtl.sv
 
 # ----------------------------------------------------------------------
 # Function
@@ -56,7 +68,7 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check mutants xcheck place early floorplan-check chains-check scan-shift
+ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off

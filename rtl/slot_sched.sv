@@ -263,7 +263,9 @@ module slot_sched #(
   // ====================================================================
 
   // Spacings at which a tail of the previous slot-sample would meet the
-  // head of the next on a lane or a RAM port
+  // head of the next on a lane or a RAM port. The case list is generated
+  // by model/gen_slot_spacing.py from the line program, and make
+  // spacing-check compares it with this file.
   function automatic logic spacing_allowed(input logic [7:0] spacing);
     logic allowed;
     allowed = (spacing >= 8'(SLOT_PERIOD));
