@@ -467,18 +467,39 @@ muxes with their test enable on scan_en. Each bank macro's clock is gated
 per bank. The TAP runs on jtag_tck and is not scanned, because it must hold
 its state while the chains shift.
 
-The clock tree targets are listed below. They hold in every mode.
+The clock tree targets are listed below. Insertion, skew and the macro
+clock arrival hold in every mode at the slow and fast corners, and the
+stagger and register spread in shift mode at both corners.
 
-========================================  ==================
-Target                                    Value
-========================================  ==================
-Insertion delay from the corner pin       at most 3.0 ns
-Skew over all sinks, macro pins too       at most 0.6 ns
-Spread of registers of all four groups    at most 0.35 ns
-Spread of group mean arrivals             at most 0.1 ns
-Stagger seen at the flip-flops            2.5 ns +/- 0.5 ns
-Macro clock lead on interface registers   0.25 to 0.3 ns
-========================================  ==================
+==================================================  ============================
+Target                                              Value
+==================================================  ============================
+Insertion delay from the corner pin                 at most 3.0 ns
+Skew over all sinks, macro clock pins included      at most 0.6 ns
+Stagger at every flip-flop pair of adjacent groups  2.0 to 3.0 ns
+Register spread of all four groups, shift mode      at most 0.5 ns
+Macro clock pin arrival                             no later than the mean of
+                                                    its interface registers
+==================================================  ============================
+
+The stagger is judged at every pair of flip-flops in adjacent groups, not
+at the group means. Each flip-flop of group g + 1 must be clocked 2.0 to
+3.0 ns after each flip-flop of group g. The shift clocks reach their pins
+2.5 ns apart, and no two registers differ in latency by more than the
+register spread, so a spread of at most 0.5 ns meets the stagger at every
+pair. This one rule replaces the former targets of 0.35 ns for the register
+spread and 0.1 ns for the spread of the group means.
+
+The macro clock pins may lead their interface registers, which helps the
+read path (9.0 ns from clock to A_DOUT at slow) and hold at the macro
+inputs. The lead has no fixed window. It is made of cell delay and shrinks
+by about half from slow to fast (0.286 to 0.431 ns at slow and 0.132 to
+0.217 ns at fast in run 19), so the former window of 0.25 to 0.3 ns cannot
+hold at both corners and is replaced by the arrival rule above. Sign-off
+slack judges the read path and the macro input hold, and the hold-buffer
+area check of section 10 judges what the hold repair costs. With a lead
+near 0.2 ns at slow, the registers of the functional tree must lie within
+about 0.4 ns of each other to keep the skew target.
 
 rst_n resets the clk domain through a reset synchronizer, asserted
 asynchronously and released after two clk edges. In test_mode the
@@ -507,18 +528,34 @@ length, each inside one shift group. Chain length is the flip-flop count
 divided by sixteen, and group borders follow flip-flop count, with the
 floorplan regions as a guide. The state RAM wrapper and the two west bank
 interfaces were moved across group borders so that every group holds a
-whole number of chains. The groups are listed below, with the counts of
-the placed design at LANES = 2.
+whole number of chains. The groups are listed below with the counts of the
+stitched design (run 19). Each group's count is the sum of its chain
+lengths, and its share is of all 6,889 scan flip-flops.
 
-=====  ===============================================  ==========  ======
-Group  Units                                            Flip-flops  Chains
-=====  ===============================================  ==========  ======
-0      lanes, Hadamard, state RAM wrapper               2,159       0-4
-1      bank interfaces 1 to 3                           429         5
-2      bank interfaces 5 to 7                           429         6
-3      address unit, scheduler, ain_rx, out_tx, MBIST,  3,817       7-15
+=====  ===============================================  ==========  =====  ======
+Group  Units                                            Flip-flops  Share  Chains
+=====  ===============================================  ==========  =====  ======
+0      lanes, Hadamard, state RAM wrapper               2,160       31.4%  0-4
+1      bank interfaces 1 to 3                           429         6.2%   5
+2      bank interfaces 5 to 7                           429         6.2%   6
+3      address unit, scheduler, ain_rx, out_tx, MBIST,  3,871       56.2%  7-15
        coefficient RAM wrapper, bank interfaces 0, 4
-=====  ===============================================  ==========  ======
+=====  ===============================================  ==========  =====  ======
+
+Chains 0 to 4 hold 432 flip-flops each, chains 5 and 6 hold 429, chain 7
+holds 431 and chains 8 to 15 hold 430. These counts replace the former
+table's 2,159 and 3,817 for groups 0 and 3, which did not add up to sixteen
+chains of 429 to 432. Every element of a chain must be clocked from its
+own group's mux.
+
+The groups stay as stitched, although group 3 shifts 56% of the flip-flops
+on one edge. Four equal groups of about 1,720 flip-flops would need about
+1,290 more in each bank-row group from the central band. That would cut
+paths whose launch and capture trees share nothing below the clock pins,
+and it would move RAM wrappers off their macros' trees. The static shift
+power that the IR-drop target uses does not depend on the grouping. The test note and the
+integration notes must give each group's flip-flop count and share, taken
+from the chain check report, for the chip's power-integrity analysis.
 
 Flip-flops are stitched by placement after global placement. Synchronizer
 stages stay together and away from the chain ends, so no chain ends on a
@@ -529,15 +566,28 @@ The scan flip-flop (sg13g2_sdfrbp_1) and clock gate check setup on D and
 GATE whatever the scan enable, so functional paths between groups are timed
 in shift mode within 2.5 to 7.5 ns. The shift constraints therefore carry a
 setup multicycle of 2 and a hold multicycle of 1 for each forward pair of
-shift clocks. The exception holds because scan_en keeps every flip-flop on
-its scan input and no chain crosses groups, and the scan shift simulation
-through every chain is its proof.
+shift clocks, on paths that end on the D pins of scan flip-flops and the
+GATE pins of clock gates. These paths carry nothing in shift, because
+scan_en keeps every flip-flop on its scan input.
+
+Paths that end on a scan data pin (SCD) must keep their hold check on the
+first edge of the capture group after the launch, 2.5 to 7.5 ns later. A
+chain that stepped from one group into a later one then fails sign-off
+hold by about 2 ns. Under the former exception, which covered every pin,
+such a chain would show about +38 ns of hold slack while it shifted one
+bit short on every pattern. Note that this check needs a setup multicycle
+of 2 on those SCD paths without a hold multicycle. With no exception at
+all, the hold check falls one period earlier and a crossing chain passes
+it. The scan shift simulation through every chain with staggered clocks
+remains the proof of the shift path.
 
 In test_mode the data that each memory wrapper passes on is its registered
 write data instead of its read capture register, so capture sees no unknown
-value. The read capture registers themselves load A_DOUT directly, so their
-scan enable pins are driven by test_mode alone, and they take their scan
-input at the capture edge as well as in shift.
+value. The bypass sits after the read capture register, so nothing stands
+between A_DOUT and that register and the read path keeps the budget of
+section 10. The read capture registers load A_DOUT directly, so their scan
+enable pins are driven by test_mode alone, and they take their scan input
+at the capture edge as well as in shift.
 
 9. Floorplan
 ============
@@ -545,9 +595,20 @@ input at the capture edge as well as in shift.
 The outline is a rectangle 1.3 times as wide as tall, sized for 52%
 utilization counted as cells and macros over the core. The macro area is
 4,461,182 um2 (eight 784.48 x 626.70 banks, the 784.48 x 336.46 coefficient
-RAM and the 685.49 x 385.37 state RAM). With the plan's first estimate of
-0.6 mm2 of standard cells, the core is about 9.73 mm2, 3.56 mm wide and
-2.74 mm tall. The outline is fixed at RTL freeze from the measured area.
+RAM and the 685.49 x 385.37 state RAM).
+
+The planned size of the level is about 53,000 standard cells and 0.86 mm2
+at LANES = 2. Synthesis counted 57,029 cells at LANES = 2 and 67,634 at
+LANES = 3, and two lanes stay as the value nearest the first estimate of
+31,000 cells. The frozen RTL has 53,340 logic cells (buffers and ties
+aside) in 855,700 um2, with every unit at full size. These figures replace
+that estimate and its 0.6 mm2 of cells, which gave a core of about
+9.73 mm2.
+
+The outline was fixed at RTL freeze from the measured area. Cells and
+macros over 52% give 10.225 mm2, and the outline is 3646.08 x 2804.76 um
+(10.226 mm2, 1.300:1, 51.99% utilization). The locked limits hold it as a
+goal on die_area_um2 between 10.20 and 10.25 mm2.
 
 The regions are listed below, with the core origin at the southwest corner.
 
@@ -558,20 +619,20 @@ North row        u_bank0 to u_bank3 flush with the north and east core edges,
                  40 um apart, orientation R0, pins facing south
 South row        u_bank4 to u_bank7 flush with the south and east core edges,
                  40 um apart, orientation MX, pins facing north
-Central band     about 1.48 mm tall: bank interface registers along both pin
+Central band     about 1.55 mm tall: bank interface registers along both pin
                  edges, lanes, Hadamard, address unit, tap gather; u_coef
                  and u_state in the west half with pins facing the lanes
-West strip       about 0.3 mm wide: ain_rx and out_tx beside the audio pins,
+West strip       about 0.39 mm wide: ain_rx and out_tx beside the audio pins,
                  scheduler, clock muxes at the southwest corner, TAP and
                  MBIST near the south edge
 ===============  ============================================================
 
-The four banks of a row and their three gaps take 3,258 um, which leaves the
-0.3 mm west strip. Two rows take 1,253 um of height, which leaves the 1.48 mm
-band. The audio streams take the west edge, the clock pins the southwest
-corner, and test access and scan the south edge. Soft blockages keep logic
-out of the 40 um gaps between banks. The five clock trunks run in reserved
-Metal4 and Metal5 corridors with a double-width rule.
+The four banks of a row and their three gaps take 3,258 um, which leaves a
+west strip of 388 um. Two rows take 1,253 um of height, which leaves a band
+of 1,551 um. The audio streams take the west edge, the clock pins the
+southwest corner, and test access and scan the south edge. Soft blockages
+keep logic out of the 40 um gaps between banks. The five clock trunks run
+in reserved Metal4 and Metal5 corridors with a double-width rule.
 
 The power grid uses Metal5 horizontal straps over the macros, crossing their
 Metal4 VDD!, VDDARRAY! and VSS! pins, TopMetal1 vertical straps over the full
@@ -604,8 +665,13 @@ Register to audio output port                   11.625 - 4.7 ns
 ==============================================  ==============================
 
 Hold buffers must stay under 10% of cell area in every mode. The macros'
-hold times at the slow corner are 0.85 ns on address and 1.05 ns on data, so
-the macro clocks lead their interface registers by 0.25 to 0.3 ns, which
-leaves about one delay cell per pin. Static IR drop must stay within 2% per
-rail at 1.25 times the heavier of the full-load power (the testbench's
-workload run) and the shift-mode power.
+hold times at the slow corner are 0.85 ns on address and 1.05 ns on data,
+and about 0.4 ns at fast. The first estimate for two delay cells on each
+of the about 730 functional data and address pins, about 0.066 mm2, is 7.7%
+of the planned 0.86 mm2, so the limit holds with no macro clock lead. The
+lead of section 7 serves the read path and the hold slack instead. Run 19
+used 583 delay cells, 0.77% of cell area.
+
+Static IR drop must stay within 2% per rail at 1.25 times the heavier of
+the full-load power (the testbench's workload run) and the shift-mode
+power.
