@@ -24,7 +24,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             NUM_CORES=$(FLOW_THREADS)
 
 FLOW_RTL_FILES = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv))
-FLOW_SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+# The flow times func mode only, so the other modes' constraints are no input.
+FLOW_SDC_FILES = $(addprefix constraints/fdn_core_,func.sdc common.sdc bist_enable.sdc)
 FLOW_COMMON    = flow/settings.tcl flow/scripts/load.tcl
 FLOW_STAMPS    = $(FLOW_BUILD)/stamps
 
