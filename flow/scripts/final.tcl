@@ -24,3 +24,35 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_corner_parasitics $build_dir/6_final.spef
 report_stage_timing 6_final
+
+# ------------------------------------------------------------------------------
+#  Read data loads
+# ------------------------------------------------------------------------------
+# Worst read data pin load of each memory at slow, with the spread
+set channel [open $build_dir/6_final_read_loads.rpt w]
+puts $channel [format "%-16s %-16s %10s" memory pin "load (fF)"]
+foreach memory [get_cells -filter "ref_name =~ RM_*"] {
+    set worst_pin  ""
+    set worst_load -1.0
+    foreach pin [get_pins -of_objects $memory -filter "direction == output"] {
+        if {![regexp {/[AB]_DOUT} [get_full_name $pin]]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+        set total ""
+        sta::redirect_string_begin
+        report_net -corner slow -digits 5 [get_full_name $net]
+        foreach line [split [sta::redirect_string_end] "\n"] {
+            regexp {Total capacitance:\s+[0-9.]+-([0-9.]+)} $line -> total
+        }
+        if {$total eq ""} {
+            error "final: no capacitance for [get_full_name $net]"
+        }
+        if {$total > $worst_load} {
+            set worst_load $total
+            set worst_pin  [get_full_name $pin]
+        }
+    }
+    if {$worst_pin eq ""} continue
+    puts $channel [format "%-16s %-16s %10.2f" [get_full_name $memory] [file tail $worst_pin] [expr {1e3 * $worst_load}]]
+}
+close $channel
