@@ -82,7 +82,7 @@ done
 # ----------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------
-declare -A row
+declare -A row lead extreme
 failed=0
 broken=0
 notes=()
@@ -117,12 +117,20 @@ for corner in "${corners[@]}"; do
 
         # Figures and verdict
         items=(unclocked_sinks insertion_ns skew_ns register_spread_ns group_mean_spread_ns)
-        if [ "$mode" = shift ]; then items+=(stagger_ns); else items+=(macro_lead_ns); fi
+        if [ "$mode" = shift ]; then items+=(stagger_pair_ns stagger_mean_ns); else items+=(macro_lead_ns); fi
         declare -A value=()
         while read -r result name figure; do
             [ "$result" = FAIL ] && figure="$figure*"
             value[$name]="$figure"
-        done < <(grep -E '^(PASS|FAIL) +[a-z_]+ +[^ ]+' "$log" | awk '{print $1, $2, $3}')
+        done < <(grep -E '^(PASS|FAIL|INFO) +[a-z_]+ +[^ ]+' "$log" | awk '{print $1, $2, $3}')
+
+        # Lowest lead over each memory's clock pins
+        while read -r memory figure; do
+            lead[$memory,$mode,$corner]="$figure"
+        done < <(awk '/^u_[^ ]+ +[AB]_[A-Z_]*CLK +[0-9]+ / {
+                     if (!($1 in low) || $NF + 0 < low[$1] + 0) low[$1] = $NF }
+                 END { for (memory in low) print memory, low[memory] }' "$log")
+        extreme[$mode,$corner]=$(sed -n 's/^clock_report: \(skew\|register spread\) from /\1 /p' "$log")
         missing=()
         for name in "${items[@]}"; do
             [ -n "${value[$name]:-}" ] || missing+=("$name")
@@ -148,9 +156,10 @@ for corner in "${corners[@]}"; do
         [ "$verdict" = FAIL ] && failed=$((failed + 1))
         [ "$verdict" = ERROR ] && broken=$((broken + 1))
 
-        row[$mode,$corner]=$(printf "%-8s %-6s %9s %7s %10s %11s %14s %14s  %s" "$mode" "$corner" \
+        row[$mode,$corner]=$(printf "%-8s %-6s %9s %7s %10s %11s %14s %14s %14s  %s" "$mode" "$corner" \
             "${value[insertion_ns]:-?}" "${value[skew_ns]:-?}" "${value[register_spread_ns]:-?}" \
-            "${value[group_mean_spread_ns]:-?}" "${value[stagger_ns]:--}" "${value[macro_lead_ns]:--}" "$verdict")
+            "${value[group_mean_spread_ns]:-?}" "${value[stagger_pair_ns]:--}" "${value[stagger_mean_ns]:--}" \
+            "${value[macro_lead_ns]:--}" "$verdict")
         unset value
     done
 done
@@ -168,17 +177,50 @@ done
     done
     [ -n "${CLOCK_TARGETS:-}" ] && echo "targets   $CLOCK_TARGETS, the others as in clock_report.tcl"
     echo
-    printf "%-8s %-6s %9s %7s %10s %11s %14s %14s  %s\n" mode corner insertion skew reg_spread mean_spread \
-        stagger macro_lead verdict
+    printf "%-8s %-6s %9s %7s %10s %11s %14s %14s %14s  %s\n" mode corner insertion skew reg_spread mean_spread \
+        stagger_pairs stagger_means macro_lead verdict
     for corner in "${corners[@]}"; do
         for mode in "${modes[@]}"; do
             echo "${row[$mode,$corner]}"
         done
     done
     echo
-    echo "Figures in ns, * marks one outside its target."
+    echo "Figures in ns, * marks one outside its target. The register spread has a target in shift"
+    echo "mode only. The spread and stagger of the group means are information."
     for note in "${notes[@]}"; do
         echo "$note"
+    done
+    echo
+
+    # Memory clock lead
+    lead_modes=(func capture bist)
+    echo "Memory clock lead in ns, the lowest over each memory's clock pins"
+    printf "%-16s" memory
+    for corner in "${corners[@]}"; do
+        for mode in "${lead_modes[@]}"; do
+            printf " %13s" "${mode}_$corner"
+        done
+    done
+    echo
+    for memory in $(printf "%s\n" "${!lead[@]}" | cut -d, -f1 | sort -u); do
+        printf "%-16s" "$memory"
+        for corner in "${corners[@]}"; do
+            for mode in "${lead_modes[@]}"; do
+                printf " %13s" "${lead[$memory,$mode,$corner]:-?}"
+            done
+        done
+        echo
+    done
+    echo
+
+    # Sinks that set the skew and the register spread
+    echo "Earliest and latest sinks"
+    for corner in "${corners[@]}"; do
+        for mode in "${modes[@]}"; do
+            while read -r line; do
+                [ -n "$line" ] && printf "%-8s %-6s %s\n" "$mode" "$corner" "$line"
+            done <<< "${extreme[$mode,$corner]}"
+        done
     done
     echo
     if [ "$broken" -gt 0 ]; then
