@@ -67,9 +67,17 @@ ci: model-test vectors-check mutants xcheck place early floorplan-check chains-c
 OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes hold-area \
              ir-drop tm2-spacing reset-drivers timed-reset scan-shift-timed
 
-.PHONY: scan-shift-final own-checks
+.PHONY: scan-shift-final own-checks clock-cases
 scan-shift-final: final
 	SCAN_SHIFT_WORK=build/scan_shift_final scripts/scan_shift.sh $(FLOW_BUILD)/6_final.odb
+
+# The clock report on bad inputs over the current final database, each of
+# which must fail exactly its own item. It builds nothing.
+clock-cases:
+	@status=0; \
+	FLOW_BUILD=$(FLOW_BUILD) tests/cases/clock_stagger_bad/run.sh || status=1; \
+	FLOW_BUILD=$(FLOW_BUILD) tests/cases/clock_lead_bad/run.sh || status=1; \
+	exit $$status
 
 own-checks: final
 	@failed=""; \
