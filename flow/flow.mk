@@ -51,8 +51,12 @@ FLOW_TIMED_STAMPS = $(addprefix $(FLOW_STAMPS)/,global_place.sha repair.sha deta
 $(FLOW_TIMED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
 
+# Scripts that a stage sources besides the common ones
+FLOW_SOURCED_detail_route = flow/scripts/diodes.tcl
+FLOW_SOURCED_eco          = flow/scripts/diodes.tcl
+
 $(FLOW_STAMPS)/%.sha: flow-always
-	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_COMMON),)
+	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_SOURCED_$*) $(FLOW_COMMON),)
 
 # Each stage reads the database of the one before and writes its own, with
 # its log beside it.
@@ -137,7 +141,7 @@ $(FLOW_CLOCKED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 FLOW_EXTRACTED_STAMPS = $(addprefix $(FLOW_STAMPS)/,eco.sha final.sha)
 
 $(FLOW_EXTRACTED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
-	$(call flow_stamp,flow/scripts/$*.tcl flow/scripts/corner_parasitics.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
+	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_SOURCED_$*) flow/scripts/corner_parasitics.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
 
 .PHONY: cts
 cts: $(FLOW_BUILD)/4_cts.odb

@@ -10,6 +10,7 @@
 # trunks on their non-default rule (runs record, second route, section 4).
 source flow/scripts/load.tcl
 source flow/scripts/corner_parasitics.tcl
+source flow/scripts/diodes.tcl
 
 read_stage $build_dir/5_route.odb
 set_layer_parasitics
@@ -182,19 +183,8 @@ set_thread_count 8
 set route_args [list -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
-# Diodes as in the detailed-route stage.
-for {set round 0} {$round < 3} {incr round} {
-    set violations [check_antennas]
-    puts "eco: antenna round $round, $violations nets over the ratio"
-    if {$violations == 0} break
-    remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_placement
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    detailed_route {*}$route_args
-}
+# Antenna diodes
+route_diode_rounds eco $route_args
 check_antennas -report_file $build_dir/5_2_eco_antennas.rpt
 
 write_db $build_dir/5_2_eco.odb
