@@ -33,6 +33,21 @@ set flow_tm1_offset       18.9
 set flow_min_signal_layer Metal2
 set flow_max_signal_layer Metal5
 
+# Share of each layer's global-route capacity held back. Metal2 is kept the
+# least crowded, because crowding there slows the detailed router most.
+set flow_layer_adjustments {
+    Metal2        0.65
+    Metal3        0.5
+    Metal4-Metal5 0.15
+}
+
+proc set_layer_adjustments {} {
+    global flow_layer_adjustments
+    dict for {layers adjustment} $flow_layer_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+}
+
 # ------------------------------------------------------------------------------
 #  Scan
 # ------------------------------------------------------------------------------

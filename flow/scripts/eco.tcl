@@ -29,9 +29,7 @@ foreach inst [$block getInsts] {
 
 # Global routing resources as in the global-route stage, so that the nets
 # that the repair changes get guides against the same capacity.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_layer_adjustments
 
 remove_fillers
 global_route -start_incremental

@@ -13,11 +13,7 @@ read_constraints
 # ------------------------------------------------------------------------------
 #  Routing resources
 # ------------------------------------------------------------------------------
-# Metal2 is kept the least crowded, because crowding there slows the
-# detailed router most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_layer_adjustments
 
 pin_access
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
