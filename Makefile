@@ -85,5 +85,45 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+# Written from the final database as it stands, which these targets never
+# rebuild: run 'make final' first. Each mode's SDC is flattened at each
+# corner, and the Liberty models of func and shift are written from those
+# files less their driving cells, one corner and mode a session.
+HANDOFF_DIR     = build/handoff
+HANDOFF_MODES   = func shift capture bist
+HANDOFF_MODELS  = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_INPUTS  = $(addprefix $(FLOW_BUILD)/,6_final.odb 6_final.gds 6_final_slow.spef 6_final_fast.spef)
+
+define handoff_step
+	/usr/bin/time -f "$(1): %e s" -o $(HANDOFF_DIR)/logs/$(1).time \
+	    env HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(FLOW_OPENROAD) flow/scripts/handoff_$(3).tcl \
+	    > $(HANDOFF_DIR)/logs/$(1).log 2>&1 || (tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1)
+	@cat $(HANDOFF_DIR)/logs/$(1).time
+
+endef
+
+.PHONY: handoff handoff-check
+handoff:
+	@for input in $(HANDOFF_INPUTS); do \
+	    [ -s $$input ] || { echo "handoff: $$input not found, run make final first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_DIR)/fdn_core.gds
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(FLOW_BUILD)/6_final_$$corner.spef $(HANDOFF_DIR)/fdn_core_$$corner.spef; \
+	done
+	$(call handoff_step,views,,views)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,sdc_$(mode)_$(corner),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner),sdc)))
+	$(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,model_$(mode)_$(corner),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner),model)))
+	@ls -l $(HANDOFF_DIR)
+
+handoff-check:
+	HANDOFF_DIR=$(HANDOFF_DIR) scripts/handoff_readback.sh
+
 clean:
 	rm -rf build/*
