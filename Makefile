@@ -114,6 +114,7 @@ handoff:
 	rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF_DIR)/fdn_core.gds
+# The SPEF are the flow's extraction, with each corner's spread in the unit.
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(FLOW_BUILD)/6_final_$$corner.spef $(HANDOFF_DIR)/fdn_core_$$corner.spef; \
 	done
@@ -123,7 +124,7 @@ handoff:
 	@ls -l $(HANDOFF_DIR)
 
 handoff-check:
-	HANDOFF_DIR=$(HANDOFF_DIR) scripts/handoff_readback.sh
+	HANDOFF_DIR=$(HANDOFF_DIR) PYTHON_EXE=$(PYTHON_EXE) scripts/handoff_readback.sh
 
 clean:
 	rm -rf build/*

@@ -29,9 +29,15 @@ set corner_libraries {
 # slews are ideal on both sides, so the setup and hold values are scalars and
 # the output delays are read from load tables at 1 and 23.4 fF around the
 # 20 fF port load. Only rounding and that interpolation may differ.
+#
+# write_timing_model leaves the SDC's derates out. A top's derates reach the
+# model's delays but not its setup and hold values, so with the derates in
+# place those miss the derated share of the block's own paths. Each arc is
+# therefore compared twice, as constrained and with the derates set to 1.
 set tolerance_ns 0.005
 
-# Ports compared in each mode: inputs, then outputs
+# Ports compared in each mode, inputs then outputs, with a chain of each
+# shift group in shift
 set compared_ports {
     func  {{ain_valid ain_data[0] aout_ready jtag_tdi jtag_tms}
            {ain_ready aout_valid aout_data[0] jtag_tdo scan_out[0]}}
@@ -41,6 +47,14 @@ set compared_ports {
 
 proc item {ok name detail} {
     puts [format "%-4s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+}
+
+# ", what: first names" for a list that is not empty
+proc listed {what names} {
+    if {![llength $names]} {
+        return ""
+    }
+    return ", [llength $names] $what: [join [lrange $names 0 4] {, }]"
 }
 
 proc read_lines {path} {
@@ -238,8 +252,21 @@ if {$step eq "netlist"} {
     set lef_pins [lmap pin [read_lines $work/lef_pins.txt] {join [lrange $pin 0 1]}]
     set missing [lmap pin $lef_pins {expr {$pin in $ports ? [continue] : $pin}}]
     set extra   [lmap port $ports {expr {$port in $lef_pins ? [continue] : $port}}]
-    item [expr {![llength $missing] && ![llength $extra]}] netlist/ports_against_lef \
-        "[llength $ports] ports, [llength $missing] LEF pins missing [lrange $missing 0 4], [llength $extra] extra [lrange $extra 0 4]"
+    item [expr {![llength $missing] && ![llength $extra]}] netlist/physical_against_lef \
+        "[llength $ports] ports[listed {LEF pins missing} $missing][listed {ports not in the LEF} $extra]"
+
+    # The plain netlist has no supply ports.
+    set signal_pins [lmap pin [read_lines $work/lef_pins.txt] {
+        expr {[lindex $pin 2] in {POWER GROUND} ? [continue] : [join [lrange $pin 0 1]]}
+    }]
+    set plain {}
+    dict for {bit direction} [port_bits [netlist_ports $handoff_dir/fdn_core.v]] {
+        lappend plain "$bit $direction"
+    }
+    set missing [lmap pin $signal_pins {expr {$pin in $plain ? [continue] : $pin}}]
+    set extra   [lmap port $plain {expr {$port in $signal_pins ? [continue] : $port}}]
+    item [expr {![llength $missing] && ![llength $extra]}] netlist/plain_against_lef \
+        "[llength $plain] port bits[listed {LEF pins missing} $missing][listed {ports not in the LEF} $extra]"
 }
 
 # ------------------------------------------------------------------------------
@@ -252,8 +279,9 @@ if {$step eq "sdc"} {
 
     set flat_sdc $handoff_dir/fdn_core_${mode}_$corner.sdc
     set messages [captured {read_sdc $flat_sdc}]
-    set warnings [regexp -all -line {^Warning} $messages]
-    item [expr {$warnings == 0}] sdc/${mode}_$corner/read "$warnings warnings [lindex [split $messages \n] 0]"
+    set warnings [lsearch -all -inline -regexp [split $messages \n] {^Warning}]
+    item [expr {![llength $warnings]}] sdc/${mode}_$corner/read \
+        "[llength $warnings] warnings[expr {[llength $warnings] ? ", the first: [lindex $warnings 0]" : ""}]"
 
     # Written again, the constraints must come out as they went in.
     write_sdc -no_timestamp -digits 4 $work/sdc_${mode}_$corner.sdc
@@ -282,7 +310,7 @@ if {$step eq "flat"} {
     # The kit's Liberty has no supply pins, so the physical netlist's supply
     # connections are reported unknown.
     set other [regexp -all -line {^Warning(?!.* port (VDD|VSS|VDD!|VSS!|VDDARRAY!) not found)} $messages]
-    item [expr {$other == 0}] netlist/physical_in_sta "$other warnings besides unknown supply pins"
+    item [expr {$other == 0}] netlist/physical_in_sta/${mode}_$corner "$other warnings besides unknown supply pins"
 
     set spef $handoff_dir/fdn_core_$corner.spef
     set messages [captured {read_spef $spef}]
@@ -307,7 +335,7 @@ if {$step eq "flat"} {
             incr bare
         }
     }
-    item [expr {$warnings == 0 && $partial == 0 && $bare == 0}] spef/$corner/read \
+    item [expr {$warnings == 0 && $partial == 0 && $bare == 0}] spef/$corner/read/$mode \
         "$warnings warnings, $unannotated drivers without wires ($bare of them with loads), $partial partly annotated"
 
     set unit [lsearch -inline -regexp [lrange [read_lines $spef] 0 40] {^\*C_UNIT}]
@@ -371,8 +399,7 @@ if {$step eq "model"} {
     set text [join [read_lines $liberty] \n]
     set supply_pins [lmap name $supplies {expr {[string first "pg_pin(\"$name\")" $text] >= 0 ? [continue] : $name}}]
     item [expr {![llength $missing] && ![llength $supply_pins]}] lib/${mode}_$corner/pins \
-        "[expr {[dict size $bits] - [llength $missing]}] of [dict size $bits] port bits,\
-         missing [lrange $missing 0 4], supply pins [join $supplies /] missing [join $supply_pins /]"
+        "[expr {[dict size $bits] - [llength $missing]}] of [dict size $bits] port bits, supply pins [join $supplies /][listed {port bits missing} $missing][listed {supply pins missing} $supply_pins]"
 
     # A top holding the model alone
     set names [lmap port $ports {lindex $port 0}]

@@ -14,7 +14,7 @@ set liberty  $handoff_dir/$library.lib
 write_timing_model -library_name $library -cell_name fdn_core $liberty
 
 # ------------------------------------------------------------------------------
-#  Supply pins
+#  Supply pins and area
 # ------------------------------------------------------------------------------
 # write_timing_model gives the supply ports as plain inputs, and leaves out
 # the semicolon after the cell's area. Both are mended here, so that the

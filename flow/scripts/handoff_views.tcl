@@ -39,6 +39,7 @@ write_verilog -remove_cells $physical_masters $handoff_dir/fdn_core.v
 # ------------------------------------------------------------------------------
 #  Abstract
 # ------------------------------------------------------------------------------
-# Every layer that the block uses is blocked whole, pins and supply taps
-# aside, so that the top routes over it only above TopMetal2.
+# Every layer that the block draws on is blocked over the whole outline, so
+# the top routes no wire across the block and joins it only at its pins and
+# supply taps.
 write_abstract_lef -bloat_occupied_layers $handoff_dir/fdn_core.lef
