@@ -16,8 +16,9 @@ read_constraints
 # The read path binds (9.0 ns from clock to data out at slow), and the placer
 # left capture registers up to 200 um from their pins, with buffers on the
 # way. Each register goes in one of the rows next to its memory's pin edge,
-# as near its pin as the rows allow, before global placement, and is held
-# there (FIRM) through placement, repair and legalisation.
+# as near its pin as the rows allow, and is held there (FIRM) through global
+# placement. It is released afterwards, because repair may size it up, and
+# the legaliser cannot make room beside a fixed cell.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -29,6 +30,7 @@ foreach row [$block getRows] {
 
 set capture_count 0
 set capture_worst 0.0
+set capture_registers {}
 foreach memory [$block getInsts] {
     if {![[$memory getMaster] isBlock]} continue
     set box [$memory getBBox]
@@ -101,6 +103,7 @@ foreach memory [$block getInsts] {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
+        lappend capture_registers $inst
         incr capture_count
         set capture_worst [expr {max($capture_worst, double($cost) / $dbu)}]
     }
@@ -110,5 +113,9 @@ puts [format "global_place: %d read capture registers placed, farthest %.1f um f
 # Timing-driven: with wire length alone, the lane multipliers and the
 # address unit's Lagrange products missed setup by 1.16 ns at global route.
 global_placement -density $flow_place_density -timing_driven
+
+foreach inst $capture_registers {
+    $inst setPlacementStatus PLACED
+}
 
 write_db $build_dir/3_1_global_place.odb
