@@ -6,9 +6,14 @@
 # ------------------------------------------------------------------------------
 #  Outline
 # ------------------------------------------------------------------------------
+# The outline was sized at RTL freeze from 52% utilization at 1.3:1, and is
+# held since then, so that a netlist change after freeze moves no port,
+# strap or supply tap.
 set flow_utilization      0.52
 set flow_aspect           1.3
 set flow_site             CoreSite
+set flow_die_width        3646.08
+set flow_die_height       2804.76
 
 # ------------------------------------------------------------------------------
 #  Macros

@@ -124,5 +124,5 @@ reason = "the fail flags are stable while done is high and are read through an A
 [power]
 mode     = "func"
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 609.360, 12.000], ["TopMetal2", 1828.080, 12.000], ["TopMetal2", 3046.800, 12.000], ["TopMetal2", 609.360, 2774.320], ["TopMetal2", 1828.080, 2774.320], ["TopMetal2", 3046.800, 2774.320]]
-sources.VSS = [["TopMetal2", 609.360, 38.000], ["TopMetal2", 1828.080, 38.000], ["TopMetal2", 3046.800, 38.000], ["TopMetal2", 609.360, 2800.320], ["TopMetal2", 1828.080, 2800.320], ["TopMetal2", 3046.800, 2800.320]]
+sources.VDD = [["TopMetal2", 607.680, 12.000], ["TopMetal2", 1823.040, 12.000], ["TopMetal2", 3038.400, 12.000], ["TopMetal2", 607.680, 2766.760], ["TopMetal2", 1823.040, 2766.760], ["TopMetal2", 3038.400, 2766.760]]
+sources.VSS = [["TopMetal2", 607.680, 38.000], ["TopMetal2", 1823.040, 38.000], ["TopMetal2", 3038.400, 38.000], ["TopMetal2", 607.680, 2792.760], ["TopMetal2", 1823.040, 2792.760], ["TopMetal2", 3038.400, 2792.760]]

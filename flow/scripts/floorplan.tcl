@@ -50,6 +50,9 @@ set height     [expr {sqrt($core_area / $flow_aspect)}]
 set width      [expr {$flow_aspect * $height}]
 set height     [expr {round($height / $row_height) * $row_height}]
 set width      [expr {round($width / $site_width) * $site_width}]
+puts [format "floorplan: the netlist alone gives %.2f x %.2f um" $width $height]
+set width      $flow_die_width
+set height     $flow_die_height
 
 initialize_floorplan -site $flow_site \
     -die_area  [list 0 0 $width $height] \
