@@ -87,3 +87,11 @@ signoff: final
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------
+# Test on the final netlist
+# ----------------------------------------------------------------------
+# Scan capture on the timed netlist against zero-delay
+.PHONY: scan-capture
+scan-capture: $(FLOW_BUILD)/6_final.odb
+	TIMED_WORK=$(FLOW_BUILD)/scan_capture scripts/scan_capture.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
