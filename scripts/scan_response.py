@@ -118,6 +118,14 @@ def main():
               f"timed {runs['timed'][(pattern, chain)][position]}")
     failures += len(differences) > 0
 
+    # A pattern whose response equals its load had no capture edge
+    changed = {pattern: sum(load != value for chain in range(CHAINS)
+                            for load, value in zip(loads[(pattern, chain)], runs["timed"][(pattern, chain)]))
+               for pattern in patterns}
+    print(f"scan_capture: captured state differs from the load in {min(changed.values())} to "
+          f"{max(changed.values())} bits a pattern")
+    failures += min(changed.values()) == 0
+
     # Read capture registers load their scan input (SCD) at the capture edge,
     # or hold where their clock gate stays closed. scan_in is low then.
     taken = held = either = 0
@@ -142,7 +150,7 @@ def main():
     failures += len(unexplained) > 0
 
     if failures:
-        fail(f"{failures} of 4 items")
+        fail(f"{failures} of 5 items")
     print(f"SCAN CAPTURE PASS: {len(patterns)} patterns, {len(patterns) * bits_per_pattern} captured bits "
           f"known and equal to zero-delay, {READ_CAPTURE_REGISTERS} read capture registers on their scan input")
 
