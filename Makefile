@@ -91,7 +91,11 @@ clean:
 # ----------------------------------------------------------------------
 # Test on the final netlist
 # ----------------------------------------------------------------------
-# Scan capture on the timed netlist against zero-delay
-.PHONY: scan-capture
+# MBIST through the TAP with and without a memory fault, and scan capture
+# on the timed netlist against zero-delay
+.PHONY: bist-final scan-capture
+bist-final: $(FLOW_BUILD)/6_final.odb
+	BIST_FINAL_WORK=$(FLOW_BUILD)/bist_final scripts/bist_final.sh $(FLOW_BUILD)/6_final.odb
+
 scan-capture: $(FLOW_BUILD)/6_final.odb
 	TIMED_WORK=$(FLOW_BUILD)/scan_capture scripts/scan_capture.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
