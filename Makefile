@@ -77,7 +77,8 @@ ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-
 # check on the final database. All of them run, and the target fails if
 # any of them fails.
 OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes hold-area \
-             ir-drop tm2-spacing reset-drivers timed-reset scan-shift-timed
+             ir-drop tm2-spacing reset-drivers timed-reset scan-shift-timed bist-final \
+             scan-capture
 
 .PHONY: scan-shift-final own-checks clock-cases
 scan-shift-final: final
