@@ -5,7 +5,8 @@
 # CLOCK_ODB names the database (default build/flow/4_cts.odb), CLOCK_MODE the
 # SDC mode (func), CLOCK_CORNER the corner (slow or fast) and CLOCK_SPEF an
 # optional parasitics file. Without one, a routed database is extracted and a
-# placed one estimated with Metal5 clock wires, as the tree was built.
+# placed one estimated with the tree's branch wire, or from its global-route
+# guides with CLOCK_GLOBAL_ROUTE=1.
 # CLOCK_SPEF_OUT keeps an extraction for later runs, CLOCK_SDC names a
 # constraints file in place of the mode's, and CLOCK_TARGETS overrides
 # targets as name value pairs ("max_skew 0.5").
@@ -163,11 +164,17 @@ if {$spef ne ""} {
     if {$partial > 0 || $bare > 0} {
         error "clock_report: $spef leaves $partial nets partly and $bare nets wholly without wires"
     }
+} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
+    # Global-route guides saved in the database give each net its layers
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimate"
 } else {
-    set_wire_rc -clock -layer Metal5
+    # The tree's own branch mix (cts.tcl), which the trunks share here
+    set_wire_rc -clock -resistance 1.51e-3 -capacitance 1.58e-4
     estimate_parasitics -placement
     set parasitics "placement estimate"
 }
+
 # ------------------------------------------------------------------------------
 #  Sinks of each group
 # ------------------------------------------------------------------------------

@@ -13,10 +13,11 @@ read_constraints
 # ------------------------------------------------------------------------------
 #  Clock wires
 # ------------------------------------------------------------------------------
-# Trunks are routed on Metal4 and Metal5 only, so the tree is sized with
-# Metal5's resistance in place of the platform's clock average, which is
-# about 3.6 times higher.
-set_wire_rc -clock -layer Metal5
+# Outside the trunks, the tree of run 19 was routed 27% on Metal2, 39% on
+# Metal3, 14% on Metal4 and 20% on Metal5. It is built with that mix, 1.51
+# ohm and 0.158 fF a micron, in place of Metal5's values, with which it
+# arrived 0.11 to 0.39 ns later once routed.
+set_wire_rc -clock -resistance 1.51e-3 -capacitance 1.58e-4
 set_routing_layers -signal $flow_min_signal_layer-$flow_max_signal_layer -clock Metal4-Metal5
 
 create_ndr -name clock_trunk \
@@ -382,7 +383,6 @@ foreach mux $muxes {
     puts [format "cts: group %s trunk %.0f um, %d buffers" $group [expr {double($travelled) / $dbu}] [llength $points]]
 }
 
-set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 foreach mux $muxes {
     puts [format "cts: %s input at %.3f ns" [$mux getName] [arrival [$mux findITerm A0]]]
@@ -394,13 +394,87 @@ foreach mux $muxes {
 }
 
 # ------------------------------------------------------------------------------
-#  Late leaves
+#  Trunk rule
+# ------------------------------------------------------------------------------
+# The tree is walked from the clk port through buffers, inverters, the group
+# muxes and the clock gates. A net is a trunk when no register or memory
+# clock pin hangs on it. The walk is repeated once the corrections below
+# have added their buffers.
+proc assign_trunk_rule {} {
+    set block   [ord::get_db_block]
+    set ndr     [$block findNonDefaultRule clock_trunk]
+    set pending [list [[$block findBTerm clk] getNet]]
+    set visited [dict create]
+    set trunks  0
+    set leaves  0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $visited [$net getName]]} continue
+        dict set visited [$net getName] 1
+
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            if {[$master isBlock] || [$master isSequential]} {
+                set leaf 1
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate|mux2|slgcp)} [$master getName]] && $pin in {A A0 A1 CLK}} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$leaf} {
+            incr leaves
+        } elseif {[llength [$net getBTerms]]} {
+            # The clk port's own net stays on the default rule. Its short to
+            # VSS, once put down to the rule, came from the grid's via stack
+            # under the pin (see pins.tcl).
+            incr leaves
+        } else {
+            $net setNonDefaultRule $ndr
+            incr trunks
+        }
+    }
+    puts "cts: $trunks trunk nets on clock_trunk, $leaves leaf nets on the default rule"
+}
+
+# ------------------------------------------------------------------------------
+#  Trial global route
+# ------------------------------------------------------------------------------
+# The corrections below measure the tree on a trial global route, about a
+# minute each. Corrected on placement estimates, the gated branches of run
+# 19 arrived up to 0.39 ns later once routed, and no single wire value fits
+# the tree: its long nets were routed on Metal4 and Metal5 and its short
+# ones mostly on Metal2 and Metal3. The trial route gives each net its own
+# layers.
+proc route_estimate {} {
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
+}
+
+set_layer_adjustments
+assign_trunk_rule
+route_estimate
+
+# ------------------------------------------------------------------------------
+#  Leaves
 # ------------------------------------------------------------------------------
 # A few registers lie far from the rest of their group, and the tree reaches
 # them over leaf wires of up to a millimetre, 0.4 ns late. A leaf buffer whose
 # registers arrive more than late_limit after the group mean is moved to the
-# nearest upper net of its tree that arrives up to 0.3 ns ahead of the time
-# wanted.
+# nearest upper net of its tree that arrives up to early_limit ahead of the
+# time wanted, within reach_limit of it. With 0.3 ns allowed, run 19's
+# earliest register came 0.25 ns ahead of its group, and with no reach limit
+# one leaf went onto a net 2.3 mm away and came 0.7 ns late. A move that
+# leaves its registers later than before is undone. A leaf more than
+# late_limit ahead of the group mean gets small buffers ahead of its input,
+# one for each gate_step it is early.
 proc branch_candidates {root} {
     set candidates {}
     foreach net [tree_nets $root] {
@@ -420,8 +494,12 @@ proc branch_candidates {root} {
     return $candidates
 }
 
-set late_limit 0.12
-set moved 0
+set late_limit  0.12
+set early_limit 0.10
+set reach_limit [expr {round(600 * [$block getDbUnitsPerMicron])}]
+set gate_step   0.08
+set moves {}
+set delayed 0
 foreach mux $muxes {
     set root [[$mux findITerm X] getNet]
     set registers [lindex [clock_sinks $root] 0]
@@ -439,9 +517,17 @@ foreach mux $muxes {
     set branches [dict create]
     dict for {name sinks} $leaves {
         set late [expr {[mean_arrival $sinks] - $group_mean}]
-        if {$late <= $late_limit} continue
         set buffer [$block findInst $name]
         set input  [$buffer findITerm A]
+        if {$late < -$late_limit} {
+            set label [regsub -all {[^A-Za-z0-9]+} $name _]
+            for {set k 0} {$k < round(-$late / $gate_step)} {incr k} {
+                insert_clock_buffer $input leaf_clock_delay_${label}_$k sg13g2_buf_2
+                incr delayed
+            }
+            continue
+        }
+        if {$late <= $late_limit} continue
         set wanted [expr {[arrival $input] - $late}]
 
         set branch [$input getNet]
@@ -459,10 +545,10 @@ foreach mux $muxes {
         set best_distance 1e18
         foreach candidate $candidates {
             lassign $candidate net cx cy time
-            if {$time > $wanted || $time < $wanted - 0.3} continue
+            if {$time > $wanted || $time < $wanted - $early_limit} continue
             if {$net eq [$input getNet] || [llength [$net getITerms]] > 7} continue
             set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$distance < $best_distance} {
+            if {$distance < $best_distance && $distance <= $reach_limit} {
                 set best $net
                 set best_distance $distance
             }
@@ -471,23 +557,37 @@ foreach mux $muxes {
             puts [format "cts: leaf %s %.3f ns late, no upper net in reach" $name $late]
             continue
         }
+        lappend moves [list $input [$input getNet] [mean_arrival $sinks] $sinks]
         $input disconnect
         $input connect $best
-        incr moved
     }
 }
-puts "cts: $moved late leaf buffers moved up their tree"
+route_estimate
+set undone 0
+foreach move $moves {
+    lassign $move input previous before sinks
+    if {[mean_arrival $sinks] < $before} continue
+    $input disconnect
+    $input connect $previous
+    incr undone
+}
+puts "cts: [expr {[llength $moves] - $undone}] late leaf buffers moved up their tree, $undone moves undone"
+puts "cts: $delayed delay buffers ahead of early leaves"
 puts "cts: [remove_idle_buffers] idle buffers removed"
-estimate_parasitics -placement
+route_estimate
 
 # ------------------------------------------------------------------------------
-#  Late gated branches
+#  Gated branches
 # ------------------------------------------------------------------------------
-# The tree builder balances a gated branch against the free ones coarsely,
-# and the registers below some gates arrived 0.15 ns after their group. Such
-# a gate's clock input is moved up its own clock path by about that much.
+# The tree builder balances a gated branch against the free ones coarsely.
+# On the trial route of run 20's first tree, the registers below the output
+# stream's entry gates came 0.19 ns ahead of their group and the coefficient
+# capture registers 0.25 ns after it. A late gate's clock input is moved up
+# its own clock path by about its lateness, and an early gate gets small
+# buffers ahead of its clock input, in two rounds of measurement.
 set gate_limit 0.08
-set moved 0
+set moved   0
+set delayed 0
 foreach mux $muxes {
     lassign [clock_sinks [[$mux findITerm X] getNet]] registers memories gates
     set group_mean [mean_arrival $registers]
@@ -495,6 +595,14 @@ foreach mux $muxes {
         set below [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
         if {![llength $below]} continue
         set late [expr {[mean_arrival $below] - $group_mean}]
+        if {$late < -$gate_limit} {
+            set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+            for {set k 0} {$k < round(-$late / $gate_step)} {incr k} {
+                insert_clock_buffer [$gate findITerm CLK] gate_clock_delay_${name}_0_$k sg13g2_buf_2
+                incr delayed
+            }
+            continue
+        }
         if {$late <= $gate_limit} continue
 
         set clock  [$gate findITerm CLK]
@@ -523,9 +631,29 @@ foreach mux $muxes {
         incr moved
     }
 }
-puts "cts: $moved late clock gates moved up their path"
+puts "cts: $moved late clock gates moved up their path, $delayed delay buffers ahead of early gates"
 puts "cts: [remove_idle_buffers] idle buffers removed"
-estimate_parasitics -placement
+route_estimate
+
+# Second round, early gates only
+set delayed 0
+foreach mux $muxes {
+    lassign [clock_sinks [[$mux findITerm X] getNet]] registers memories gates
+    set group_mean [mean_arrival $registers]
+    foreach gate $gates {
+        set below [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+        if {![llength $below]} continue
+        set late [expr {[mean_arrival $below] - $group_mean}]
+        if {$late >= -$gate_limit} continue
+        set name [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+        for {set k 0} {$k < round(-$late / $gate_step)} {incr k} {
+            insert_clock_buffer [$gate findITerm CLK] gate_clock_delay_${name}_1_$k sg13g2_buf_2
+            incr delayed
+        }
+    }
+}
+puts "cts: $delayed delay buffers ahead of early gates, second round"
+route_estimate
 
 # ------------------------------------------------------------------------------
 #  Memory clock lead
@@ -533,8 +661,11 @@ estimate_parasitics -placement
 # Each memory clock is moved ahead of its interface registers by at least
 # memory_lead, to relieve hold at the memory inputs. The gate that drives
 # the memory clock is moved up its own clock path to the latest net that
-# gives that lead, and buffered when the tree gives too much.
-set memory_lead 0.25
+# gives that lead, and buffered when the tree gives too much. The lead counts
+# against the 0.6 ns skew over all sinks: run 19's leads of 0.29 to 0.43 ns
+# put the memory clocks 0.08 ns ahead of the earliest register, so the aim
+# is now 0.10 ns, and a lead over 0.20 ns is trimmed.
+set memory_lead 0.10
 set memory_interface [dict create]
 set buffer_step 0.10
 foreach inst [$block getInsts] {
@@ -569,21 +700,32 @@ foreach inst [$block getInsts] {
         set shift [expr {$interface_mean - $memory_lead - $memory_clock}]
 
         if {$shift < 0} {
-            # Up the clock path
+            # Up the clock path, to the net that gives the lead or, short
+            # of that, the most of it
             set gate_arrival [arrival $gate]
             set best [$gate getNet]
             set best_error 1e9
+            set partial [$gate getNet]
+            set partial_error 1e9
             set driver [[$gate getNet] getFirstOutput]
             while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
                 set upstream [[[$driver getInst] findITerm A] getNet]
                 set upstream_driver [$upstream getFirstOutput]
                 if {$upstream_driver eq "NULL"} break
                 set error [expr {[arrival $upstream_driver] - $gate_arrival - $shift}]
-                if {$error <= 0 && abs($error) < $best_error && [llength [$upstream getITerms]] < 8} {
-                    set best $upstream
-                    set best_error $error
+                if {[llength [$upstream getITerms]] < 8} {
+                    if {$error <= 0 && abs($error) < $best_error} {
+                        set best $upstream
+                        set best_error $error
+                    } elseif {$error > 0 && $error < $partial_error} {
+                        set partial $upstream
+                        set partial_error $error
+                    }
                 }
                 set driver $upstream_driver
+            }
+            if {$best eq [$gate getNet]} {
+                set best $partial
             }
             if {$best ne [$gate getNet]} {
                 $gate disconnect
@@ -599,11 +741,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [remove_idle_buffers] idle buffers removed"
-estimate_parasitics -placement
+route_estimate
 
 # Small buffers ahead of the gate then trim a lead over lead_limit, in three
 # rounds at most.
-set lead_limit 0.30
+set lead_limit 0.20
 for {set round 0} {$round < 3} {incr round} {
     set trimmed 0
     dict for {pin interface_mean} $memory_interface {
@@ -618,7 +760,9 @@ for {set round 0} {$round < 3} {incr round} {
             memory_clock_trim_[regsub -all {[^A-Za-z0-9]+} $name _]_${port}_$round sg13g2_buf_2
         incr trimmed
     }
-    estimate_parasitics -placement
+    if {$trimmed} {
+        route_estimate
+    }
     puts "cts: trim round $round, $trimmed memory clocks delayed"
     if {!$trimmed} break
 }
@@ -645,7 +789,7 @@ for {set round 0} {$round < 2} {incr round} {
         dict incr balance [$mux getName] $count
         puts [format "cts: round %d, %s mean %.3f, %d buffers" $round [$mux getName] $mean $count]
     }
-    estimate_parasitics -placement
+    route_estimate
 }
 foreach mux $muxes {
     for {set k 0} {$k < [dict get $balance [$mux getName]]} {incr k} {
@@ -653,52 +797,7 @@ foreach mux $muxes {
     }
 }
 
-# ------------------------------------------------------------------------------
-#  Trunk rule
-# ------------------------------------------------------------------------------
-# The tree is walked from the clk port through buffers, inverters, the group
-# muxes and the clock gates. A net is a trunk when no register or memory
-# clock pin hangs on it.
-set block   [ord::get_db_block]
-set ndr     [$block findNonDefaultRule clock_trunk]
-set pending [list [[$block findBTerm clk] getNet]]
-set visited [dict create]
-set trunks  0
-set leaves  0
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $visited [$net getName]]} continue
-    dict set visited [$net getName] 1
-
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        set pin    [[$iterm getMTerm] getName]
-        if {[$master isBlock] || [$master isSequential]} {
-            set leaf 1
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate|mux2|slgcp)} [$master getName]] && $pin in {A A0 A1 CLK}} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    if {$leaf} {
-        incr leaves
-    } elseif {[llength [$net getBTerms]]} {
-        # The clk port's own net stays on the default rule. Its short to
-        # VSS, once put down to the rule, came from the grid's via stack
-        # under the pin (see pins.tcl).
-        incr leaves
-    } else {
-        $net setNonDefaultRule $ndr
-        incr trunks
-    }
-}
-puts "cts: $trunks trunk nets on clock_trunk, $leaves leaf nets on the default rule"
+assign_trunk_rule
 
 # ------------------------------------------------------------------------------
 #  Legal placement

@@ -6,7 +6,8 @@ source flow/scripts/load.tcl
 read_stage $build_dir/4_1_cts.odb
 set_layer_parasitics
 set_signal_layers
-set_wire_rc -clock -layer Metal5
+# The branch mix of cts.tcl, which holds most of each clock path
+set_wire_rc -clock -resistance 1.51e-3 -capacitance 1.58e-4
 set_routing_layers -signal $flow_min_signal_layer-$flow_max_signal_layer -clock Metal4-Metal5
 
 # The SDC measures the port budgets from the built tree from here on.
