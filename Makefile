@@ -46,9 +46,14 @@ include flow/flow.mk
 early: place
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb
 
-.PHONY: chains-check scan-shift
+.PHONY: chains-check chains-cross-group scan-shift
 chains-check: place
 	$(FLOW_OPENROAD) scripts/check_chains.tcl
+
+# The chain check must fail on copies of the final database with a chain
+# element planted in another shift group.
+chains-cross-group: final
+	tests/cases/chains_cross_group/run.sh $(FLOW_BUILD)/6_final.odb
 
 scan-shift: place
 	scripts/scan_shift.sh
