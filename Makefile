@@ -46,7 +46,7 @@ include flow/flow.mk
 early: place
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb
 
-.PHONY: chains-check chains-cross-group scan-shift
+.PHONY: chains-check chains-cross-group scan-groups-doc scan-shift
 chains-check: place
 	$(FLOW_OPENROAD) scripts/check_chains.tcl
 
@@ -54,6 +54,13 @@ chains-check: place
 # element planted in another shift group.
 chains-cross-group: final
 	tests/cases/chains_cross_group/run.sh $(FLOW_BUILD)/6_final.odb
+
+# doc/scan_groups.rst is written from the final database. RUN names the run
+# that built it, for example RUN="run 19".
+scan-groups-doc: final
+	@test -n "$(RUN)" || { echo "scan-groups-doc: RUN must name the run that built the database"; exit 1; }
+	CHECK_ODB=$(FLOW_BUILD)/6_final.odb CHECK_RST=doc/scan_groups.rst CHECK_RUN="$(RUN)" \
+	    $(FLOW_OPENROAD) scripts/check_chains.tcl
 
 scan-shift: place
 	scripts/scan_shift.sh
