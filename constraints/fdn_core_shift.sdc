@@ -65,14 +65,28 @@ set_output_delay {*}$stream_outside -min 0.0            $stream_outputs
 # ------------------------------------------------------------------------------
 #  Between shift groups
 # ------------------------------------------------------------------------------
-# Functional D paths run from each group to every later group in 2.5 to 7.5 ns.
-# While scan_en is high every flip-flop loads its scan input and no chain
-# crosses a group, so these paths carry nothing: they get the next edge for
-# setup while their hold check stays on its single-cycle edge. The scan shift
-# simulation through every chain with staggered clocks proves it. The north
-# and south bank interfaces (groups 1 and 2) share no path, so that pair has
-# no exception.
+# D and GATE pins of each later group, by the shift clock at their cell
+foreach capture {1 2 3} {
+    set scan_data [get_pins -of_objects [all_registers -clock scan_clk$capture -cells] -filter "lib_pin_name == SCD"]
+    set unused_ends($capture) [get_pins -of_objects [get_cells -of_objects $scan_data] -filter "lib_pin_name == D"]
+}
+foreach gate_clock [get_pins -of_objects [get_cells * -filter "ref_name =~ sg13g2_*lgcp_*"] -filter "lib_pin_name == CLK"] {
+    foreach clock [get_property $gate_clock clocks] {
+        if {[regexp {^scan_clk([1-3])$} [get_name $clock] -> capture]} {
+            lappend unused_ends($capture) {*}[get_pins -of_objects [get_cells -of_objects $gate_clock] -filter "lib_pin_name == GATE"]
+        }
+    }
+}
+
+# Functional paths run from each group to every later group in 2.5 to 7.5 ns.
+# While scan_en is high every scan flip-flop loads SCD, and every clock gate
+# passes its clock on SCE or, at a memory, stays closed. Paths that end on D
+# or GATE therefore carry nothing, and only they get the next edge for setup,
+# with hold kept on the single-cycle edge. Paths that end on SCD or anything
+# else keep both single-cycle checks. The scan shift simulation through every
+# chain with staggered clocks proves the exception. The north and south bank
+# interfaces (groups 1 and 2) share no path, so that pair has no exception.
 foreach {launch capture} {0 1  0 2  0 3  1 3  2 3} {
-    set_multicycle_path 2 -setup -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
-    set_multicycle_path 1 -hold  -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
+    set_multicycle_path 2 -setup -from [get_clocks scan_clk$launch] -to $unused_ends($capture)
+    set_multicycle_path 1 -hold  -from [get_clocks scan_clk$launch] -to $unused_ends($capture)
 }
