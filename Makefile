@@ -51,7 +51,8 @@ chains-check: place
 	$(FLOW_OPENROAD) scripts/check_chains.tcl
 
 # The chain check must fail on copies of the final database with a chain
-# element planted in another shift group.
+# element planted in another shift group, and shift-mode hold on a scan
+# link planted into a later group.
 chains-cross-group: final
 	tests/cases/chains_cross_group/run.sh $(FLOW_BUILD)/6_final.odb
 

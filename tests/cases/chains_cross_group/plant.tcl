@@ -61,6 +61,11 @@ switch $::env(PLANT_KIND) {
         set second_net [$second getNet]
         move $first $second_net
         move $second $first_net
+
+        # The link from group 0 into group 1, for the shift hold check
+        set link [open $::env(PLANT_OUT).link w]
+        puts $link "[[$second getInst] getName]/SCD"
+        close $link
     }
     default {
         error "plant: no kind $::env(PLANT_KIND)"

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # ======================================================================
 # run.sh
-# check_chains on chains planted across shift groups
+# Chain check and shift hold on links planted across groups
 # ======================================================================
 # Usage: tests/cases/chains_cross_group/run.sh [DATABASE]
 # DATABASE is the stitched database, $FLOW_BUILD/6_final.odb by default.
-# Each planted copy must fail check_chains; the script fails otherwise.
+# Each planted copy must fail check_chains, and the scan link into a later
+# group must fail shift-mode hold; the script fails otherwise.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -35,6 +36,20 @@ for kind in clock scan; do
         echo "chains_cross_group: $kind caught"
     else
         echo "chains_cross_group: $kind missed (exit $status)"
+        missed=1
+    fi
+done
+
+# Shift-mode hold must fail on the scan link from group 0 into group 1.
+for corner in slow fast; do
+    PLANT_OUT="$work/scan.odb" PLANT_CORNER=$corner \
+        "${openroad_run[@]}" $case_dir/shift_hold.tcl > "$work/hold_$corner.log" 2>&1
+    status=$?
+    grep -E '^shift_hold:|^Error' "$work/hold_$corner.log"
+    if [ $status -ne 0 ] && grep -q '^shift_hold: hold slack -' "$work/hold_$corner.log"; then
+        echo "chains_cross_group: shift hold at $corner caught"
+    else
+        echo "chains_cross_group: shift hold at $corner missed (exit $status)"
         missed=1
     fi
 done
