@@ -564,22 +564,24 @@ high, so the memories are not accessed during shift.
 
 The scan flip-flop (sg13g2_sdfrbp_1) and clock gate check setup on D and
 GATE whatever the scan enable, so functional paths between groups are timed
-in shift mode within 2.5 to 7.5 ns. The shift constraints therefore carry a
-setup multicycle of 2 and a hold multicycle of 1 for each forward pair of
-shift clocks, on paths that end on the D pins of scan flip-flops and the
-GATE pins of clock gates. These paths carry nothing in shift, because
-scan_en keeps every flip-flop on its scan input.
+in shift mode within 2.5 to 7.5 ns. The shift constraints therefore give
+every path from a group to a later one a setup multicycle of 2, which puts
+its hold check on the capture group's edge in the same shift cycle. Only
+the paths that end on the D pins of scan flip-flops and the GATE pins of
+clock gates also get a hold multicycle of 1, which moves that check back
+one cycle. These paths carry nothing in shift, because scan_en keeps every
+flip-flop on its scan input.
 
 Paths that end on a scan data pin (SCD) must keep their hold check on the
 first edge of the capture group after the launch, 2.5 to 7.5 ns later. A
 chain that stepped from one group into a later one then fails sign-off
 hold by about 2 ns. Under the former exception, which covered every pin,
 such a chain would show about +38 ns of hold slack while it shifted one
-bit short on every pattern. Note that this check needs a setup multicycle
-of 2 on those SCD paths without a hold multicycle. With no exception at
-all, the hold check falls one period earlier and a crossing chain passes
-it. The scan shift simulation through every chain with staggered clocks
-remains the proof of the shift path.
+bit short on every pattern. With no exception at all, the hold check
+would fall one period earlier and a crossing chain would pass it. The
+group counts and chain links are listed in doc/scan_groups.rst, and the
+scan shift simulation through every chain with staggered clocks remains
+the proof of the shift path.
 
 In test_mode the data that each memory wrapper passes on is its registered
 write data instead of its read capture register, so capture sees no unknown

@@ -15,7 +15,9 @@ The first count of scan flip-flops per group on the placed design gave
 427 flip-flops, groups 1 and 2 held 1.34 chains each, so no equal split
 existed (design review R4). The state RAM wrapper moved to group 0 and the
 two west bank interfaces (banks 0 and 4) to group 3, which gave 2,159, 429,
-429 and 3,817, that is 5, 1, 1 and 9 chains.
+429 and 3,817, that is 5, 1, 1 and 9 chains. These two counts were worked
+out from the first count and never taken from the stitched database, which
+holds 2,160, 429, 429 and 3,871 (doc/scan_groups.rst, from run 19).
 
 The stitching stage orders each group's flip-flops by location after global
 placement, keeps synchronizer stages together and away from chain ends, and
