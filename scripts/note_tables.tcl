@@ -1,5 +1,5 @@
 # ==============================================================================
-#  note_tables.tcl  generated tables of the test note
+#  note_tables.tcl  generated tables of the test and integration notes
 # ==============================================================================
 # Run from the project root: openroad -exit -no_init scripts/note_tables.tcl
 # NOTE_RUN names the run that built the database and must be set. NOTE_ODB
@@ -11,13 +11,14 @@ set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bui
 set database  [expr {[info exists ::env(NOTE_ODB)] ? $::env(NOTE_ODB) : "$build_dir/6_final.odb"}]
 set groups_rst    doc/scan_groups.rst
 set shift_sdc     constraints/fdn_core_shift.sdc
-set documents     {doc/test.rst}
+set signoff_toml  signoff/fdn_core.toml
+set documents     {doc/test.rst doc/integration.rst}
 
 if {![info exists ::env(NOTE_RUN)] || $::env(NOTE_RUN) eq ""} {
     error "note_tables: NOTE_RUN must name the run that built $database"
 }
 set run $::env(NOTE_RUN)
-foreach path [list $database $groups_rst $shift_sdc {*}$documents] {
+foreach path [list $database $groups_rst $shift_sdc $signoff_toml {*}$documents] {
     if {![file readable $path]} {
         error "note_tables: cannot read $path"
     }
@@ -93,6 +94,143 @@ if {[dict size $shift_edges] != 4} {
 }
 
 # ------------------------------------------------------------------------------
+#  Database
+# ------------------------------------------------------------------------------
+read_db $database
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# ------------------------------------------------------------------------------
+#  Signal pins
+# ------------------------------------------------------------------------------
+# One row per port or bus, with its span along the edge from the southwest
+# corner.
+set buses {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set index ""
+    regexp {^(.*)\[([0-9]+)\]$} $name -> name index
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+        error "note_tables: port [$bterm getName] has other than one pin shape"
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[$box xMin] <= [$die xMin]} {
+        set edge west
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set edge east
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set edge south
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set edge north
+    } else {
+        error "note_tables: port [$bterm getName] is not on the die edge"
+    }
+    set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]
+    set shape [format "%.2f x %.2f" [um [expr {[$box xMax] - [$box xMin]}]] [um [expr {[$box yMax] - [$box yMin]}]]]
+    dict lappend buses $name [list $index [string tolower [$bterm getIoType]] $edge [[$box getTechLayer] getName] [um $along] $shape]
+}
+
+set pin_rows {}
+dict for {name members} $buses {
+    set indices [lmap member $members {lindex $member 0}]
+    set port $name
+    if {[lindex $indices 0] ne ""} {
+        set port "$name\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
+    }
+    set positions [lmap member $members {lindex $member 4}]
+    foreach column {1 2 3 5} {
+        set values [lsort -unique [lmap member $members {lindex $member $column}]]
+        if {[llength $values] != 1} {
+            error "note_tables: $name has mixed pins ($values)"
+        }
+        set value($column) [lindex $values 0]
+    }
+    set low  [tcl::mathfunc::min {*}$positions]
+    set high [tcl::mathfunc::max {*}$positions]
+    if {$low == $high} {
+        set span [format %.2f $low]
+    } else {
+        set span [format "%.2f to %.2f" $low $high]
+    }
+    set direction [dict get {input in output out inout inout} $value(1)]
+    set rank [lsearch -exact {west south east north} $value(2)]
+    lappend pin_rows [list [expr {$rank * 1e6 + $low}] $port $direction $value(2) $value(3) $span $value(5)]
+}
+set pin_rows [lmap row [lsort -real -index 0 $pin_rows] {lrange $row 1 end}]
+
+# ------------------------------------------------------------------------------
+#  Supply taps
+# ------------------------------------------------------------------------------
+# Each tap of the sign-off configuration must lie on a TopMetal2 strap of its
+# own net. A strap is inner when the other rail's strap lies between it and
+# its edge.
+set toml_text [read_file $signoff_toml]
+set straps {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "note_tables: no net $net_name in $database"
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+            lappend straps [list $net_name [um [$wire xMin]] [um [$wire yMin]] [um [$wire xMax]] [um [$wire yMax]]]
+        }
+    }
+}
+
+set tap_rows {}
+foreach net_name {VDD VSS} {
+    if {![regexp -line "^sources\\.$net_name\\s*=\\s*\\\[(.*)\\\]\\s*\$" $toml_text -> list_text]} {
+        error "note_tables: no sources.$net_name in $signoff_toml"
+    }
+    set points [regexp -all -inline {\[\s*"TopMetal2"\s*,\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $list_text]
+    if {![llength $points]} {
+        error "note_tables: sources.$net_name in $signoff_toml names no TopMetal2 tap"
+    }
+    set by_strap {}
+    foreach {match x y} $points {
+        set found ""
+        foreach strap $straps {
+            lassign $strap owner west south east north
+            if {$owner eq $net_name && $x >= $west && $x <= $east && $y >= $south && $y <= $north} {
+                set found [list $west $south $east $north]
+                break
+            }
+        }
+        if {$found eq ""} {
+            error "note_tables: $net_name tap ($x, $y) lies on no TopMetal2 strap of $net_name"
+        }
+        dict lappend by_strap $found $x
+    }
+    dict for {strap xs} $by_strap {
+        lassign $strap west south east north
+        set edge [expr {($south + $north) / 2.0 < $die_height / 2.0 ? "south" : "north"}]
+        set position outer
+        foreach other $straps {
+            lassign $other owner other_west other_south other_east other_north
+            if {$owner eq $net_name} continue
+            if {($edge eq "south" && $other_north <= $south) || ($edge eq "north" && $other_south >= $north)} {
+                set position inner
+            }
+        }
+        set centre [format %.2f [expr {($south + $north) / 2.0}]]
+        lappend tap_rows [list $net_name $edge $position [format "%.2f to %.2f" $south $north] \
+            [format "%.2f to %.2f" $west $east] [join [lmap x [lsort -real $xs] {format %.2f $x}] ", "] $centre]
+    }
+}
+set tap_rows [lsort -index 1 -decreasing [lsort -index 0 $tap_rows]]
+
+# ------------------------------------------------------------------------------
 #  Tables
 # ------------------------------------------------------------------------------
 # Names that reStructuredText would read as markup are set as literals.
@@ -117,7 +255,9 @@ proc rst_table {header rows} {
 set tables {}
 set sources [dict create \
     chains "$groups_rst of $database" \
-    groups "$groups_rst of $database and $shift_sdc"]
+    groups "$groups_rst of $database and $shift_sdc" \
+    pins   $database \
+    taps   "$database and $signoff_toml"]
 dict set tables chains [rst_table \
     {Chain Group Length "Scan input" "Scan output" "First flip-flop" "Last flip-flop"} \
     [lmap row $chain_rows {lrange $row 0 6}]]
@@ -134,6 +274,9 @@ foreach row $group_rows {
     lappend shift_rows [list $group scan_clk$group [format %.1f [dict get $shift_edges $group]] $chains $flops $share]
 }
 dict set tables groups [rst_table {Group Clock "Rising edge (ns)" Chains Flip-flops Share} $shift_rows]
+
+dict set tables pins [rst_table {Port Dir Edge Layer "Position (um)" "Pin (um)"} $pin_rows]
+dict set tables taps [rst_table {Rail Edge Strap "Strap y (um)" "Strap x (um)" "Tap x (um)" "Tap y (um)"} $tap_rows]
 
 # ------------------------------------------------------------------------------
 #  Documents
