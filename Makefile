@@ -75,6 +75,13 @@ scan-groups-doc: final
 	CHECK_ODB=$(FLOW_BUILD)/6_final.odb CHECK_RST=doc/scan_groups.rst CHECK_RUN="$(RUN)" \
 	    $(FLOW_OPENROAD) scripts/check_chains.tcl
 
+# The generated tables of doc/test.rst and doc/integration.rst, from the
+# final database and doc/scan_groups.rst of the same run.
+.PHONY: note-tables
+note-tables: final
+	@test -n "$(RUN)" || { echo "note-tables: RUN must name the run that built the database"; exit 1; }
+	NOTE_ODB=$(FLOW_BUILD)/6_final.odb NOTE_RUN="$(RUN)" $(FLOW_OPENROAD) scripts/note_tables.tcl
+
 scan-shift: place
 	scripts/scan_shift.sh
 
