@@ -128,51 +128,60 @@ yet run.
 ===  ========================================  ========  ======================================  =============================
 No.  Failing case                              Severity  Fix                                     Covered by
 ===  ========================================  ========  ======================================  =============================
-R12  The shift hold multicycle between         high      The multicycle pair applies only to     sign-off hold in shift mode
-     forward pairs of shift clocks also                  the D pins of scan flip-flops and the   at slow and fast with the
-     covers the scan data pins. A chain that             GATE pins of clock gates. SCD paths     narrowed exceptions (not yet
-     stepped from group g into g + 1 would               keep their hold check on the capture    run); chain-to-group query
-     take the new group-g bit about 1.1 ns               group's first edge after launch, so a   check, seen to fail on a
-     after launch, before the 2.5 ns edge,               crossing chain fails sign-off hold by   planted cross-group link (not
-     and shift one bit short on every                    about 2 ns. Every element of a chain    yet run);
-     pattern while sign-off reports about                is clocked from its own group's mux.    scan_shift_timed.sh through
-     +38 ns of hold slack.                                                                       every chain (passes, run 19,
+R12  The shift hold multicycle between         high      The hold multicycle applies only to     sign-off hold in shift mode
+     forward pairs of shift clocks also                  the D pins of scan flip-flops and the   with the narrowed exceptions
+     covers the scan data pins. A chain that             GATE pins of clock gates. SCD paths     on run 19 (+0.201 ns slow,
+     stepped from group g into g + 1 would               keep the setup multicycle alone, so     +0.038 ns fast, no SCD path
+     take the new group-g bit about 1.1 ns               their hold is checked on the capture    between groups); a link
+     after launch, before the 2.5 ns edge,               group's first edge after launch and a   planted into a later group
+     and shift one bit short on every                    crossing chain fails sign-off hold by   fails hold by 2.131 ns slow
+     pattern while sign-off reports about                about 2 ns. Every element of a chain    and 2.651 ns fast, and the
+     +38 ns of hold slack.                               is clocked from its own group's mux.    chain query check fails on
+                                                                                                 planted links (make
+                                                                                                 chains-cross-group);
+                                                                                                 scan_shift_timed.sh through
+                                                                                                 every chain (passes, run 19,
                                                                                                  former exceptions)
 R13  The group table does not add up. Groups   medium    The table is taken from the stitched    check_chains.tcl on run 19's
-     of 2,159, 429, 429 and 3,817 hold 6,834             design, and each group's count is the   placed database (passes,
-     flip-flops, but sixteen chains of 429               sum of its chains: 2,160, 429, 429      6,889 of 6,889 scan
-     to 432 hold at least 6,864, and group               and 3,871 (6,889).                      flip-flops in chains of 429
-     3's nine chains need at least 3,861.                                                        to 432); group counts in the
-                                                                                                 chain check report (not yet
-                                                                                                 run); test note table from
-                                                                                                 that report (not yet
-                                                                                                 written)
+     of 2,159, 429, 429 and 3,817 hold 6,834             design, and each group's count is the   databases (passes, 6,889 of
+     flip-flops, but sixteen chains of 429               sum of its chains: 2,160, 429, 429      6,889 scan flip-flops in
+     to 432 hold at least 6,864, and group               and 3,871 (6,889).                      chains of 429 to 432, each
+     3's nine chains need at least 3,861.                                                        group equal to the sum of its
+                                                                                                 chains and to the count under
+                                                                                                 its mux); test note tables
+                                                                                                 from doc/scan_groups.rst (run
+                                                                                                 19)
 R14  The stagger is taken from group means     medium    Stagger of 2.0 to 3.0 ns at every       clock report in shift mode at
      (2.490 to 2.543 ns in run 19), not at               flip-flop pair of adjacent groups,      slow and fast with the
      the flip-flops. With a register spread              held by a register spread of all four   minimum and maximum over
-     of 0.647 ns, two flip-flops in adjacent             groups of at most 0.5 ns in shift       flip-flop pairs, seen to fail
-     groups can be clocked about 1.85 ns                 mode.                                   on a bad input (not yet run);
-     apart while the mean figure passes.                                                         register spread in shift mode
-                                                                                                 0.647 ns at slow (run 19,
-                                                                                                 misses)
+     of 0.647 ns, two flip-flops in adjacent             groups of at most 0.5 ns in shift       flip-flop pairs (run 19:
+     groups can be clocked about 1.85 ns                 mode.                                   2.082 to 2.937 ns slow, 2.348
+     apart while the mean figure passes.                                                         to 2.695 ns fast, passes),
+                                                                                                 seen to fail on a bad input
+                                                                                                 (make clock-cases); register
+                                                                                                 spread in shift mode 0.647 ns
+                                                                                                 at slow (run 19, misses)
 R15  The macro clock lead window of 0.25 to    medium    No fixed window. Macro clock pins       clock_modes.sh at slow and
-     0.30 ns cannot hold at both corners.                arrive no later than the mean of their  fast (every lead positive,
-     The lead is cell delay and halves from              interface registers, within the 0.6 ns  run 19; skew 0.730 ns at
-     slow to fast (0.286 to 0.431 ns at                  skew. Read setup and macro input hold   slow, misses); sign-off hold
-     slow, 0.132 to 0.217 ns at fast, run                are judged by sign-off slack and the    in all modes (+0.032 ns, run
-     19).                                                hold-buffer area (two delay cells a     19); hold_area.tcl (0.77%,
-                                                         pin at zero lead, about 7.7% of 0.86    run 19, passes)
-                                                         mm2).
+     0.30 ns cannot hold at both corners.                arrive no later than the mean of their  fast (leads 0.268 to 0.418 ns
+     The lead is cell delay and halves from              interface registers, within the 0.6 ns  slow and 0.129 to 0.212 ns
+     slow to fast (0.286 to 0.431 ns at                  skew. Read setup and macro input hold   fast, run 19), seen to fail
+     slow, 0.132 to 0.217 ns at fast, run                are judged by sign-off slack and the    on a late memory clock (make
+     19).                                                hold-buffer area (two delay cells a     clock-cases); skew 0.730 ns
+                                                         pin at zero lead, about 7.7% of 0.86    at slow (run 19, misses);
+                                                         mm2).                                   sign-off hold in all modes
+                                                                                                 (+0.032 ns, run 19);
+                                                                                                 hold_area.tcl (0.77%, run 19,
+                                                                                                 passes)
 R16  The shift groups are unequal. Group 3     medium    The groups stay. Equal groups would     group table with shares in
      shifts 56% of the flip-flops on one                 move about 1,290 flip-flops of the      the plan, section 8 (run 19);
      edge, 2.2 times a quarter, and the chip             central band into each bank-row group,  test note and integration
-     integration has no figure for it.                   cutting paths whose trees share         notes table from the chain
-                                                         nothing below the clock pins. Static    check report (not yet
-                                                         shift power does not depend on the      written); ir_drop.sh at 1.25
-                                                         grouping. The test note and the         times the heavier of workload
-                                                         integration notes give each group's     (82.2 mW) and shift (43.4 mW):
-                                                         count and share.                        0.850% VDD, 1.113% VSS (run
-                                                                                                 19, passes)
+     integration has no figure for it.                   cutting paths whose trees share         notes tables from
+                                                         nothing below the clock pins. Static    doc/scan_groups.rst (run 19);
+                                                         shift power does not depend on the      ir_drop.sh at 1.25 times the
+                                                         grouping. The test note and the         heavier of workload (82.2 mW)
+                                                         integration notes give each group's     and shift (43.4 mW): 0.850%
+                                                         count and share.                        VDD, 1.113% VSS (run 19,
+                                                                                                 passes)
 R17  The planned size was an estimate of       medium    LANES = 2 stays as the value nearest    synthesis record in runs/
      31,000 cells. Synthesis counted 57,029              the estimate. The planned size becomes  (57,029 and 67,634 cells);
      cells at LANES = 2 and 67,634 at LANES              about 53,000 cells and 0.86 mm2, and    sign-off size check (53,340
