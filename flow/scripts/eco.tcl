@@ -4,10 +4,8 @@
 # Slew, setup and hold are repaired on the extraction of the routed design,
 # at the sign-off's capacitance spread, with the scan, test and MBIST enables
 # released as in the earlier repairs. The changed cells are legalised with
-# every unchanged cell locked, and the design is then routed again in full
-# from its guides: an earlier form of this stage rerouted only the nets it
-# touched, and its router left 109 untouched nets open, most of them clock
-# trunks on their non-default rule (runs record, second route, section 4).
+# every unchanged cell locked, and only the nets that the repair touched are
+# routed again, together with the clock trunks (see Route below).
 source flow/scripts/load.tcl
 source flow/scripts/corner_parasitics.tcl
 source flow/scripts/diodes.tcl
@@ -25,6 +23,26 @@ set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Pins of a net, with the master and place of each cell
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set old_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set old_pins [$net getName] [net_pins $net]
 }
 
 # Global routing resources as in the global-route stage, so that the nets
@@ -158,26 +176,49 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $resized resized"
 
+# ------------------------------------------------------------------------------
+#  Route
+# ------------------------------------------------------------------------------
+# A net is touched when it is new, or when its pins, or the master or place
+# of a cell on it, have changed. On run 19's database the repair itself had
+# taken out the wire of every such net, and any wire left is taken out here.
+#
+# The clock trunks lose their wires too. The router leaves some pin stubs of
+# a trunk at the default width, but when it reads a routed trunk back from
+# the database it widens every segment to the clock_trunk rule. On run 19's
+# final database, a detailed_route with nothing changed widened 178 stubs on
+# 106 trunks, found 255 spacing faults, and left 79 trunks open while it
+# cleared them. Routed afresh from their guides, the trunks stay whole.
+set touched 0
+set trunks  0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr trunks
+    } elseif {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+        incr touched
+    } else {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $touched nets touched, $trunks clock trunks, $unrouted nets to route"
+
 global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# ------------------------------------------------------------------------------
-#  Route
-# ------------------------------------------------------------------------------
-# Every wire is taken out and the router starts again from the guides.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-}
-puts "eco: $destroyed nets to route"
-
-# The router runs on eight threads, as in the detailed-route stage.
-set_thread_count 8
 set route_args [list -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
