@@ -463,6 +463,76 @@ assign_trunk_rule
 route_estimate
 
 # ------------------------------------------------------------------------------
+#  Late branches
+# ------------------------------------------------------------------------------
+# Some registers of group 3 lie far from the rest of it, and the tree reaches
+# them over a branch of its own that arrived 0.25 to 0.47 ns after the group
+# mean on run 20's trial route, with no upper net within reach of its
+# leaves. The topmost buffer whose registers are all late by more than
+# branch_limit has its input moved up its own clock path, to the net that
+# arrives about that much earlier. The path stays where it was, so no wire is
+# added. A move that leaves the branch further from the group mean is undone.
+set branch_limit 0.12
+set branch_moves {}
+foreach mux $muxes {
+    set root [[$mux findITerm X] getNet]
+    set group_mean [mean_arrival [lindex [clock_sinks $root] 0]]
+    set covered [dict create]
+    foreach net [lrange [tree_nets $root] 1 end] {
+        if {[dict exists $covered [$net getName]]} continue
+        set below [lindex [clock_sinks $net] 0]
+        if {[llength $below] < 8} continue
+        set earliest 1e9
+        foreach iterm $below {
+            set earliest [expr {min($earliest, [arrival $iterm])}]
+        }
+        if {$earliest - $group_mean <= $branch_limit / 2} continue
+        set late [expr {[mean_arrival $below] - $group_mean}]
+        if {$late <= $branch_limit} continue
+        foreach inner [tree_nets $net] {
+            dict set covered [$inner getName] 1
+        }
+
+        set input [[[$net getFirstOutput] getInst] findITerm A]
+        set start [arrival $input]
+        set best  [$input getNet]
+        set best_error $late
+        set driver [[$input getNet] getFirstOutput]
+        while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            set upstream [[[$driver getInst] findITerm A] getNet]
+            set upstream_driver [$upstream getFirstOutput]
+            if {$upstream_driver eq "NULL"} break
+            set error [expr {abs($start - [arrival $upstream_driver] - $late)}]
+            if {$error < $best_error && [llength [$upstream getITerms]] < 9} {
+                set best $upstream
+                set best_error $error
+            }
+            set driver $upstream_driver
+        }
+        if {$best eq [$input getNet]} {
+            puts [format "cts: branch %s %.3f ns late, no upper net on its path" [$net getName] $late]
+            continue
+        }
+        lappend branch_moves [list $input [$input getNet] $late $below $group_mean]
+        $input disconnect
+        $input connect $best
+    }
+}
+route_estimate
+set undone 0
+foreach move $branch_moves {
+    lassign $move input previous late below group_mean
+    if {abs([mean_arrival $below] - $group_mean) < $late} continue
+    $input disconnect
+    $input connect $previous
+    incr undone
+}
+puts "cts: [expr {[llength $branch_moves] - $undone}] late branches moved up their path, $undone moves undone"
+if {$undone} {
+    route_estimate
+}
+
+# ------------------------------------------------------------------------------
 #  Leaves
 # ------------------------------------------------------------------------------
 # A few registers lie far from the rest of their group, and the tree reaches
@@ -772,9 +842,6 @@ for {set round 0} {$round < 3} {incr round} {
 # ------------------------------------------------------------------------------
 # The tree builder balances each group on its own. Groups that arrive early
 # get buffers between the clk pin and their mux, two rounds of measurement.
-# The shift clock input of each mux gets as many, so that the four groups
-# stay balanced in shift mode too.
-set balance [dict create]
 for {set round 0} {$round < 2} {incr round} {
     set means {}
     foreach mux $muxes {
@@ -786,15 +853,35 @@ for {set round 0} {$round < 2} {incr round} {
         for {set k 0} {$k < $count} {incr k} {
             insert_clock_buffer [$mux findITerm A0] group_clock_delay_[llength [$block getInsts]]
         }
-        dict incr balance [$mux getName] $count
         puts [format "cts: round %d, %s mean %.3f, %d buffers" $round [$mux getName] $mean $count]
     }
     route_estimate
 }
-foreach mux $muxes {
-    for {set k 0} {$k < [dict get $balance [$mux getName]]} {incr k} {
-        insert_clock_buffer [$mux findITerm A1] shift_clock_delay_[llength [$block getInsts]]
+
+# Shift clock inputs
+# Each scan clock port reaches its mux's A1 over a path of its own. Copying
+# the func buffer counts left groups 1 and 2 0.17 ns ahead of groups 0 and 3
+# in shift mode on run 21's trial route, so A1 gets buffers until it arrives
+# with A0, measured on a probe clock at each scan clock port.
+for {set group 0} {$group < 4} {incr group} {
+    create_clock -name shift_probe_$group -period 40.0 [get_ports scan_clk$group]
+}
+for {set round 0} {$round < 2} {incr round} {
+    set added 0
+    foreach mux $muxes {
+        set lag [expr {[arrival [$mux findITerm A0]] - [arrival [$mux findITerm A1]]}]
+        set count [expr {round($lag / $buffer_step)}]
+        for {set k 0} {$k < $count} {incr k} {
+            insert_clock_buffer [$mux findITerm A1] shift_clock_delay_[llength [$block getInsts]]
+            incr added
+        }
+        puts [format "cts: round %d, %s shift input %.3f ns behind, %d buffers" $round [$mux getName] $lag $count]
     }
+    if {!$added} break
+    route_estimate
+}
+for {set group 0} {$group < 4} {incr group} {
+    delete_clock [get_clocks shift_probe_$group]
 }
 
 assign_trunk_rule
