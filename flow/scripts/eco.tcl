@@ -147,6 +147,15 @@ repair_timing -hold -hold_margin 0.03
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing 5_2_eco_repaired
 
+# The repair times each net it changes on its own global-route estimate in
+# place of the extraction, and that view is optimistic. In run 19's chain it
+# read setup at +0.046 ns, while the same netlist read -0.095 ns once the
+# extraction was read again, and -0.071 ns after routing. The extraction is
+# therefore read again and the timing reported on it, with the nets whose
+# pins changed on their old routes.
+read_corner_parasitics $build_dir/5_route.spef
+report_stage_timing 5_2_eco_extracted
+
 # ------------------------------------------------------------------------------
 #  Legalisation
 # ------------------------------------------------------------------------------
