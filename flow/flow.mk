@@ -171,7 +171,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_STAMPS)/detail_route
 	$(call flow_stage,detail_route)
 
 # Slew, setup and hold repair on the extraction at the corners' spread, then
-# detailed routing again in full
+# detailed routing of the touched nets and the clock trunks
 .PHONY: eco
 eco: $(FLOW_BUILD)/5_2_eco.odb
 
