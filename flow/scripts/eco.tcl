@@ -14,9 +14,13 @@ read_stage $build_dir/5_route.odb
 set_layer_parasitics
 set_routing_layers -signal $flow_min_signal_layer-$flow_max_signal_layer -clock Metal4-Metal5
 
+# The port delays count from a reference register chosen when the SDC is
+# read, so the extraction comes first. Read the other way round, run 20's
+# final database gave scan_in[14] +0.059 ns of hold at fast where the
+# sign-off found -0.087 ns.
 set ::clock_tree_built 1
-read_constraints
 read_corner_parasitics $build_dir/5_route.spef
+read_constraints
 report_stage_timing 5_2_eco_before
 
 set block [ord::get_db_block]

@@ -15,14 +15,15 @@ write_def $build_dir/6_final.def
 # ------------------------------------------------------------------------------
 set_layer_parasitics
 set ::clock_tree_built 1
-read_constraints
 # The extraction is written out and read back, at each corner's spread.
 # Used in place, on the first route, it read setup 2 ns better than
-# sign-off did.
+# sign-off did. The SDC is read after it, as in the ECO stage, so that the
+# port delays count from the reference register the sign-off picks.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 read_corner_parasitics $build_dir/6_final.spef
+read_constraints
 report_stage_timing 6_final
 
 # ------------------------------------------------------------------------------
