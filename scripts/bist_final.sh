@@ -50,7 +50,8 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $wor
 start=$(date +%s)
 iverilog -g2012 -o "$work/bist_final.vvp" -s bist_final_tb tests/bist_final/bist_final_tb.sv \
     tests/scan_shift/sg13g2_slgcp_1.v "$work/cells.v" tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
-    tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v "$netlist" \
+    tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+    tb/models/sram_model.v "$netlist" \
     > "$work/compile.log" 2>&1 || { head -20 "$work/compile.log"; fail "compile"; }
 echo "bist_final: netlist and compile took $(( $(date +%s) - start )) s"
 
