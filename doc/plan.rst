@@ -529,23 +529,23 @@ divided by sixteen, and group borders follow flip-flop count, with the
 floorplan regions as a guide. The state RAM wrapper and the two west bank
 interfaces were moved across group borders so that every group holds a
 whole number of chains. The groups are listed below with the counts of the
-stitched design (run 19). Each group's count is the sum of its chain
-lengths, and its share is of all 6,889 scan flip-flops.
+stitched design (run 20). Each group's count is the sum of its chain
+lengths, and its share is of all 6,906 scan flip-flops.
 
 =====  ===============================================  ==========  =====  ======
 Group  Units                                            Flip-flops  Share  Chains
 =====  ===============================================  ==========  =====  ======
-0      lanes, Hadamard, state RAM wrapper               2,160       31.4%  0-4
+0      lanes, Hadamard, state RAM wrapper               2,160       31.3%  0-4
 1      bank interfaces 1 to 3                           429         6.2%   5
 2      bank interfaces 5 to 7                           429         6.2%   6
-3      address unit, scheduler, ain_rx, out_tx, MBIST,  3,871       56.2%  7-15
+3      address unit, scheduler, ain_rx, out_tx, MBIST,  3,888       56.3%  7-15
        coefficient RAM wrapper, bank interfaces 0, 4
 =====  ===============================================  ==========  =====  ======
 
-Chains 0 to 4 hold 432 flip-flops each, chains 5 and 6 hold 429, chain 7
-holds 431 and chains 8 to 15 hold 430. These counts replace the former
-table's 2,159 and 3,817 for groups 0 and 3, which did not add up to sixteen
-chains of 429 to 432. Every element of a chain must be clocked from its
+Chains 0 to 4 and 7 to 15 hold 432 flip-flops each, and chains 5 and 6
+hold 429. These counts replace the former table's 2,159 and 3,817 for
+groups 0 and 3, which did not add up to sixteen chains of 429 to 432. Run
+19, before the RTL change of the half products, had 3,871 in group 3. Every element of a chain must be clocked from its
 own group's mux.
 
 The groups stay as stitched, although group 3 shifts 56% of the flip-flops
