@@ -78,8 +78,10 @@ echo "scan_capture: netlist, delays and compile took $(( $(date +%s) - start )) 
 run() {
     local name="$1"
     local begin=$(date +%s)
+    # The simulator's own warnings go to a file of their own: written into
+    # the same file, one split a response line in run 20's timed run.
     timeout 1800 vvp -n "$work/$name.vvp" +chains="$work/scan_chains.txt" +patterns="$patterns" \
-        < /dev/null > "$work/$name.log" 2>&1 || true
+        < /dev/null > "$work/$name.log" 2> "$work/$name.err" || true
     echo "scan_capture: run $name took $(( $(date +%s) - begin )) s" >> "$work/$name.log"
 }
 
