@@ -10,9 +10,9 @@ fdn_core Runs
 Each run that decided something has a record beside this table. Timing is
 at the slow corner in func mode with ideal clocks, and hold is before hold
 repair, unless the record says otherwise. Run 10 gives the global-route
-estimate after repair. Runs 11 to 19 give the sign-off figures, with hold
+estimate after repair. Runs 11 to 21 give the sign-off figures, with hold
 the worst over all modes and corners, and DRC is the count of the router's
-violations and shorts. Cell area is the standard-cell area of the netlist
+violations and shorts. Experiment 21x went to global route only. Cell area is the standard-cell area of the netlist
 after the ABC buffers are removed.
 
 The runs are listed below.
@@ -52,9 +52,17 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
 19   1575446         trunk stages and ECO,      -0.073    -0.07     +0.032     0         0    0.856            fourth_route.rst
                      full signoff OPEN, DRC
                      clean
+20   5b6e66a         trial-route tree,          -0.051    -0.05     -0.086     0         0    0.853            fifth_route.rst
+                     incremental ECO, full
+                     signoff with --record
+21   5b6e66a         make on a clone, frozen    +0.068    0.00      +0.024     0         0    0.853            fifth_route.rst
+                     outline, leaf changes;
+                     signoff without DRC
+21x  5b6e66a         tree with late branches,   -0.737    -14.3     +0.049                         0.853            fifth_route.rst
+                     to global route
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
-signoff.csv holds the main figures of run 19's full sign-off. The sign-off
+signoff.csv holds the main figures of run 20's full sign-off. The sign-off
 command wrote it (``signoff run signoff/fdn_core.toml --record``), and it
 is not edited by hand. The command's record check compares each later run
 with it.
