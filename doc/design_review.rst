@@ -184,9 +184,11 @@ R16  The shift groups are unequal. Group 3     medium    The groups stay. Equal 
                                                                                                  passes)
 R17  The planned size was an estimate of       medium    LANES = 2 stays as the value nearest    synthesis record in runs/
      31,000 cells. Synthesis counted 57,029              the estimate. The planned size becomes  (57,029 and 67,634 cells);
-     cells at LANES = 2 and 67,634 at LANES              about 53,000 cells and 0.86 mm2, and    sign-off size check (53,340
-     = 3, and the frozen RTL has 53,340                  the outline fixed at RTL freeze         cells, run 19, passes);
-     logic cells with every unit at full                 (3646.08 x 2804.76 um) follows from     die_area_um2 goal of 10.20 to
-     size.                                               it.                                     10.25 mm2 against 10.226 mm2
-                                                                                                 (not yet run)
+     cells at LANES = 2 and 67,634 at LANES              about 53,000 cells and 0.86 mm2, and    sign-off size check (run 21,
+     = 3, and the frozen RTL has 53,340                  the outline fixed at RTL freeze         passes; 53,537 logic cells
+     logic cells with every unit at full                 (3646.08 x 2804.76 um) follows from     after the RTL change of the
+     size.                                               it.                                     half products, floorplan
+                                                                                                 record); die_area_um2 goal of
+                                                                                                 10.20 to 10.25 mm2 against
+                                                                                                 10.226 mm2 (run 21, passes)
 ===  ========================================  ========  ======================================  =============================
