@@ -219,7 +219,12 @@ Final                       setup -0.051 ns, hold +0.015 ns fast; worst read
 ==========================  =====================================================
 
 The full sign-off ran with ``--record`` on a clone of commit b4b349f whose
-build folder held run 20. Its slack item gave the items below.
+build folder held run 20. When this record was written it had not ended:
+eight of its nine DRC decks had finished with no violation, and the ninth
+and gatesim were still running, so it wrote no runs/signoff.csv. Every
+other item had reported. Routing, LVS, antenna, IR and the rest passed,
+and clocks failed on the clock pin slew of six MBIST registers (370.66 ps
+at typical against 150 ps). Its slack item gave the items below.
 
 - **Setup:** -0.051 ns in func and bist at slow, on one endpoint,
   g_lane[1].u_lane.b_q[20] to pp_hh_q[31]. The ECO's repaired view had
@@ -250,6 +255,18 @@ chains-check                6,906 scan flip-flops in 16 chains of 429 to 432, ev
                             element on its group's mux (pass)
 floorplan-check, reset-     pass
 drivers, tm2-spacing
+ir-drop                     0.758% VDD, 1.119% VSS at 1.25 times the workload
+                            (82.6 mW; shift 44.0 mW) (pass)
+xcheck, timed-reset,        pass
+scan-shift-timed,
+scan-shift-final
+bist-final                  all ten memories pass, u_bank5 and u_state faults
+                            found, after the script was given the shared SRAM
+                            model core (its first run stopped at compile)
+scan-capture                6 patterns, 41,436 captured bits known and equal to
+                            zero delay, after the simulator's warnings were kept
+                            out of the response log (its first run failed on a
+                            response line that a warning had split)
 ==========================  =====================================================
 
 The tree of run 20 came out worse than run 19's in insertion and no better
@@ -324,8 +341,7 @@ antenna, IR, macros and the die-area goal (10.226 mm2) passed too; the
 goals item stopped only on the bench figure, since the bench was not in
 the run. The slack
 and electrical items failed only on the pending list, whose rows for run
-19's and run 20's misses had nothing under them, and those rows are
-removed. The flow's final report matched the sign-off exactly (+0.068 ns
+19's misses had nothing under them, and those rows are removed. The flow's final report matched the sign-off exactly (+0.068 ns
 and +0.024 ns).
 
 The clock report at the sign-off's spread is listed below.
