@@ -62,7 +62,7 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      to global route
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
-signoff.csv holds the main figures of run 19's full sign-off. The sign-off
+signoff.csv holds the main figures of run 20's full sign-off. The sign-off
 command wrote it (``signoff run signoff/fdn_core.toml --record``), and it
 is not edited by hand. The command's record check compares each later run
 with it.

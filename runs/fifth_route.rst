@@ -219,12 +219,12 @@ Final                       setup -0.051 ns, hold +0.015 ns fast; worst read
 ==========================  =====================================================
 
 The full sign-off ran with ``--record`` on a clone of commit b4b349f whose
-build folder held run 20. When this record was written it had not ended:
-eight of its nine DRC decks had finished with no violation, and the ninth
-and gatesim were still running, so it wrote no runs/signoff.csv. Every
-other item had reported. Routing, LVS, antenna, IR and the rest passed,
-and clocks failed on the clock pin slew of six MBIST registers (370.66 ps
-at typical against 150 ps). Its slack item gave the items below.
+build folder held run 20. It took 7,058 s and ended ``SIGNOFF FAIL fdn_core
+(not signed off): 26 passed; failed: clocks, electrical; open: slack``, and
+wrote runs/signoff.csv. DRC was clean in every deck, and gatesim, routing,
+LVS, antenna, IR, goals and the rest passed. Clocks failed on the clock
+pin slew of six MBIST registers (370.66 ps at typical against 150 ps). Its
+slack item gave the items below.
 
 - **Setup:** -0.051 ns in func and bist at slow, on one endpoint,
   g_lane[1].u_lane.b_q[20] to pp_hh_q[31]. The ECO's repaired view had
