@@ -3,9 +3,9 @@
 .. Read path, clock tree rework and incremental ECO, runs 20 and 21
 .. ======================================================================
 
-================================================
+=================================================
 Fifth Pass, Clock Tree Rework and Incremental ECO
-================================================
+=================================================
 
 1. Changes Ahead of the Runs
 ============================
