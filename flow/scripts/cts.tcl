@@ -83,6 +83,28 @@ proc arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# The net up a clock pin's own path, through buffers, whose driver arrives
+# nearest to lead ahead of the pin, missing it by less than lead and with
+# room for one more load. The pin's own net when there is none.
+proc upper_net {pin lead} {
+    set start [arrival $pin]
+    set best  [$pin getNet]
+    set best_error $lead
+    set driver [[$pin getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        set upstream_driver [$upstream getFirstOutput]
+        if {$upstream_driver eq "NULL"} break
+        set error [expr {abs($start - [arrival $upstream_driver] - $lead)}]
+        if {$error < $best_error && [llength [$upstream getITerms]] < 9} {
+            set best $upstream
+            set best_error $error
+        }
+        set driver $upstream_driver
+    }
+    return $best
+}
+
 proc mean_arrival {iterms} {
     set total 0.0
     foreach iterm $iterms {
@@ -494,21 +516,7 @@ foreach mux $muxes {
         }
 
         set input [[[$net getFirstOutput] getInst] findITerm A]
-        set start [arrival $input]
-        set best  [$input getNet]
-        set best_error $late
-        set driver [[$input getNet] getFirstOutput]
-        while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-            set upstream [[[$driver getInst] findITerm A] getNet]
-            set upstream_driver [$upstream getFirstOutput]
-            if {$upstream_driver eq "NULL"} break
-            set error [expr {abs($start - [arrival $upstream_driver] - $late)}]
-            if {$error < $best_error && [llength [$upstream getITerms]] < 9} {
-                set best $upstream
-                set best_error $error
-            }
-            set driver $upstream_driver
-        }
+        set best  [upper_net $input $late]
         if {$best eq [$input getNet]} {
             puts [format "cts: branch %s %.3f ns late, no upper net on its path" [$net getName] $late]
             continue
@@ -675,23 +683,8 @@ foreach mux $muxes {
         }
         if {$late <= $gate_limit} continue
 
-        set clock  [$gate findITerm CLK]
-        set start  [arrival $clock]
-        set best   [$clock getNet]
-        set best_error 1e9
-        set driver [[$clock getNet] getFirstOutput]
-        while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-            set upstream [[[$driver getInst] findITerm A] getNet]
-            set upstream_driver [$upstream getFirstOutput]
-            if {$upstream_driver eq "NULL"} break
-            set gain [expr {$start - [arrival $upstream_driver]}]
-            set error [expr {abs($gain - $late)}]
-            if {$error < $late && $error < $best_error && [llength [$upstream getITerms]] < 9} {
-                set best $upstream
-                set best_error $error
-            }
-            set driver $upstream_driver
-        }
+        set clock [$gate findITerm CLK]
+        set best  [upper_net $clock $late]
         if {$best eq [$clock getNet]} {
             puts [format "cts: gate %s %.3f ns late, no upper net in reach" [$gate getName] $late]
             continue
