@@ -132,7 +132,9 @@ signoff: final
 # Written from the final database as it stands, which these targets never
 # rebuild: run 'make final' first. Each mode's SDC is flattened at each
 # corner, and the Liberty models of func and shift are written from those
-# files less their driving cells, one corner and mode a session.
+# files less their driving cells, one corner and mode a session. The
+# derated share of each input's setup and hold is measured in a session of
+# its own and added to the model (flow/scripts/handoff_share.tcl).
 HANDOFF_DIR     = build/handoff
 HANDOFF_MODES   = func shift capture bist
 HANDOFF_MODELS  = func shift
@@ -147,7 +149,7 @@ define handoff_step
 
 endef
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-cases
 handoff:
 	@for input in $(HANDOFF_INPUTS); do \
 	    [ -s $$input ] || { echo "handoff: $$input not found, run make final first"; exit 1; }; \
@@ -161,11 +163,16 @@ handoff:
 	done
 	$(call handoff_step,views,,views)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,sdc_$(mode)_$(corner),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner),sdc)))
+	$(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,share_$(mode)_$(corner),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner),share)))
 	$(foreach mode,$(HANDOFF_MODELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_step,model_$(mode)_$(corner),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner),model)))
 	@ls -l $(HANDOFF_DIR)
 
 handoff-check:
 	HANDOFF_DIR=$(HANDOFF_DIR) PYTHON_EXE=$(PYTHON_EXE) scripts/handoff_readback.sh
+
+# The read-back on spoiled copies of the views, each of which it must refuse
+handoff-cases:
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/handoff_bad/run.sh $(HANDOFF_DIR)
 
 clean:
 	rm -rf build/*

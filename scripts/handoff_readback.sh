@@ -36,7 +36,8 @@ for corner in "${corners[@]}"; do
         views+=("fdn_core_${mode}_$corner.sdc")
     done
     for mode in "${models[@]}"; do
-        views+=("fdn_core_${mode}_$corner.lib" "model/fdn_core_${mode}_$corner.sdc")
+        views+=("fdn_core_${mode}_$corner.lib" "model/fdn_core_${mode}_$corner.sdc"
+                "model/fdn_core_${mode}_${corner}_derate.txt")
     done
 done
 

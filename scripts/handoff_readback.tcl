@@ -31,9 +31,12 @@ set corner_libraries {
 # 20 fF port load. Only rounding and that interpolation may differ.
 #
 # write_timing_model leaves the SDC's derates out. A top's derates reach the
-# model's delays but not its setup and hold values, so with the derates in
-# place those miss the derated share of the block's own paths. Each arc is
-# therefore compared twice, as constrained and with the derates set to 1.
+# model's delays but not its setup and hold values, so the hand-off adds the
+# derated share of the block's own paths to those values and lists it in
+# model/fdn_core_MODE_CORNER_derate.txt. Each arc is compared twice: as
+# constrained, where the model must equal the flat block, and with the
+# derates set to 1, where an input's setup or hold must differ from the flat
+# block by its listed share and an output's delay not at all.
 set tolerance_ns 0.005
 
 # Ports compared in each mode, inputs then outputs, with a chain of each
@@ -346,18 +349,32 @@ if {$step eq "flat"} {
     write_lines $work/spef_$corner.txt [list $unit "wire_cap ain_valid $wire_cap"]
 
     set model_sdc $handoff_dir/model/fdn_core_${mode}_$corner.sdc
-    set compared {}
-    set wrapped {}
+    # A command may run across lines (write_sdc breaks long object lists
+    # with a backslash), so the lines are joined into whole commands first.
+    # The wrapper holds only commands that name no inner object.
+    set commands {}
+    set command ""
     foreach line [read_lines $model_sdc] {
-        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
-        lappend compared $line
-        if {[regexp {get_(pins|cells|nets)} $line]} {
-            if {[string index [lindex $wrapped end] end] eq "\\"} {
-                error "handoff_readback: cannot drop an inner object from a command across lines: $line"
-            }
+        append command $line
+        if {[string index $line end] eq "\\"} {
+            append command \n
             continue
         }
-        lappend wrapped $line
+        lappend commands $command
+        set command ""
+    }
+    if {$command ne ""} {
+        error "handoff_readback: $model_sdc ends inside a command: [string range $command 0 200]"
+    }
+    set compared {}
+    set wrapped {}
+    foreach command $commands {
+        regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $command {} command
+        lappend compared $command
+        if {[regexp {get_(pins|cells|nets)} $command]} {
+            continue
+        }
+        lappend wrapped $command
     }
     write_lines $work/compare_${mode}_$corner.sdc $compared
     write_lines $work/wrapper_${mode}_$corner.sdc $wrapped
@@ -423,10 +440,21 @@ if {$step eq "model"} {
     lassign [dict get $compared_ports $mode] inputs outputs
     lassign [both_slacks $inputs $outputs] derated nominal
 
+    # Derated shares of the input setup and hold values
+    set shares {}
+    foreach line [read_lines $handoff_dir/model/fdn_core_${mode}_${corner}_derate.txt] {
+        if {[string match "#*" $line]} continue
+        if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+            error "handoff_readback: unreadable share line: $line"
+        }
+        dict set shares [lrange $line 0 2] [lindex $line 3]
+    }
+
     # Comparison
     # One Liberty arc holds one delay, the longest path's, so an output's
-    # shortest path is shown but not judged.
-    puts [format "%-14s %-4s %-10s %9s %9s %8s %8s" port edge check flat model diff nominal]
+    # shortest path is shown but not judged. The nominal column is the model
+    # less the flat block with the derates at 1, less the listed share.
+    puts [format "%-14s %-4s %-10s %9s %9s %8s %8s %8s" port edge check flat model diff share nominal]
     set failed 0
     set failed_nominal 0
     foreach line [read_lines $work/flat_${mode}_$corner.txt] {
@@ -439,12 +467,23 @@ if {$step eq "model"} {
             incr failed
             continue
         }
+        set share 0.0
+        if {$kind in {setup hold}} {
+            if {![dict exists $shares $arc]} {
+                item 0 lib/${mode}_$corner/$port/$edge/$kind "no derated share listed"
+                incr failed_nominal
+                continue
+            }
+            set share [dict get $shares $arc]
+        }
         set diff [expr {$model - $flat}]
-        set diff_nominal [expr {$model_nominal - $flat_nominal}]
+        # The share makes the model's setup or hold value larger, and so its
+        # slack smaller, with the derates at 1.
+        set diff_nominal [expr {$model_nominal - $flat_nominal + $share}]
         if {$kind ne "output_min" && abs($diff_nominal) > $tolerance_ns} {
             incr failed_nominal
         }
-        set row [format "%-14s %-4s %-10s %9.4f %9.4f %8.4f %8.4f" $port $edge $kind $flat $model $diff $diff_nominal]
+        set row [format "%-14s %-4s %-10s %9.4f %9.4f %8.4f %8.4f %8.4f" $port $edge $kind $flat $model $diff $share $diff_nominal]
         if {$kind eq "output_min"} {
             puts "$row  not judged"
         } elseif {abs($diff) <= $tolerance_ns} {
@@ -454,6 +493,6 @@ if {$step eq "model"} {
             incr failed
         }
     }
-    item [expr {$failed_nominal == 0}] lib/${mode}_$corner/arcs_nominal "$failed_nominal arcs beyond $tolerance_ns ns, derates set to 1"
+    item [expr {$failed_nominal == 0}] lib/${mode}_$corner/arcs_nominal "$failed_nominal arcs beyond $tolerance_ns ns, derates set to 1, input shares taken off"
     item [expr {$failed == 0}] lib/${mode}_$corner/arcs "$failed arcs beyond $tolerance_ns ns, derates as in the SDC"
 }

@@ -14,6 +14,68 @@ set liberty  $handoff_dir/$library.lib
 write_timing_model -library_name $library -cell_name fdn_core $liberty
 
 # ------------------------------------------------------------------------------
+#  Derated share of the input setup and hold values
+# ------------------------------------------------------------------------------
+# handoff_share.tcl measured the share in a session of its own; it is added
+# here to every setup or hold value of its bit and data edge. A value
+# without a share stops the session.
+set share_file $handoff_dir/model/${library}_derate.txt
+if {![file readable $share_file]} {
+    error "handoff_model: $share_file not found, run handoff_share.tcl first"
+}
+set shares {}
+set channel [open $share_file r]
+foreach line [split [read $channel] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+        error "handoff_model: unreadable line in $share_file: $line"
+    }
+    dict set shares [lrange $line 0 2] [lindex $line 3]
+}
+close $channel
+
+set channel [open $liberty r]
+set lines [split [read $channel] \n]
+close $channel
+
+set pin ""
+set kind ""
+set edge ""
+set changed 0
+set result {}
+foreach line $lines {
+    if {[regexp {^(\s*comment\s*: )"";$} $line -> head]} {
+        set line "$head\"input setup and hold values carry the block's derated share, see model/${library}_derate.txt\";"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set kind ""
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_(rising|falling);} $line -> kind]} {
+    } elseif {[regexp {^\s*timing_type :} $line]} {
+        set kind ""
+    } elseif {$kind ne "" && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line -> edge template]} {
+        if {$template ne "scalar"} {
+            error "handoff_model: $pin $kind $edge constraint is a table ($template), only scalars are handled"
+        }
+    } elseif {$kind ne "" && $edge ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+        set arc [list $pin $edge $kind]
+        if {![dict exists $shares $arc]} {
+            error "handoff_model: $pin has a $kind $edge value but no such path in flat timing"
+        }
+        set line [format "%s%.5f%s" $head [expr {$value + [dict get $shares $arc]}] $tail]
+        set edge ""
+        incr changed
+    }
+    lappend result $line
+}
+if {$changed == 0} {
+    error "handoff_model: no input setup or hold value in $liberty"
+}
+set channel [open $liberty w]
+puts -nonewline $channel [join $result \n]
+close $channel
+
+puts "handoff_model: $changed setup and hold values carry the derated share, from $share_file"
+
+# ------------------------------------------------------------------------------
 #  Supply pins and area
 # ------------------------------------------------------------------------------
 # write_timing_model gives the supply ports as plain inputs, and leaves out

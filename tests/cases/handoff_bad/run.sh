@@ -20,7 +20,7 @@ spoil() {
     local folder="$work/$1"
     rm -rf "$folder"
     mkdir -p "$folder/model"
-    for view in "$good"/*.* "$good"/model/*.sdc; do
+    for view in "$good"/*.* "$good"/model/*.sdc "$good"/model/*.txt; do
         ln -s "$(realpath "$view")" "$folder/${view#"$good"/}"
     done
     echo "$folder"
@@ -71,6 +71,15 @@ ln -s "$(realpath "$good/fdn_core_fast.spef")" "$folder/fdn_core_slow.spef"
 ln -s "$(realpath "$good/fdn_core_slow.spef")" "$folder/fdn_core_fast.spef"
 expect mismatched "$folder" 1 '^FAIL netlist/physical_against_lef' '^FAIL netlist/plain_against_lef' \
     '^FAIL sdc/func_slow/read' '^FAIL sdc/func_slow/round_trip' '^FAIL spef/spread'
+
+# The func model at the slow corner lists every derated share as zero, as
+# if the model carried none: with the derates at 1 its input setup and hold
+# then differ from the flat block by more than the tolerance.
+folder=$(spoil zero_share)
+rm "$folder/model/fdn_core_func_slow_derate.txt"
+awk '/^#/ {print; next} {$4 = "0.00000"; print}' "$good/model/fdn_core_func_slow_derate.txt" \
+    > "$folder/model/fdn_core_func_slow_derate.txt"
+expect zero_share "$folder" 1 '^FAIL lib/func_slow/arcs_nominal'
 
 [ "$failed" -eq 0 ] || { echo "HANDOFF BAD FAIL: $failed expectations unmet"; exit 1; }
 echo "HANDOFF BAD PASS: every spoiled view refused"
