@@ -852,26 +852,94 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # Shift clock inputs
-# Each scan clock port reaches its mux's A1 over a path of its own. Copying
-# the func buffer counts left groups 1 and 2 0.17 ns ahead of groups 0 and 3
-# in shift mode on run 21's trial route, so A1 gets buffers until it arrives
-# with A0, measured on a probe clock at each scan clock port.
+# Each scan clock port reaches its mux's A1 over a path of its own, which
+# gets buffers until the mux output arrives as late through A1 as through
+# A0. The output is timed with the select held by case analysis, once each
+# way, on a probe clock at each scan clock port. Run 22's tree compared the
+# input pins and could only add buffers: its first round overshot by 0.10
+# ns in groups 0, 1 and 3, and its second, which asked for one buffer
+# less, changed nothing. On the routed extraction those groups' shift
+# outputs came 0.10 to 0.11 ns after func, while their A1 pins were 0.20
+# ns after A0, so the mux's two arcs differ once routed and the output is
+# what is compared. A buffer too many is now taken back out.
+proc mux_output_arrival {mux select} {
+    set select_pin [get_pins [$mux getName]/S]
+    set_case_analysis $select $select_pin
+    set value [arrival [$mux findITerm X]]
+    unset_case_analysis $select_pin
+    return $value
+}
+
+# The shift delay buffer that drives the mux's A1, or NULL
+proc shift_input_buffer {mux} {
+    set driver [[[$mux findITerm A1] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    set inst [$driver getInst]
+    if {![string match shift_clock_delay_* [$inst getName]]} {
+        return NULL
+    }
+    return $inst
+}
+
+# Takes out a shift delay buffer whose output drives A1 alone.
+proc remove_shift_buffer {inst mux} {
+    set out_net [[$inst findITerm X] getNet]
+    if {[llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0} {
+        error "cts: [$inst getName] drives more than the A1 of [$mux getName]"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set load [$mux findITerm A1]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    $load connect $in_net
+}
+
 for {set group 0} {$group < 4} {incr group} {
     create_clock -name shift_probe_$group -period 40.0 [get_ports scan_clk$group]
 }
-for {set round 0} {$round < 2} {incr round} {
-    set added 0
+# A buffer's step is taken as buffer_step until a round has changed the
+# mux's input, and then as the change in lag over the buffers added or
+# removed: on experiment 22x one buffer moved group 1 by 0.19 ns, so with
+# steps of 0.10 ns it went back and forth between 0.106 ns late and
+# 0.079 ns early.
+set last_lag   {}
+set last_count {}
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
     foreach mux $muxes {
-        set lag [expr {[arrival [$mux findITerm A0]] - [arrival [$mux findITerm A1]]}]
-        set count [expr {round($lag / $buffer_step)}]
+        set lag [expr {[mux_output_arrival $mux 0] - [mux_output_arrival $mux 1]}]
+        set step $buffer_step
+        if {[dict exists $last_count $mux] && [dict get $last_count $mux] != 0} {
+            set step [expr {abs(([dict get $last_lag $mux] - $lag) / [dict get $last_count $mux])}]
+            set step [expr {max($step, 0.02)}]
+        }
+        set count [expr {round($lag / $step)}]
         for {set k 0} {$k < $count} {incr k} {
             insert_clock_buffer [$mux findITerm A1] shift_clock_delay_[llength [$block getInsts]]
-            incr added
+            incr changed
         }
-        puts [format "cts: round %d, %s shift input %.3f ns behind, %d buffers" $round [$mux getName] $lag $count]
+        set removed 0
+        while {$removed < -$count} {
+            set inst [shift_input_buffer $mux]
+            if {$inst eq "NULL"} break
+            remove_shift_buffer $inst $mux
+            incr removed
+            incr changed
+        }
+        dict set last_lag   $mux $lag
+        dict set last_count $mux [expr {max($count, 0) - $removed}]
+        puts [format "cts: round %d, %s shift output %+.3f ns after func, step %.3f ns, %d buffers added, %d removed" \
+                  $round [$mux getName] [expr {-$lag}] $step [expr {max($count, 0)}] $removed]
     }
-    if {!$added} break
+    if {!$changed} break
     route_estimate
+}
+foreach mux $muxes {
+    puts [format "cts: %s shift output %+.3f ns after func" [$mux getName] \
+              [expr {[mux_output_arrival $mux 1] - [mux_output_arrival $mux 0]}]]
 }
 for {set group 0} {$group < 4} {incr group} {
     delete_clock [get_clocks shift_probe_$group]
