@@ -10,9 +10,10 @@ fdn_core Runs
 Each run that decided something has a record beside this table. Timing is
 at the slow corner in func mode with ideal clocks, and hold is before hold
 repair, unless the record says otherwise. Run 10 gives the global-route
-estimate after repair. Runs 11 to 21 give the sign-off figures, with hold
+estimate after repair. Runs 11 to 22 give the sign-off figures, with hold
 the worst over all modes and corners, and DRC is the count of the router's
-violations and shorts. Experiment 21x went to global route only. Cell area is the standard-cell area of the netlist
+violations and shorts. Experiments 21x, 22x and 22y went to global route
+only, and give its figures after repair. Cell area is the standard-cell area of the netlist
 after the ABC buffers are removed.
 
 The runs are listed below.
@@ -60,9 +61,16 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      signoff without DRC
 21x  5b6e66a         tree with late branches,   -0.737    -14.3     +0.049                         0.853            fifth_route.rst
                      to global route
+22   5b6e66a         make final, clean clone    +0.017    0.00      +0.011     0         0    0.853            sixth_route.rst
+                     of 43efc06; full signoff
+                     PASS (record), DRC clean
+22x  5b6e66a         shift inputs at the mux    -0.816    -14.0     +0.002                         0.853            sixth_route.rst
+                     output, to global route
+22y  5b6e66a         same, measured buffer      -0.817    -14.0     -0.027                         0.853            sixth_route.rst
+                     step, to global route
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
-signoff.csv holds the main figures of run 20's full sign-off. The sign-off
+signoff.csv holds the main figures of run 22's full sign-off. The sign-off
 command wrote it (``signoff run signoff/fdn_core.toml --record``), and it
 is not edited by hand. The command's record check compares each later run
 with it.
