@@ -88,7 +88,7 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check chains-check scan-shift
+ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -220,9 +220,14 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
-.PHONY: floorplan-check
+.PHONY: floorplan-check floorplan-cases
 floorplan-check: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The floorplan check on a copy of the placed database with too narrow a
+# core margin, which must fail its core_margin item alone.
+floorplan-cases: $(FLOW_BUILD)/3_place.odb
+	tests/cases/floorplan_margin_bad/run.sh $(FLOW_BUILD)/3_place.odb
 
 # Insertion, skew, group spread, stagger and memory clock lead in every mode
 # at both corners, on the routed database and its extraction at each

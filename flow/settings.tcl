@@ -15,6 +15,14 @@ set flow_site             CoreSite
 set flow_die_width        3646.08
 set flow_die_height       2804.76
 
+# The core stands in from the die by one row at the south and north edges and
+# by two sites at the west and east edges. Cells drawn to their abutment
+# boundary reach past it (NWell by 0.24 um at a row's ends, the Metal1 rails
+# and their via stacks by up to 0.63 um at the rows' edges), so with the core
+# at the die edge the layout reached out of the outline that a top places by.
+set flow_core_margin_x    0.96
+set flow_core_margin_y    3.78
+
 # ------------------------------------------------------------------------------
 #  Macros
 # ------------------------------------------------------------------------------
@@ -25,9 +33,8 @@ set flow_trunk_width      20.0
 # ------------------------------------------------------------------------------
 #  Power grid
 # ------------------------------------------------------------------------------
-# TopMetal1 straps, VSS and VDD in turn, offset to the first strap's centre.
-# Their via stacks reach the Metal1 rails on the die's south and north edges,
-# so pins.tcl keeps the edge pins clear of them.
+# TopMetal1 straps, VSS and VDD in turn, offset from the die's west edge to
+# the first strap's centre. pins.tcl keeps the edge pins clear of them.
 set flow_tm1_width        6.0
 set flow_tm1_pitch        75.6
 set flow_tm1_offset       18.9

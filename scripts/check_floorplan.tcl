@@ -50,15 +50,25 @@ set die   [$block getDieArea]
 set core_width  [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set core_area   [expr {$core_width * $core_height}]
+set die_width   [um [expr {[$die xMax] - [$die xMin]}]]
+set die_height  [um [expr {[$die yMax] - [$die yMin]}]]
+set die_area    [expr {$die_width * $die_height}]
 
 # ------------------------------------------------------------------------------
 #  Outline
 # ------------------------------------------------------------------------------
-set aspect [expr {$core_width / $core_height}]
+# The outline (die) was sized at freeze from the utilization and aspect
+# targets; the core stands in from it by the flow's margins.
+set aspect [expr {$die_width / $die_height}]
 item [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] aspect \
-    [format "%.4f (width %.2f um, height %.2f um)" $aspect $core_width $core_height]
-item [expr {[$core xMin] == 0 && [$core yMin] == 0}] core_origin \
-    [format "core from (%.2f, %.2f)" [um [$core xMin]] [um [$core yMin]]]
+    [format "%.4f (die width %.2f um, height %.2f um)" $aspect $die_width $die_height]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+                  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+item [expr {[$die xMin] == 0 && [$die yMin] == 0
+            && abs([lindex $margins 0] - $flow_core_margin_x) < 1e-6 && abs([lindex $margins 2] - $flow_core_margin_x) < 1e-6
+            && abs([lindex $margins 1] - $flow_core_margin_y) < 1e-6 && abs([lindex $margins 3] - $flow_core_margin_y) < 1e-6}] core_margin \
+    [format "core stands in by %.2f um west, %.2f south, %.2f east, %.2f north (settings %.2f and %.2f)" \
+        {*}$margins $flow_core_margin_x $flow_core_margin_y]
 item [expr {abs($flow_utilization - $target_utilization / 100.0) < 1e-9
             && abs($flow_aspect - $target_aspect) < 1e-9}] settings_outline \
     "flow_utilization $flow_utilization, flow_aspect $flow_aspect"
@@ -83,9 +93,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set netlist_utilization [expr {100.0 * ($netlist_area + $macro_area) / $core_area}]
+set netlist_utilization [expr {100.0 * ($netlist_area + $macro_area) / $die_area}]
 item [expr {abs($netlist_utilization - $target_utilization) <= $utilization_tolerance}] utilization_netlist \
-    [format "%.3f%% (netlist cells %.0f um2 and macros %.0f um2 over core %.0f um2)" $netlist_utilization $netlist_area $macro_area $core_area]
+    [format "%.3f%% (netlist cells %.0f um2 and macros %.0f um2 over the die's %.0f um2; %.3f%% over the core's %.0f um2)" \
+        $netlist_utilization $netlist_area $macro_area $die_area [expr {100.0 * ($netlist_area + $macro_area) / $core_area}] $core_area]
 
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 item [expr {$placed_utilization >= $target_utilization - $utilization_tolerance

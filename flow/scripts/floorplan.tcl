@@ -56,7 +56,8 @@ set height     $flow_die_height
 
 initialize_floorplan -site $flow_site \
     -die_area  [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height]
+    -core_area [list $flow_core_margin_x $flow_core_margin_y \
+                     [expr {$width - $flow_core_margin_x}] [expr {$height - $flow_core_margin_y}]]
 
 # Routing tracks on the cells' own grid: 0.48 um across, 0.42 um up.
 make_tracks Metal1    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
@@ -67,18 +68,22 @@ make_tracks Metal5    -x_offset 0.0  -x_pitch 0.48 -y_offset 0.0  -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+set core_width  [expr {$width - 2 * $flow_core_margin_x}]
+set core_height [expr {$height - 2 * $flow_core_margin_y}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: %d cells from synthesis, %d after buffer removal" $synth_cells [llength [$block getInsts]]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
-    $cell_area $macro_area $width $height $utilization]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $width $height $core_width $core_height $utilization]
 
 set summary [open $build_dir/floorplan.txt w]
 puts $summary [format "synth_cells     %d" $synth_cells]
 puts $summary [format "cells           %d" [llength [$block getInsts]]]
 puts $summary [format "cell_area_um2   %.1f" $cell_area]
 puts $summary [format "macro_area_um2  %.1f" $macro_area]
-puts $summary [format "core_width_um   %.2f" $width]
-puts $summary [format "core_height_um  %.2f" $height]
+puts $summary [format "die_width_um    %.2f" $width]
+puts $summary [format "die_height_um   %.2f" $height]
+puts $summary [format "core_width_um   %.2f" $core_width]
+puts $summary [format "core_height_um  %.2f" $core_height]
 puts $summary [format "utilization_pct %.3f" $utilization]
 close $summary
 

@@ -10,6 +10,10 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_width  [expr {double([$core xMax] - [$core xMin]) / $dbu}]
 set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+# Positions below are reckoned from the core's south-west corner, which
+# stands in from the die's by the core margins.
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
 
 proc find_macro {name} {
     set found {}
@@ -30,10 +34,12 @@ proc macro_size {inst} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Positions are rounded down to the 5 nm manufacturing grid.
+# Positions are core coordinates, rounded down to the 5 nm manufacturing grid
+# (both margins are multiples of it).
 proc place_memory {inst x y orientation} {
-    set x [expr {floor($x / 0.005 + 1e-6) * 0.005}]
-    set y [expr {floor($y / 0.005 + 1e-6) * 0.005}]
+    global core_x0 core_y0
+    set x [expr {$core_x0 + floor($x / 0.005 + 1e-6) * 0.005}]
+    set y [expr {$core_y0 + floor($y / 0.005 + 1e-6) * 0.005}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -42,7 +48,7 @@ proc place_memory {inst x y orientation} {
 #  Bank rows
 # ------------------------------------------------------------------------------
 # Pins of every memory lie on the south edge of its LEF outline: R0 turns them
-# south, MX north. Both rows sit flush with the east edge, so the west strip
+# south, MX north. Both rows sit flush with the core's east edge, so the west strip
 # stays free for the streams, the clock corner and the test logic.
 lassign [macro_size [find_macro u_bank0]] bank_width bank_height
 set row_width [expr {4 * $bank_width + 3 * $flow_bank_gap}]
@@ -79,14 +85,21 @@ place_memory $coef  $row_west [expr {$band_north - $channel - $coef_height}] R0
 # Rows are cut around each memory with its halo, so no cell is placed there.
 cut_rows -halo_width_x $flow_macro_halo -halo_width_y $flow_macro_halo
 
+# A soft blockage given in core coordinates.
+proc core_blockage {x0 y0 x1 y1} {
+    global core_x0 core_y0
+    create_blockage -soft -region [list [expr {$core_x0 + $x0}] [expr {$core_y0 + $y0}] \
+                                        [expr {$core_x0 + $x1}] [expr {$core_y0 + $y1}]]
+}
+
 # ------------------------------------------------------------------------------
 #  Gaps between banks
 # ------------------------------------------------------------------------------
 for {set k 0} {$k < 3} {incr k} {
     set x0 [expr {$row_west + ($k + 1) * $bank_width + $k * $flow_bank_gap}]
     set x1 [expr {$x0 + $flow_bank_gap}]
-    create_blockage -region [list $x0 [expr {$core_height - $bank_height}] $x1 $core_height] -soft
-    create_blockage -region [list $x0 0.0 $x1 $bank_height] -soft
+    core_blockage $x0 [expr {$core_height - $bank_height}] $x1 $core_height
+    core_blockage $x0 0.0 $x1 $bank_height
 }
 
 # ------------------------------------------------------------------------------
@@ -99,10 +112,10 @@ set trunk_half   [expr {$flow_trunk_width / 2.0}]
 set trunk_x      [expr {$row_west / 2.0}]
 set band_middle  [expr {$band_south + $channel + $state_height + $channel / 2.0}]
 
-create_blockage -soft -region [list [expr {$trunk_x - $trunk_half}] 0.0 \
-                                    [expr {$trunk_x + $trunk_half}] [expr {$band_middle + $trunk_half}]]
-create_blockage -soft -region [list [expr {$trunk_x - $trunk_half}] [expr {$band_middle - $trunk_half}] \
-                                    $core_width [expr {$band_middle + $trunk_half}]]
+core_blockage [expr {$trunk_x - $trunk_half}] 0.0 \
+              [expr {$trunk_x + $trunk_half}] [expr {$band_middle + $trunk_half}]
+core_blockage [expr {$trunk_x - $trunk_half}] [expr {$band_middle - $trunk_half}] \
+              $core_width [expr {$band_middle + $trunk_half}]
 
 # ------------------------------------------------------------------------------
 #  Legality

@@ -10,6 +10,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_width  [expr {double([$core xMax] - [$core xMin]) / $dbu}]
 set core_height [expr {double([$core yMax] - [$core yMin]) / $dbu}]
+set core_x0     [expr {double([$core xMin]) / $dbu}]
+set core_y0     [expr {double([$core yMin]) / $dbu}]
 
 # ------------------------------------------------------------------------------
 #  Supply nets
@@ -41,12 +43,15 @@ set tm2_pitch  [expr {$core_height - 2 * $tm2_margin - 2 * $tm2_width - $tm2_spa
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# Stripe offsets count from the core's south-west corner. The TopMetal1
+# straps keep flow_tm1_offset from the die's west edge, where pins.tcl keeps
+# the pins clear of them.
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
-    -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -offset $flow_tm1_offset
+    -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -offset [expr {$flow_tm1_offset - $core_x0}]
 
 # Offsets are to the strap centres. VDD takes the outer strap on the south
 # edge and the inner one on the north edge, VSS the other two, with the pitch
-# chosen so that each pair ends tm2_margin inside its edge.
+# chosen so that each pair ends tm2_margin inside the core's edge.
 set vdd_south [expr {$tm2_margin + $tm2_width / 2}]
 set vss_south [expr {$vdd_south + $tm2_width + $tm2_space}]
 set vdd_north [expr {$vdd_south + $tm2_pitch}]
@@ -77,7 +82,7 @@ pdngen
 #  Supply taps
 # ------------------------------------------------------------------------------
 # Three taps per rail on each edge strap, at the middle of each third of the
-# core width.
+# core width, in die coordinates.
 
 set taps [open $build_dir/power_sources.toml w]
 puts $taps "\[power\]"
@@ -85,7 +90,8 @@ foreach net {VDD VSS} rows [list [list $vdd_south $vdd_north] [list $vss_south $
     set points {}
     foreach y $rows {
         foreach third {1 3 5} {
-            lappend points [format {["TopMetal2", %.3f, %.3f]} [expr {$core_width * $third / 6.0}] $y]
+            lappend points [format {["TopMetal2", %.3f, %.3f]} \
+                [expr {$core_x0 + $core_width * $third / 6.0}] [expr {$core_y0 + $y}]]
         }
     }
     puts $taps "sources.$net = \[[join $points {, }]\]"

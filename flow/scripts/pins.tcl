@@ -36,9 +36,11 @@ foreach inst [$block getInsts] {
 #  TopMetal1 straps
 # ------------------------------------------------------------------------------
 # The pins are placed before the grid exists. The straps' via stacks reach
-# the Metal1 rails on the die's south and north edges with pads on Metal2 to
-# Metal5, where a pin on the strap's x range shorts to the supply: the clk
-# pin did on every routed database until pins kept 1 um clear of the straps.
+# the outermost Metal1 rails, one core margin inside the south and north
+# edges, with pads on Metal2 to Metal5. With the core at the die edge a pin on
+# a strap's x range shorted to the supply (the clk pin did on every routed
+# database), and a pin there would still have to be routed past the stack, so
+# pins keep 1 um clear of the straps' x ranges.
 set strap_clearance 1.0
 set strap_excludes {}
 for {set centre $flow_tm1_offset} {$centre - $flow_tm1_width / 2 < $die_width} \
