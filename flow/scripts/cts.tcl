@@ -148,6 +148,21 @@ proc insert_clock_buffer {load name {master sg13g2_buf_16}} {
     $inst setPlacementStatus PLACED
 }
 
+# Takes out an inserted buffer whose output drives the one load alone, and
+# joins the load to the buffer's input net.
+proc take_out_buffer {inst load} {
+    set out_net [[$inst findITerm X] getNet]
+    if {[llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0
+        || [$load getNet] ne $out_net} {
+        error "cts: [$inst getName] drives more than [[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+    set in_net [[$inst findITerm A] getNet]
+    $load disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    $load connect $in_net
+}
+
 # Buffers left with an empty output net go with it. The tree builder's
 # dummy loads, whose output is unconnected, stay.
 proc remove_idle_buffers {} {
@@ -578,6 +593,7 @@ set reach_limit [expr {round(600 * [$block getDbUnitsPerMicron])}]
 set gate_step   0.08
 set moves {}
 set delayed 0
+set delayed_leaves {}
 foreach mux $muxes {
     set root [[$mux findITerm X] getNet]
     set registers [lindex [clock_sinks $root] 0]
@@ -599,10 +615,13 @@ foreach mux $muxes {
         set input  [$buffer findITerm A]
         if {$late < -$late_limit} {
             set label [regsub -all {[^A-Za-z0-9]+} $name _]
+            set added {}
             for {set k 0} {$k < round(-$late / $gate_step)} {incr k} {
                 insert_clock_buffer $input leaf_clock_delay_${label}_$k sg13g2_buf_2
+                lappend added leaf_clock_delay_${label}_$k
                 incr delayed
             }
+            lappend delayed_leaves [list $mux $name $sinks $added]
             continue
         }
         if {$late <= $late_limit} continue
@@ -653,6 +672,38 @@ puts "cts: [expr {[llength $moves] - $undone}] late leaf buffers moved up their 
 puts "cts: $delayed delay buffers ahead of early leaves"
 puts "cts: [remove_idle_buffers] idle buffers removed"
 route_estimate
+
+# A delay buffer drives a leaf buffer's large input and adds more than
+# gate_step: on experiment 22y, leaves given two came out up to 0.30 ns after
+# their group's mean, the latest registers of groups 0 and 3. Each round
+# takes the last delay buffer back from every delayed leaf whose registers
+# arrive more than late_limit after their group's mean.
+set taken_back 0
+for {set round 0} {$round < 3} {incr round} {
+    set group_means [dict create]
+    foreach mux $muxes {
+        dict set group_means $mux [mean_arrival [lindex [clock_sinks [[$mux findITerm X] getNet]] 0]]
+    }
+    set taken 0
+    set kept {}
+    foreach record $delayed_leaves {
+        lassign $record mux name sinks added
+        set late [expr {[mean_arrival $sinks] - [dict get $group_means $mux]}]
+        if {$late > $late_limit && [llength $added] > 0} {
+            take_out_buffer [$block findInst [lindex $added end]] [[$block findInst $name] findITerm A]
+            puts [format "cts: round %d, leaf %s %.3f ns late, delay buffer %s taken back" \
+                      $round $name $late [lindex $added end]]
+            set added [lrange $added 0 end-1]
+            incr taken
+        }
+        lappend kept [list $mux $name $sinks $added]
+    }
+    set delayed_leaves $kept
+    incr taken_back $taken
+    if {!$taken} break
+    route_estimate
+}
+puts "cts: $taken_back delay buffers taken back from late leaves"
 
 # ------------------------------------------------------------------------------
 #  Gated branches
@@ -885,16 +936,7 @@ proc shift_input_buffer {mux} {
 
 # Takes out a shift delay buffer whose output drives A1 alone.
 proc remove_shift_buffer {inst mux} {
-    set out_net [[$inst findITerm X] getNet]
-    if {[llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0} {
-        error "cts: [$inst getName] drives more than the A1 of [$mux getName]"
-    }
-    set in_net [[$inst findITerm A] getNet]
-    set load [$mux findITerm A1]
-    $load disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    $load connect $in_net
+    take_out_buffer $inst [$mux findITerm A1]
 }
 
 for {set group 0} {$group < 4} {incr group} {

@@ -144,10 +144,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 0 $bist_enable_pin
 
 # Setup missed by 0.117 ns on two endpoints and hold by 0.010 ns on two in
-# run 16; the margins cover the spread of the reroute.
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -max_iterations 50
+# run 16; the margins cover the spread of the reroute. In run 22, with 0.05
+# and 0.03 ns, the repair's own view read setup +0.051 and fast hold +0.031
+# ns, the extraction read again +0.023 and +0.028, and the final database
+# +0.017 and +0.011: 0.034 ns of setup and 0.020 ns of hold lost after the
+# repair. The margins are raised by that much and more, so that the final
+# slack is a margin rather than a few picoseconds.
+repair_timing -setup -setup_margin 0.10 -skip_last_gasp -max_iterations 50
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.06
 set_case_analysis 0 [get_ports scan_en]
 report_stage_timing 5_2_eco_repaired
 
