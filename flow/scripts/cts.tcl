@@ -148,14 +148,20 @@ proc insert_clock_buffer {load name {master sg13g2_buf_16}} {
     $inst setPlacementStatus PLACED
 }
 
+# Whether an inserted buffer's output drives the one load alone
+proc drives_alone {inst load} {
+    set out_net [[$inst findITerm X] getNet]
+    return [expr {$out_net ne "NULL" && [llength [$out_net getITerms]] == 2
+                  && [llength [$out_net getBTerms]] == 0 && [$load getNet] eq $out_net}]
+}
+
 # Takes out an inserted buffer whose output drives the one load alone, and
 # joins the load to the buffer's input net.
 proc take_out_buffer {inst load} {
-    set out_net [[$inst findITerm X] getNet]
-    if {[llength [$out_net getITerms]] != 2 || [llength [$out_net getBTerms]] != 0
-        || [$load getNet] ne $out_net} {
+    if {![drives_alone $inst $load]} {
         error "cts: [$inst getName] drives more than [[$load getInst] getName]/[[$load getMTerm] getName]"
     }
+    set out_net [[$inst findITerm X] getNet]
     set in_net [[$inst findITerm A] getNet]
     $load disconnect
     odb::dbInst_destroy $inst
@@ -677,7 +683,9 @@ route_estimate
 # gate_step: on experiment 22y, leaves given two came out up to 0.30 ns after
 # their group's mean, the latest registers of groups 0 and 3. Each round
 # takes the last delay buffer back from every delayed leaf whose registers
-# arrive more than late_limit after their group's mean.
+# arrive more than late_limit after their group's mean. A late leaf moved up
+# its tree may have landed on a delay buffer's output; such a buffer stays,
+# with those ahead of it.
 set taken_back 0
 for {set round 0} {$round < 3} {incr round} {
     set group_means [dict create]
@@ -690,11 +698,19 @@ for {set round 0} {$round < 3} {incr round} {
         lassign $record mux name sinks added
         set late [expr {[mean_arrival $sinks] - [dict get $group_means $mux]}]
         if {$late > $late_limit && [llength $added] > 0} {
-            take_out_buffer [$block findInst [lindex $added end]] [[$block findInst $name] findITerm A]
-            puts [format "cts: round %d, leaf %s %.3f ns late, delay buffer %s taken back" \
-                      $round $name $late [lindex $added end]]
-            set added [lrange $added 0 end-1]
-            incr taken
+            set inst [$block findInst [lindex $added end]]
+            set load [[$block findInst $name] findITerm A]
+            if {[drives_alone $inst $load]} {
+                take_out_buffer $inst $load
+                puts [format "cts: round %d, leaf %s %.3f ns late, delay buffer %s taken back" \
+                          $round $name $late [lindex $added end]]
+                set added [lrange $added 0 end-1]
+                incr taken
+            } else {
+                puts [format "cts: round %d, leaf %s %.3f ns late, delay buffer %s drives other loads too, kept" \
+                          $round $name $late [lindex $added end]]
+                set added {}
+            }
         }
         lappend kept [list $mux $name $sinks $added]
     }
