@@ -55,6 +55,9 @@ $(FLOW_TIMED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 # Scripts that a stage sources besides the common ones
 FLOW_SOURCED_detail_route = flow/scripts/diodes.tcl
 FLOW_SOURCED_eco          = flow/scripts/diodes.tcl
+FLOW_SOURCED_scan         = flow/scripts/clock_walk.tcl
+FLOW_SOURCED_scan_stitch  = flow/scripts/clock_walk.tcl
+FLOW_SOURCED_cts          = flow/scripts/clock_walk.tcl
 
 $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_SOURCED_$*) $(FLOW_COMMON),)

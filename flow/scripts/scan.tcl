@@ -4,6 +4,7 @@
 # Runs ahead of the power grid, because scan_replace crashes on IHP once the
 # grid exists. Chains are stitched after global placement.
 source flow/scripts/load.tcl
+source flow/scripts/clock_walk.tcl
 
 read_stage $build_dir/2_3_pins.odb
 
@@ -15,27 +16,11 @@ set block [ord::get_db_block]
 # The TAP and the jtag_tck side of the MBIST synchronisers keep their plain
 # flip-flops, because they must hold state while the chains shift. They are
 # the registers clocked from jtag_tck through buffers and inverters.
+set walk [fanout_walk [[$block findBTerm jtag_tck] getNet] [list walk_to_sequential {^sg13g2_(buf|inv)_} {}]]
 set tap_registers {}
-set pending [list [[$block findBTerm jtag_tck] getNet]]
-set visited {}
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[lsearch -exact $visited $net] >= 0} continue
-    lappend visited $net
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential]} {
-            lappend tap_registers $inst
-        } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
+foreach iterm [lindex $walk 1] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend tap_registers [$iterm getInst]
     }
 }
 foreach inst $tap_registers {

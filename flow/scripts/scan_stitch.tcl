@@ -2,6 +2,7 @@
 #  scan_stitch.tcl  scan chains stitched by placement
 # ==============================================================================
 source flow/scripts/load.tcl
+source flow/scripts/clock_walk.tcl
 
 read_stage $build_dir/3_1_global_place.odb
 
@@ -32,17 +33,11 @@ proc center {inst} {
 proc group_registers {group} {
     set block [ord::get_db_block]
     set mux NULL
-    set pending [list [[$block findBTerm scan_clk$group] getNet]]
-    while {$mux eq "NULL" && [llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master getName] eq "sg13g2_mux2_1" && [[$iterm getMTerm] getName] eq "A1"} {
-                set mux [$iterm getInst]
-            } elseif {[regexp {^sg13g2_(buf|clkbuf)_} [$master getName]] && [$iterm isInputSignal]} {
-                lappend pending [[[$iterm getInst] findITerm X] getNet]
-            }
+    set walk [fanout_walk [[$block findBTerm scan_clk$group] getNet] [list walk_through {^sg13g2_(buf|clkbuf)_} {}]]
+    foreach iterm [lindex $walk 1] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_mux2_1" && [[$iterm getMTerm] getName] eq "A1"} {
+            set mux [$iterm getInst]
+            break
         }
     }
     if {$mux eq "NULL"} {
@@ -50,24 +45,11 @@ proc group_registers {group} {
     }
 
     set registers {}
-    set pending [list [[$mux findITerm X] getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            set pin [[$iterm getMTerm] getName]
-            if {[$master findMTerm SCD] ne "NULL" && $pin eq "CLK"} {
-                lappend registers $inst
-            } elseif {[regexp {^sg13g2_(buf|clkbuf|inv|clkinv|slgcp|lgcp)_} [$master getName]] && $pin in {A CLK}} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            }
+    set walk [fanout_walk [[$mux findITerm X] getNet] \
+                  [list walk_through {^sg13g2_(buf|clkbuf|inv|clkinv|slgcp|lgcp)_} {A CLK}]]
+    foreach iterm [lindex $walk 1] {
+        if {[[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers [$iterm getInst]
         }
     }
     return $registers
