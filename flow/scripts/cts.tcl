@@ -2,6 +2,7 @@
 #  cts.tcl  functional clock tree on the placed design
 # ==============================================================================
 source flow/scripts/load.tcl
+source flow/scripts/clock_walk.tcl
 
 read_stage $build_dir/3_place.odb
 set_layer_parasitics
@@ -43,37 +44,26 @@ for {set group 0} {$group < 4} {incr group} {
 # ------------------------------------------------------------------------------
 #  Tree walks and edits
 # ------------------------------------------------------------------------------
-# Registers, memory clock pins and clock gates below a clock net.
+# Registers, memory clock pins and clock gates below a clock net, through
+# buffers, inverters, delay cells and clock gates (flow/scripts/clock_walk.tcl).
 proc clock_sinks {root} {
+    set cells {^sg13g2_(buf|inv|dlygate|slgcp)}
+    lassign [fanout_walk $root [list walk_through $cells {A CLK}]] nets loads passed
     set registers {}
     set memories  {}
     set gates     {}
-    set pending   [list $root]
-    set visited   [dict create]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $visited [$net getName]]} continue
-        dict set visited [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp)} $master]} {
-                if {[$iterm getMTerm] ne [[$inst getMaster] findMTerm [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]} continue
-                if {$master eq "sg13g2_slgcp_1"} {
-                    lappend gates $inst
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            } elseif {[[$inst getMaster] isBlock]} {
-                lappend memories $iterm
-            } elseif {[[$inst getMaster] isSequential]} {
-                lappend registers $iterm
-            }
+    foreach iterm $passed {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[regexp $cells [$master getName]]} continue
+        if {[$master isBlock]} {
+            lappend memories $iterm
+        } elseif {[$master isSequential]} {
+            lappend registers $iterm
         }
     }
     return [list $registers $memories $gates]
@@ -115,23 +105,7 @@ proc mean_arrival {iterms} {
 
 # Nets of a tree from its root down through buffers.
 proc tree_nets {root} {
-    set nets    {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output
-            }
-        }
-    }
-    return $nets
+    return [lindex [fanout_walk $root [list walk_through {^sg13g2_buf_} {}]] 0]
 }
 
 # A buffer between a clock net and one of its loads, placed on the load.
@@ -439,36 +413,24 @@ foreach mux $muxes {
 # ------------------------------------------------------------------------------
 #  Trunk rule
 # ------------------------------------------------------------------------------
-# The tree is walked from the clk port through buffers, inverters, the group
-# muxes and the clock gates. A net is a trunk when no register or memory
-# clock pin hangs on it. The walk is repeated once the corrections below
-# have added their buffers.
+# The tree is walked from the clk port through buffers, inverters, delay
+# cells and the group muxes, and stops at registers, clock gates and memory
+# clock pins. A net is a trunk when none of those hangs on it. The walk is
+# repeated once the corrections below have added their buffers.
 proc assign_trunk_rule {} {
-    set block   [ord::get_db_block]
-    set ndr     [$block findNonDefaultRule clock_trunk]
-    set pending [list [[$block findBTerm clk] getNet]]
-    set visited [dict create]
-    set trunks  0
-    set leaves  0
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $visited [$net getName]]} continue
-        dict set visited [$net getName] 1
-
+    set block [ord::get_db_block]
+    set ndr   [$block findNonDefaultRule clock_trunk]
+    set walk  [fanout_walk [[$block findBTerm clk] getNet] \
+                   [list walk_to_sequential {^sg13g2_(buf|inv|dlygate|mux2|slgcp)} {A A0 A1 CLK}]]
+    set trunks 0
+    set leaves 0
+    foreach net [lindex $walk 0] {
         set leaf 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set master [[$iterm getInst] getMaster]
-            set pin    [[$iterm getMTerm] getName]
             if {[$master isBlock] || [$master isSequential]} {
                 set leaf 1
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate|mux2|slgcp)} [$master getName]] && $pin in {A A0 A1 CLK}} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
             }
         }
         if {$leaf} {
@@ -962,18 +924,22 @@ for {set group 0} {$group < 4} {incr group} {
 # mux's input, and then as the change in lag over the buffers added or
 # removed: on experiment 22x one buffer moved group 1 by 0.19 ns, so with
 # steps of 0.10 ns it went back and forth between 0.106 ns late and
-# 0.079 ns early.
+# 0.079 ns early. A measured step is kept through rounds that change
+# nothing: in run 23's first tree, group 3 measured 0.203 ns and kept its
+# buffers at +0.056 ns, and the next round, back at buffer_step, took one
+# out.
 set last_lag   {}
 set last_count {}
+set steps      {}
 for {set round 0} {$round < 3} {incr round} {
     set changed 0
     foreach mux $muxes {
         set lag [expr {[mux_output_arrival $mux 0] - [mux_output_arrival $mux 1]}]
-        set step $buffer_step
         if {[dict exists $last_count $mux] && [dict get $last_count $mux] != 0} {
-            set step [expr {abs(([dict get $last_lag $mux] - $lag) / [dict get $last_count $mux])}]
-            set step [expr {max($step, 0.02)}]
+            set measured [expr {abs(([dict get $last_lag $mux] - $lag) / [dict get $last_count $mux])}]
+            dict set steps $mux [expr {max($measured, 0.02)}]
         }
+        set step [expr {[dict exists $steps $mux] ? [dict get $steps $mux] : $buffer_step}]
         set count [expr {round($lag / $step)}]
         for {set k 0} {$k < $count} {incr k} {
             insert_clock_buffer [$mux findITerm A1] shift_clock_delay_[llength [$block getInsts]]
