@@ -76,6 +76,9 @@ global_route -start_incremental
 set memory_slew_limit 0.5952
 set memory_slew       0.9
 
+# Every line marked VIOLATED must be read. In run 23 one pin stood at the
+# limit with a slack of 0.0000, which the pattern had taken for no
+# violation, and the stage stopped on the count.
 proc memory_slew_violators {} {
     utl::redirectStringBegin
     report_check_types -max_slew -violators -digits 4
@@ -83,8 +86,18 @@ proc memory_slew_violators {} {
     set block [ord::get_db_block]
     set over {}
     set parsed 0
+    set unread {}
     foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+} $line -> name pin limit slew]} continue
+        if {![regexp {VIOLATED} $line]} continue
+        # A port has no instance part; it is counted and is no memory pin.
+        if {[regexp {^[^/\s]+\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $line]} {
+            incr parsed
+            continue
+        }
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit slew]} {
+            lappend unread $line
+            continue
+        }
         incr parsed
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
@@ -92,7 +105,8 @@ proc memory_slew_violators {} {
         }
     }
     if {$parsed < [regexp -all -line {VIOLATED} $text]} {
-        error "eco: [regexp -all -line {VIOLATED} $text] slew violations reported, $parsed read"
+        error "eco: [regexp -all -line {VIOLATED} $text] slew violations reported, $parsed read;\
+               first unread: [lindex $unread 0]"
     }
     return [lsort -unique -index 0 $over]
 }
