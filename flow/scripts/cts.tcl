@@ -535,17 +535,13 @@ if {$undone} {
 # one leaf went onto a net 2.3 mm away and came 0.7 ns late. A move that
 # leaves its registers later than before is undone. A leaf more than
 # late_limit ahead of the group mean gets small buffers ahead of its input,
-# one for each gate_step it is early. A delay buffer's output is no place
-# for a moved leaf: in run 23's first tree a late leaf moved onto the
-# second delay buffer of an early one, and its registers came 0.25 ns after
-# their group's mean, the latest of group 0.
+# one for each gate_step it is early.
 proc branch_candidates {root} {
     set candidates {}
     foreach net [tree_nets $root] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [llength [$net getITerms]] > 7} continue
         if {![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-        if {[string match leaf_clock_delay_* [[$driver getInst] getName]]} continue
         set leaf 0
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] isSequential]} {
@@ -921,31 +917,6 @@ proc remove_shift_buffer {inst mux} {
     take_out_buffer $inst [$mux findITerm A1]
 }
 
-# In shift mode the four groups must lie within one register spread, so
-# each group's shift tree is aimed at the middle of its registers' func
-# range rather than at its func mean: the shift output of a group is to come
-# as much after func as its range's middle lies before the mean of the four
-# middles. In run 23's first tree group 3's registers spanned 0.47 ns with
-# its middle 0.09 ns after that mean, so aligning the means put its latest
-# registers past the other groups'. The func arrivals are read before the
-# shift probe clocks exist.
-set targets {}
-set middles {}
-foreach mux $muxes {
-    set times {}
-    foreach iterm [lindex [clock_sinks [[$mux findITerm X] getNet]] 0] {
-        lappend times [arrival $iterm]
-    }
-    set times [lsort -real $times]
-    dict set middles $mux [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]
-}
-set middle_mean [expr {[tcl::mathop::+ {*}[dict values $middles]] / double([dict size $middles])}]
-foreach mux $muxes {
-    dict set targets $mux [expr {$middle_mean - [dict get $middles $mux]}]
-    puts [format "cts: %s func registers' middle %.3f ns, shift output aimed %+.3f ns after func" \
-              [$mux getName] [dict get $middles $mux] [dict get $targets $mux]]
-}
-
 for {set group 0} {$group < 4} {incr group} {
     create_clock -name shift_probe_$group -period 40.0 [get_ports scan_clk$group]
 }
@@ -969,7 +940,7 @@ for {set round 0} {$round < 3} {incr round} {
             dict set steps $mux [expr {max($measured, 0.02)}]
         }
         set step [expr {[dict exists $steps $mux] ? [dict get $steps $mux] : $buffer_step}]
-        set count [expr {round(($lag + [dict get $targets $mux]) / $step)}]
+        set count [expr {round($lag / $step)}]
         for {set k 0} {$k < $count} {incr k} {
             insert_clock_buffer [$mux findITerm A1] shift_clock_delay_[llength [$block getInsts]]
             incr changed
@@ -991,8 +962,8 @@ for {set round 0} {$round < 3} {incr round} {
     route_estimate
 }
 foreach mux $muxes {
-    puts [format "cts: %s shift output %+.3f ns after func, aimed %+.3f ns" [$mux getName] \
-              [expr {[mux_output_arrival $mux 1] - [mux_output_arrival $mux 0]}] [dict get $targets $mux]]
+    puts [format "cts: %s shift output %+.3f ns after func" [$mux getName] \
+              [expr {[mux_output_arrival $mux 1] - [mux_output_arrival $mux 0]}]]
 }
 for {set group 0} {$group < 4} {incr group} {
     delete_clock [get_clocks shift_probe_$group]
