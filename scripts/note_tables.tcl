@@ -210,9 +210,11 @@ foreach net_name {VDD VSS} {
         if {$found eq ""} {
             error "note_tables: $net_name tap ($x, $y) lies on no TopMetal2 strap of $net_name"
         }
-        dict lappend by_strap $found $x
+        dict lappend by_strap $found [list $x $y]
     }
-    dict for {strap xs} $by_strap {
+    dict for {strap taps} $by_strap {
+        set xs [lmap tap $taps {lindex $tap 0}]
+        set ys [lsort -unique -real [lmap tap $taps {format %.2f [lindex $tap 1]}]]
         lassign $strap west south east north
         set edge [expr {($south + $north) / 2.0 < $die_height / 2.0 ? "south" : "north"}]
         set position outer
@@ -223,9 +225,9 @@ foreach net_name {VDD VSS} {
                 set position inner
             }
         }
-        set centre [format %.2f [expr {($south + $north) / 2.0}]]
         lappend tap_rows [list $net_name $edge $position [format "%.2f to %.2f" $south $north] \
-            [format "%.2f to %.2f" $west $east] [join [lmap x [lsort -real $xs] {format %.2f $x}] ", "] $centre]
+            [format "%.2f to %.2f" $west $east] [join [lmap x [lsort -real $xs] {format %.2f $x}] ", "] \
+            [join $ys ", "]]
     }
 }
 set tap_rows [lsort -index 1 -decreasing [lsort -index 0 $tap_rows]]

@@ -57,6 +57,38 @@ remove_fillers
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+#  Clock pin slew
+# ------------------------------------------------------------------------------
+# The sign-off holds every register clock pin to 150 ps of slew at the
+# typical corner. In run 23 four u_mbist_ctrl registers hung alone from
+# upper nets of group 3's register tree, 0.5 to 1.1 mm from the buffer that
+# drives them, and three of them were over that limit at typical (171 to
+# 191 ps); on this extraction at slow they read 0.182 to 0.237 ns, and no
+# other register pin was over 0.150 ns. Every register clock pin over
+# clock_pin_slew at slow, the stricter corner, gets a buffer of its own
+# placed at the register, so that the long wire ends on the buffer's input.
+set clock_pin_slew  0.150
+set clock_pin_fixes 0
+foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+    if {$slew <= $clock_pin_slew} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set name  clock_pin_buffer_[incr clock_pin_fixes]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set net   [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$iterm getNet]
+    [$inst findITerm X] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $inst setLocation {*}[[$iterm getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    puts [format "eco: clock pin %s %.3f ns at slow, buffer %s" [get_full_name $pin] $slew $name]
+}
+puts "eco: $clock_pin_fixes clock pins over $clock_pin_slew ns given a buffer"
+
+# ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
 # Only nets of the extraction are timed here: a net that the repair makes
