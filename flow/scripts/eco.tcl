@@ -64,29 +64,83 @@ global_route -start_incremental
 # upper nets of group 3's register tree, 0.5 to 1.1 mm from the buffer that
 # drives them, and three of them were over that limit at typical (171 to
 # 191 ps); on this extraction at slow they read 0.182 to 0.237 ns, and no
-# other register pin was over 0.150 ns. Every register clock pin over
-# clock_pin_slew at slow, the stricter corner, gets a buffer of its own
-# placed at the register, so that the long wire ends on the buffer's input.
+# other register pin was over 0.150 ns. They were also among the latest
+# registers of the block, and a buffer of their own at each (run 23e's
+# first ECO) made them 0.03 to 0.04 ns later still: func skew 0.599 ns,
+# shift register spread 0.515 ns. Every register clock pin over
+# clock_pin_slew at slow, the stricter corner, is therefore moved to the
+# nearest leaf net of its own branch (the fanout of the mux or clock gate
+# above it, through buffers only, so that it keeps its gate): a net that
+# drives registers only, whose driver lies within 200 um and arrives at
+# least leaf_lead before the latest other register of the branch, and which
+# has room for one more load. The pin then arrives with that leaf, and the
+# branch's latest register stays the latest.
+source flow/scripts/clock_walk.tcl
 set clock_pin_slew  0.150
-set clock_pin_fixes 0
+set leaf_room       32
+set leaf_reach      [expr {round(200 * [$block getDbUnitsPerMicron])}]
+set leaf_lead       0.02
+set clock_pin_moves {}
 foreach pin [all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
     set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
-    if {$slew <= $clock_pin_slew} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set name  clock_pin_buffer_[incr clock_pin_fixes]
-    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set net   [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect [$iterm getNet]
-    [$inst findITerm X] connect $net
-    $iterm disconnect
-    $iterm connect $net
-    $inst setLocation {*}[[$iterm getInst] getLocation]
-    $inst setPlacementStatus PLACED
-    puts [format "eco: clock pin %s %.3f ns at slow, buffer %s" [get_full_name $pin] $slew $name]
+    if {$slew > $clock_pin_slew} {
+        lappend clock_pin_moves [list $pin $slew]
+    }
 }
-puts "eco: $clock_pin_fixes clock pins over $clock_pin_slew ns given a buffer"
+set moved_names [lmap move $clock_pin_moves {get_full_name [lindex $move 0]}]
+foreach move $clock_pin_moves {
+    lassign $move pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set root  $net
+    while {1} {
+        set driver [$root getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    lassign [fanout_walk $root {walk_through {^sg13g2_buf_} {A}}] branch_nets branch_loads
+    set latest -1e9
+    foreach load $branch_loads {
+        if {![[[$load getInst] getMaster] isSequential]} continue
+        set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        if {[get_full_name $load_pin] in $moved_names} continue
+        set latest [expr {max($latest, [get_property $load_pin arrival_max_rise])}]
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach candidate $branch_nets {
+        if {[$candidate getName] eq [$net getName] || [llength [$candidate getITerms]] > $leaf_room} continue
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        set leaf 1
+        foreach load [$candidate getITerms] {
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isSequential]} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf} continue
+        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {[get_property $driver_pin arrival_max_rise] > $latest - $leaf_lead} continue
+        lassign [[$driver getInst] getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance && $distance <= $leaf_reach} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: clock pin [get_full_name $pin] [format %.3f $slew] ns at slow, no leaf net of its branch within 200 um"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "eco: clock pin %s %.3f ns at slow, moved from %s to %s, %.0f um from its driver" \
+              [get_full_name $pin] $slew [$net getName] [$best getName] \
+              [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "eco: [llength $clock_pin_moves] clock pins over $clock_pin_slew ns moved to a leaf net"
 
 # ------------------------------------------------------------------------------
 #  Repair
