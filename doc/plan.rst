@@ -612,7 +612,17 @@ macros over 52% give 10.225 mm2, and the outline is 3646.08 x 2804.76 um
 (10.226 mm2, 1.300:1, 51.99% utilization). The locked limits hold it as a
 goal on die_area_um2 between 10.20 and 10.25 mm2.
 
-The regions are listed below, with the core origin at the southwest corner.
+The core stands in from the outline by two sites (0.96 um) at the west and
+east edges and by one row (3.78 um) at the south and north edges, and is
+3644.16 x 2797.20 um. Cells drawn to their abutment edge reach past it, by
+0.24 um of NWell at a row's ends and by up to 0.63 um of Metal1 rail and
+via stack at the rows' edges, and with the core at the die edge the layout
+reached past the outline. The utilization target stays on the outline, as
+it was sized; over the core the frozen netlist's cells and macros take
+52.13%.
+
+The regions are listed below. Positions count from the southwest corner
+of the outline, and the memories stand flush with the core's edges.
 
 ===============  ============================================================
 Region           Contents

@@ -68,9 +68,24 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      output, to global route
 22y  5b6e66a         same, measured buffer      -0.817    -14.0     -0.027                         0.853            sixth_route.rst
                      step, to global route
+23   5b6e66a         make final, clean clone    +0.110    0.00      +0.036     0         0    0.853            seventh_route.rst
+                     of c3695b8, core margin;
+                     signoff --release FAIL
+                     (clock pin slew), DRC
+                     clean
+23b  5b6e66a         same placement, aimed      +0.158    0.00      +0.049     0                0.853            seventh_route.rst
+                     shift trees (5abe870),
+                     clock-modes FAIL
+23e  5b6e66a         run 23's routing, ECO      +0.110    0.00      +0.032     0         --   0.853            seventh_route.rst
+                     stage with clock pin
+                     moves (298e2c9); signoff
+                     without verdict (DRC
+                     unfinished)
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
-signoff.csv holds the main figures of run 22's full sign-off. The sign-off
+signoff.csv holds the main figures of run 22's full sign-off; run 23's
+release run matched them within the record check's bounds, and run 23e's
+sign-off did not reach its record. The sign-off
 command wrote it (``signoff run signoff/fdn_core.toml --record``), and it
 is not edited by hand. The command's record check compares each later run
 with it.
