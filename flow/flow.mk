@@ -54,7 +54,7 @@ $(FLOW_TIMED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 
 # Scripts that a stage sources besides the common ones
 FLOW_SOURCED_detail_route = flow/scripts/diodes.tcl
-FLOW_SOURCED_eco          = flow/scripts/diodes.tcl
+FLOW_SOURCED_eco          = flow/scripts/diodes.tcl flow/scripts/clock_walk.tcl
 FLOW_SOURCED_scan         = flow/scripts/clock_walk.tcl
 FLOW_SOURCED_scan_stitch  = flow/scripts/clock_walk.tcl
 FLOW_SOURCED_cts          = flow/scripts/clock_walk.tcl
@@ -139,7 +139,7 @@ congestion: $(FLOW_BUILD)/3_place.odb $(FLOW_STAMPS)/congestion.sha
 FLOW_CLOCKED_STAMPS = $(addprefix $(FLOW_STAMPS)/,cts.sha cts_repair.sha global_route.sha)
 
 $(FLOW_CLOCKED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
-	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
+	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_SOURCED_$*) $(FLOW_COMMON) $(FLOW_SDC_FILES),)
 
 # Stages that read the extraction at the corners' spread
 FLOW_EXTRACTED_STAMPS = $(addprefix $(FLOW_STAMPS)/,eco.sha final.sha)

@@ -1,7 +1,7 @@
 # ==============================================================================
 #  clock_walk.tcl  walk of a clock tree, shared by the scan and tree stages
 # ==============================================================================
-# Sourced by scan.tcl, scan_stitch.tcl and cts.tcl.
+# Sourced by scan.tcl, scan_stitch.tcl, cts.tcl and eco.tcl.
 #
 # fanout_walk ROOT PASS walks breadth-first from the net ROOT. Each input pin
 # on a reached net is offered to the command PASS (called with the pin); where
@@ -57,4 +57,17 @@ proc walk_to_sequential {cells pins iterm} {
         return 0
     }
     return [walk_through $cells $pins $iterm]
+}
+
+# The net at the head of the branch that NET belongs to: up from NET through
+# the buffers (sg13g2_buf_*) that drive it, to the net driven by a mux, a
+# clock gate or any other cell.
+proc branch_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
 }

@@ -595,12 +595,7 @@ foreach mux $muxes {
         if {$late <= $late_limit} continue
         set wanted [expr {[arrival $input] - $late}]
 
-        set branch [$input getNet]
-        while {1} {
-            set driver [$branch getFirstOutput]
-            if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
-            set branch [[[$driver getInst] findITerm A] getNet]
-        }
+        set branch [branch_root [$input getNet]]
         if {![dict exists $branches [$branch getName]]} {
             dict set branches [$branch getName] [branch_candidates $branch]
         }

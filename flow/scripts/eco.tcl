@@ -70,16 +70,40 @@ global_route -start_incremental
 # shift register spread 0.515 ns. Every register clock pin over
 # clock_pin_slew at slow, the stricter corner, is therefore moved to the
 # nearest leaf net of its own branch (the fanout of the mux or clock gate
-# above it, through buffers only, so that it keeps its gate): a net that
-# drives registers only, whose driver lies within 200 um and arrives at
-# least leaf_lead before the latest other register of the branch, and which
-# has room for one more load. The pin then arrives with that leaf, and the
-# branch's latest register stays the latest.
+# above it, through buffers only, so that it keeps its gate).
+#
+# A leaf qualifies when its driver is a buffer within leaf_reach_um of the
+# register, it drives fewer than leaf_fanout loads, it has taken no other
+# moved pin, and every register below it (through buffers, delay cells and
+# clock gates) arrives at least leaf_lead before the latest other register
+# of the branch. The pin then arrives with that leaf, and the leaf's
+# registers, one load later, stay inside the branch.
+#
+# Run 23e's second ECO judged a leaf by its driver's arrival and allowed up
+# to 32 loads: two pins joined clknet_leaf_457 of group 3, which then drove
+# 10 loads against the Liberty fanout limit of 8 (the sign-off holds clock
+# nets to it too), and its registers came 0.051 ns later.
 source flow/scripts/clock_walk.tcl
 set clock_pin_slew  0.150
-set leaf_room       32
-set leaf_reach      [expr {round(200 * [$block getDbUnitsPerMicron])}]
-set leaf_lead       0.02
+set leaf_fanout     8
+set leaf_reach_um   250
+set leaf_reach      [expr {round($leaf_reach_um * [$block getDbUnitsPerMicron])}]
+set leaf_lead       0.05
+
+# Latest arrival over the registers below a net, through buffers, inverters,
+# delay cells and clock gates
+proc latest_below {net skip} {
+    lassign [fanout_walk $net {walk_through {^sg13g2_(buf|inv|dlygate|slgcp)} {A CLK}}] nets loads
+    set latest -1e9
+    foreach load $loads {
+        if {![[[$load getInst] getMaster] isSequential]} continue
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        if {[get_full_name $pin] in $skip} continue
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
 set clock_pin_moves {}
 foreach pin [all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
@@ -89,56 +113,42 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set moved_names [lmap move $clock_pin_moves {get_full_name [lindex $move 0]}]
+set taken [dict create]
 foreach move $clock_pin_moves {
     lassign $move pin slew
     set iterm [sta::sta_to_db_pin $pin]
     set net   [$iterm getNet]
-    set root  $net
-    while {1} {
-        set driver [$root getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
-        set root [[[$driver getInst] findITerm A] getNet]
-    }
-    lassign [fanout_walk $root {walk_through {^sg13g2_buf_} {A}}] branch_nets branch_loads
-    set latest -1e9
-    foreach load $branch_loads {
-        if {![[[$load getInst] getMaster] isSequential]} continue
-        set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-        if {[get_full_name $load_pin] in $moved_names} continue
-        set latest [expr {max($latest, [get_property $load_pin arrival_max_rise])}]
-    }
+    set root  [branch_root $net]
+    set latest [latest_below $root $moved_names]
+    lassign [fanout_walk $root {walk_through {^sg13g2_buf_} {A}}] branch_nets
     lassign [[$iterm getInst] getLocation] x y
     set best ""
     set best_distance 1e18
+    set best_arrival 0
     foreach candidate $branch_nets {
-        if {[$candidate getName] eq [$net getName] || [llength [$candidate getITerms]] > $leaf_room} continue
+        if {[$candidate getName] eq [$net getName] || [dict exists $taken [$candidate getName]]} continue
         set driver [$candidate getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-        set leaf 1
-        foreach load [$candidate getITerms] {
-            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isSequential]} {
-                set leaf 0
-                break
-            }
-        }
-        if {!$leaf} continue
-        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        if {[get_property $driver_pin arrival_max_rise] > $latest - $leaf_lead} continue
+        if {[llength [$candidate getITerms]] - 1 >= $leaf_fanout} continue
         lassign [[$driver getInst] getLocation] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$distance < $best_distance && $distance <= $leaf_reach} {
-            set best $candidate
-            set best_distance $distance
-        }
+        if {$distance >= $best_distance || $distance > $leaf_reach} continue
+        set arrival [latest_below $candidate $moved_names]
+        if {$arrival > $latest - $leaf_lead} continue
+        set best $candidate
+        set best_distance $distance
+        set best_arrival $arrival
     }
     if {$best eq ""} {
-        error "eco: clock pin [get_full_name $pin] [format %.3f $slew] ns at slow, no leaf net of its branch within 200 um"
+        error "eco: clock pin [get_full_name $pin] [format %.3f $slew] ns at slow, no leaf net of its branch within $leaf_reach_um um"
     }
+    dict set taken [$best getName] 1
+    puts [format "eco: clock pin %s %.3f ns at slow, moved from %s to %s (%d loads before, latest %.3f ns, branch latest %.3f ns), %.0f um from its driver" \
+              [get_full_name $pin] $slew [$net getName] [$best getName] \
+              [expr {[llength [$best getITerms]] - 1}] $best_arrival $latest \
+              [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     $iterm disconnect
     $iterm connect $best
-    puts [format "eco: clock pin %s %.3f ns at slow, moved from %s to %s, %.0f um from its driver" \
-              [get_full_name $pin] $slew [$net getName] [$best getName] \
-              [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 puts "eco: [llength $clock_pin_moves] clock pins over $clock_pin_slew ns moved to a leaf net"
 
