@@ -72,12 +72,24 @@ global_route -start_incremental
 # nearest leaf net of its own branch (the fanout of the mux or clock gate
 # above it, through buffers only, so that it keeps its gate).
 #
+# The same move serves the other end of the register spread. The clock
+# targets want every register of the four groups clocked within 0.5 ns of
+# each other in shift mode (the stagger of 2.0 to 3.0 ns between adjacent
+# groups rests on it), and in run 23 the earliest registers were a few on
+# nets close to an upper buffer: u_bank5.addr_q[8] at 2.355 ns and six of
+# group 0 at 2.375 to 2.395 ns in shift mode at slow, against a first
+# percentile of 2.49 ns in group 0 and 2.40 ns in group 2, and a latest
+# register at 2.843 ns. Every register below the four group muxes
+# that arrives more than spread_aim before the latest one is moved in the
+# same way, onto a leaf whose own registers arrive at least early_gap after
+# that floor; where its branch has none in reach, it stays and is listed.
+#
 # A leaf qualifies when its driver is a buffer within leaf_reach_um of the
-# register, it drives fewer than leaf_fanout loads, it has taken no other
-# moved pin, and every register below it (through buffers, delay cells and
-# clock gates) arrives at least leaf_lead before the latest other register
-# of the branch. The pin then arrives with that leaf, and the leaf's
-# registers, one load later, stay inside the branch.
+# register, it drives registers directly and fewer than leaf_fanout loads,
+# it has taken no other moved pin, and every register below it (through
+# buffers, delay cells and clock gates) arrives at least leaf_lead before
+# the latest other register of the branch. The pin then arrives with the
+# leaf's own registers, and those, one load later, stay inside the branch.
 #
 # Run 23e's second ECO judged a leaf by its driver's arrival and allowed up
 # to 32 loads: two pins joined clknet_leaf_457 of group 3, which then drove
@@ -89,37 +101,70 @@ set leaf_fanout     8
 set leaf_reach_um   250
 set leaf_reach      [expr {round($leaf_reach_um * [$block getDbUnitsPerMicron])}]
 set leaf_lead       0.05
+set spread_aim      0.42
+set early_gap       0.03
 
 # Latest arrival over the registers below a net, through buffers, inverters,
 # delay cells and clock gates
-proc latest_below {net skip} {
+proc arrivals_below {net skip} {
     lassign [fanout_walk $net {walk_through {^sg13g2_(buf|inv|dlygate|slgcp)} {A CLK}}] nets loads
+    set earliest 1e9
     set latest -1e9
     foreach load $loads {
         if {![[[$load getInst] getMaster] isSequential]} continue
         set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
         if {[get_full_name $pin] in $skip} continue
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
     }
-    return $latest
+    return [list $earliest $latest]
 }
 
 set clock_pin_moves {}
-foreach pin [all_registers -clock_pins] {
+set block_latest -1e9
+set register_pins [all_registers -clock_pins]
+foreach pin $register_pins {
     set vertex [lindex [$pin vertices] 0]
     set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
     if {$slew > $clock_pin_slew} {
-        lappend clock_pin_moves [list $pin $slew]
+        lappend clock_pin_moves [list $pin $slew slew]
     }
 }
 set moved_names [lmap move $clock_pin_moves {get_full_name [lindex $move 0]}]
+set group_pins {}
+for {set group 0} {$group < 4} {incr group} {
+    set mux [$block findInst "g_clk\\\[$group\\\].u_clk_mux.u_mux"]
+    if {$mux eq "NULL"} {
+        error "eco: group mux $group not found"
+    }
+    lassign [fanout_walk [[$mux findITerm X] getNet] {walk_through {^sg13g2_(buf|inv|dlygate|slgcp)} {A CLK}}] nets loads
+    foreach load $loads {
+        set master [[$load getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend group_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+    }
+}
+foreach pin $group_pins {
+    if {[get_full_name $pin] in $moved_names} continue
+    set block_latest [expr {max($block_latest, [get_property $pin arrival_max_rise])}]
+}
+set early_floor [expr {$block_latest - $spread_aim}]
+foreach pin $group_pins {
+    if {[get_property $pin arrival_max_rise] < $early_floor && [get_full_name $pin] ni $moved_names} {
+        lappend clock_pin_moves [list $pin [get_property $pin arrival_max_rise] early]
+        lappend moved_names [get_full_name $pin]
+    }
+}
+puts [format "eco: %d registers below the group muxes, latest %.3f ns, early floor %.3f ns" [llength $group_pins] $block_latest $early_floor]
 set taken [dict create]
 foreach move $clock_pin_moves {
-    lassign $move pin slew
+    lassign $move pin value reason
     set iterm [sta::sta_to_db_pin $pin]
     set net   [$iterm getNet]
     set root  [branch_root $net]
-    set latest [latest_below $root $moved_names]
+    set latest [lindex [arrivals_below $root $moved_names] 1]
     lassign [fanout_walk $root {walk_through {^sg13g2_buf_} {A}}] branch_nets
     lassign [[$iterm getInst] getLocation] x y
     set best ""
@@ -133,24 +178,38 @@ foreach move $clock_pin_moves {
         lassign [[$driver getInst] getLocation] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance >= $best_distance || $distance > $leaf_reach} continue
-        set arrival [latest_below $candidate $moved_names]
+        set direct {}
+        foreach load [$candidate getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+                lappend direct [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+            }
+        }
+        if {![llength $direct]} continue
+        set arrival [lindex [arrivals_below $candidate $moved_names] 1]
         if {$arrival > $latest - $leaf_lead} continue
+        if {$reason eq "early" && [tcl::mathfunc::min {*}$direct] < $early_floor + $early_gap} continue
         set best $candidate
         set best_distance $distance
         set best_arrival $arrival
     }
+    if {$best eq "" && $reason eq "early"} {
+        puts [format "eco: clock pin %s arrives at %.3f ns, no later leaf net of its branch within %d um" \
+                  [get_full_name $pin] $value $leaf_reach_um]
+        continue
+    }
     if {$best eq ""} {
-        error "eco: clock pin [get_full_name $pin] [format %.3f $slew] ns at slow, no leaf net of its branch within $leaf_reach_um um"
+        error "eco: clock pin [get_full_name $pin] [format %.3f $value] ns at slow, no leaf net of its branch within $leaf_reach_um um"
     }
     dict set taken [$best getName] 1
-    puts [format "eco: clock pin %s %.3f ns at slow, moved from %s to %s (%d loads before, latest %.3f ns, branch latest %.3f ns), %.0f um from its driver" \
-              [get_full_name $pin] $slew [$net getName] [$best getName] \
+    puts [format "eco: clock pin %s %s %.3f ns, moved from %s to %s (%d loads before, latest %.3f ns, branch latest %.3f ns), %.0f um from its driver" \
+              [get_full_name $pin] [expr {$reason eq "slew" ? "slew" : "arrival"}] $value [$net getName] [$best getName] \
               [expr {[llength [$best getITerms]] - 1}] $best_arrival $latest \
               [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     $iterm disconnect
     $iterm connect $best
 }
-puts "eco: [llength $clock_pin_moves] clock pins over $clock_pin_slew ns moved to a leaf net"
+puts "eco: [llength $clock_pin_moves] clock pins over $clock_pin_slew ns or early, [dict size $taken] moved to a leaf net"
 
 # ------------------------------------------------------------------------------
 #  Repair
