@@ -43,27 +43,26 @@ R4   Scan groups drawn by floorplan region     medium    Chain length is the fli
      cannot give sixteen chains within 5%.               over 16, and group borders follow       stitched database (passes,
                                                          flip-flop count.                        lengths 429 to 432)
 R5   Matching group means within 0.25 ns lets  medium    Registers of all four groups within     clock_report.tcl in shift
-     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     mode on run 23e's final
-     the 2.0 ns stagger floor.                                                                   database: group means 0.091
+     adjacent groups sit 1.65 ns apart, below            0.35 ns, group means within 0.1 ns.     mode on run 24f's final
+     the 2.0 ns stagger floor.                                                                   database: group means 0.081
                                                                                                  ns apart at slow and 0.044 ns
                                                                                                  at fast (pass); register
-                                                                                                 spread 0.504 ns at slow
-                                                                                                 (misses) and 0.271 ns at
-                                                                                                 fast; run 23 0.488 ns at slow
-                                                                                                 (pass)
+                                                                                                 spread 0.469 ns at slow and
+                                                                                                 0.249 ns at fast (pass); run
+                                                                                                 23e 0.504 ns at slow (missed)
 R6   Hold at the macro inputs (0.85 to 1.05    medium    Macro clocks lead their interface       sign-off hold in all modes
-     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (met, +0.036 ns, run 23;
-     pin, about 11% of cell area.                        inputs have no register at each macro,  slack check passes on run
-                                                         and BIST masks are tied high.           23e); hold_area.tcl on the
+     ns at slow) takes two delay cells per               registers by 0.25 to 0.3 ns. BIST       (met, run 24f: slack 84 of
+     pin, about 11% of cell area.                        inputs have no register at each macro,  84; flow report +0.032 ns
+                                                         and BIST masks are tied high.           fast); hold_area.tcl on the
                                                                                                  final database (1.50% of cell
-                                                                                                 area, run 23e, passes)
+                                                                                                 area, run 24f, passes)
 R7   Insertion delay to the far end of the     medium    Trunks in reserved wide Metal4 and      trial tree on the placed
      u_bank3 pin edge reaches about 3.3 ns.              Metal5 corridors, gates at the taps,    floorplan (2.962 ns
                                                          at most three leaf levels.              estimated); clock_modes.sh on
-                                                                                                 run 23e's final database:
-                                                                                                 insertion 2.823 ns at slow,
-                                                                                                 2.859 ns in shift mode, skew
-                                                                                                 0.597 ns (all pass)
+                                                                                                 run 24f's final database:
+                                                                                                 insertion 2.807 ns at slow,
+                                                                                                 2.842 ns in shift mode, skew
+                                                                                                 0.579 ns (all pass)
 
 R8   An asynchronous clear 0.3 ns after a      medium    Registers driving macro address and     reset_macro_drivers.tcl on
      write edge moves address and data inside            data pins have no reset. Enable         the final database (passes,
@@ -111,7 +110,7 @@ S4   Scan capture loads the unknown macro      medium    The read capture regist
      registers.                                          scan input at the capture edge too.     scan capture simulation on
                                                                                                  the final netlist, timed
                                                                                                  against zero delay (passes,
-                                                                                                 run 23e)
+                                                                                                 run 24f)
 S5   A return stream held for 2,000 cycles     medium    A slot-sample starts only with a free   bench:backpressure
      fills the eight-entry FIFO, and the next            return FIFO entry, counting those
      slot-sample's return has no entry.                  running.
@@ -134,19 +133,19 @@ No.  Failing case                              Severity  Fix                    
 ===  ========================================  ========  ======================================  =============================
 R12  The shift hold multicycle between         high      The hold multicycle applies only to     sign-off hold in shift mode
      forward pairs of shift clocks also                  the D pins of scan flip-flops and the   with the narrowed exceptions
-     covers the scan data pins. A chain that             GATE pins of clock gates. SCD paths     on run 23 (+0.252 ns slow,
-     stepped from group g into g + 1 would               keep the setup multicycle alone, so     +0.036 ns fast, no SCD path
-     take the new group-g bit about 1.1 ns               their hold is checked on the capture    between groups; run 23e's
-     after launch, before the 2.5 ns edge,               group's first edge after launch and a   slack check passes); a link
-     and shift one bit short on every                    crossing chain fails sign-off hold by   planted into a later group
-     pattern while sign-off reports about                about 2 ns. Every element of a chain    fails hold by 2.131 ns slow
-     +38 ns of hold slack.                               is clocked from its own group's mux.    and 2.651 ns fast, and the
-                                                                                                 chain query check fails on
-                                                                                                 planted links (make
-                                                                                                 chains-cross-group, run 19);
-                                                                                                 scan_shift_timed.sh through
-                                                                                                 every chain (passes, run 23e)
-R13  The group table does not add up. Groups   medium    The table is taken from the stitched    check_chains.tcl on run 23e's
+     covers the scan data pins. A chain that             GATE pins of clock gates. SCD paths     on run 24f (+0.252 ns slow,
+     stepped from group g into g + 1 would               keep the setup multicycle alone, so     +0.032 ns fast, no SCD path
+     take the new group-g bit about 1.1 ns               their hold is checked on the capture    between groups; slack 84 of
+     after launch, before the 2.5 ns edge,               group's first edge after launch and a   84); a link planted into a
+     and shift one bit short on every                    crossing chain fails sign-off hold by   later group fails hold by
+     pattern while sign-off reports about                about 2 ns. Every element of a chain    2.131 ns slow and 2.651 ns
+     +38 ns of hold slack.                               is clocked from its own group's mux.    fast, and the chain query
+                                                                                                 check fails on planted links
+                                                                                                 (make chains-cross-group, run
+                                                                                                 19); scan_shift_timed.sh
+                                                                                                 through every chain (passes,
+                                                                                                 run 24f)
+R13  The group table does not add up. Groups   medium    The table is taken from the stitched    check_chains.tcl on run 24f's
      of 2,159, 429, 429 and 3,817 hold 6,834             design, and each group's count is the   database (passes, 6,906 of
      flip-flops, but sixteen chains of 429               sum of its chains: 2,160, 429, 429 and  6,906 scan flip-flops in
      to 432 hold at least 6,864, and group               3,888 (6,906 in run 22).                chains of 429 to 432, each
@@ -154,49 +153,49 @@ R13  The group table does not add up. Groups   medium    The table is taken from
                                                                                                  chains and to the count under
                                                                                                  its mux); test note tables
                                                                                                  from doc/scan_groups.rst (run
-                                                                                                 23e)
+                                                                                                 24f)
 R14  The stagger is taken from group means     medium    Stagger of 2.0 to 3.0 ns at every       clock report in shift mode at
      (2.490 to 2.543 ns in run 19), not at               flip-flop pair of adjacent groups,      slow and fast with the
      the flip-flops. With a register spread              held by a register spread of all four   minimum and maximum over
-     of 0.647 ns, two flip-flops in adjacent             groups of at most 0.5 ns in shift       flip-flop pairs (run 23e:
-     groups can be clocked about 1.85 ns                 mode.                                   2.229 to 3.004 ns slow,
-     apart while the mean figure passes.                                                         misses; 2.351 to 2.763 ns
-                                                                                                 fast, passes; run 23: 2.233
-                                                                                                 to 2.988 ns slow, passes),
-                                                                                                 seen to fail on a bad input
-                                                                                                 (make clock-cases); register
-                                                                                                 spread in shift mode 0.504 ns
-                                                                                                 at slow (run 23e, misses)
+     of 0.647 ns, two flip-flops in adjacent             groups of at most 0.5 ns in shift       flip-flop pairs (run 24f:
+     groups can be clocked about 1.85 ns                 mode.                                   2.248 to 2.969 ns slow, 2.344
+     apart while the mean figure passes.                                                         to 2.733 ns fast, passes; run
+                                                                                                 23e: 2.229 to 3.004 ns slow,
+                                                                                                 missed), seen to fail on a
+                                                                                                 bad input (make clock-cases);
+                                                                                                 register spread in shift mode
+                                                                                                 0.469 ns at slow (run 24f,
+                                                                                                 passes)
 R15  The macro clock lead window of 0.25 to    medium    No fixed window. Macro clock pins       clock_modes.sh at slow and
-     0.30 ns cannot hold at both corners.                arrive no later than the mean of their  fast (leads 0.067 to 0.254 ns
-     The lead is cell delay and halves from              interface registers, within the 0.6 ns  slow and 0.005 to 0.130 ns
-     slow to fast (0.286 to 0.431 ns at                  skew. Read setup and macro input hold   fast, run 23e, passes), seen
+     0.30 ns cannot hold at both corners.                arrive no later than the mean of their  fast (leads 0.067 to 0.256 ns
+     The lead is cell delay and halves from              interface registers, within the 0.6 ns  slow and 0.005 to 0.132 ns
+     slow to fast (0.286 to 0.431 ns at                  skew. Read setup and macro input hold   fast, run 24f, passes), seen
      slow, 0.132 to 0.217 ns at fast, run                are judged by sign-off slack and the    to fail on a late memory
      19).                                                hold-buffer area (two delay cells a     clock (make clock-cases);
-                                                         pin at zero lead, about 7.7% of 0.86    skew 0.597 ns at slow (run
-                                                         mm2).                                   23e, passes); sign-off hold
-                                                                                                 in all modes (+0.036 ns, run
-                                                                                                 23; slack check passes on run
-                                                                                                 23e); hold_area.tcl (1.50%,
-                                                                                                 run 23e, passes)
+                                                         pin at zero lead, about 7.7% of 0.86    skew 0.579 ns at slow (run
+                                                         mm2).                                   24f, passes); sign-off hold
+                                                                                                 in all modes (+0.032 ns, run
+                                                                                                 24f, slack 84 of 84);
+                                                                                                 hold_area.tcl (1.50%, run
+                                                                                                 24f, passes)
 R16  The shift groups are unequal. Group 3     medium    The groups stay. Equal groups would     group table with shares in
      shifts 56% of the flip-flops on one                 move about 1,290 flip-flops of the      the plan, section 8 (run 19);
      edge, 2.2 times a quarter, and the chip             central band into each bank-row group,  test note and integration
      integration has no figure for it.                   cutting paths whose trees share         notes tables from
                                                          nothing below the clock pins. Static    doc/scan_groups.rst (run
-                                                         shift power does not depend on the      23e); ir_drop.sh at 1.25
+                                                         shift power does not depend on the      24f); ir_drop.sh at 1.25
                                                          grouping. The test note and the         times the heavier of workload
                                                          integration notes give each group's     (82.0 mW) and shift (43.8
                                                          count and share.                        mW): 0.873% VDD, 1.021% VSS
-                                                                                                 (run 23e, passes)
+                                                                                                 (run 24f, passes)
 R17  The planned size was an estimate of       medium    LANES = 2 stays as the value nearest    synthesis record in runs/
      31,000 cells. Synthesis counted 57,029              the estimate. The planned size becomes  (57,029 and 67,634 cells);
-     cells at LANES = 2 and 67,634 at LANES              about 53,000 cells and 0.86 mm2, and    sign-off size check (run 23e,
+     cells at LANES = 2 and 67,634 at LANES              about 53,000 cells and 0.86 mm2, and    sign-off size check (run 24f,
      = 3, and the frozen RTL has 53,340                  the outline fixed at RTL freeze         passes; 53,525 logic cells by
      logic cells with every unit at full                 (3646.08 x 2804.76 um) follows from     its count after the RTL
      size.                                               it.                                     change of the half products,
                                                                                                  floorplan record);
                                                                                                  die_area_um2 goal of 10.20 to
                                                                                                  10.25 mm2 against 10.226 mm2
-                                                                                                 (run 23, passes)
+                                                                                                 (run 24f, passes)
 ===  ========================================  ========  ======================================  =============================

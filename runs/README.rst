@@ -81,11 +81,22 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      moves (298e2c9); signoff
                      without verdict (DRC
                      unfinished)
+24e  5b6e66a         run 23's routing, ECO      +0.110    0.00      +0.032     0         --   0.853            eighth_route.rst
+                     stage of 6271c67 (fanout
+                     room); clock-modes FAIL
+                     (shift spread 0.502 ns)
+24f  5b6e66a         run 23's routing, ECO      +0.110    0.00      +0.032     0         0    0.853            eighth_route.rst
+                     stage of c54525e (early
+                     registers); clock-modes
+                     PASS; signoff --record
+                     PASS
+25   5b6e66a         make final, clean clone    +0.110    0.00      +0.032     0         0    0.853            eighth_route.rst
+                     of c54525e; databases
+                     equal to run 24f's
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
-signoff.csv holds the main figures of run 22's full sign-off; run 23's
-release run matched them within the record check's bounds, and run 23e's
-sign-off did not reach its record. The sign-off
+signoff.csv holds the main figures of run 24f's full sign-off (SIGNOFF
+PASS, commit 12c291d). The sign-off
 command wrote it (``signoff run signoff/fdn_core.toml --record``), and it
 is not edited by hand. The command's record check compares each later run
 with it.

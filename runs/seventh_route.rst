@@ -125,8 +125,8 @@ The flow's own figures, at slow unless marked:
 ==========================  ==============================  ==============================
 Stage                       Run 23                          Run 23b
 ==========================  ==============================  ==============================
-Tree and repair             setup +0.133, hold +0.070 slow, setup +0.115, hold +0.070 slow,
-                            +0.069 fast                     +0.069 fast
+Tree and repair             setup +0.133, hold +0.070       setup +0.115, hold +0.070
+                            slow, +0.069 fast               slow, +0.069 fast
 Global route, repaired      setup -0.872, hold +0.066 fast  setup -0.874, hold +0.080 fast
 Detailed route              2,212 s, diode rounds 1 and 0   1,770 s, 51 diodes, then 0
 ECO before repair           setup -0.590, hold -0.059 fast  setup -0.518, hold -0.046 fast
@@ -267,24 +267,46 @@ shift fast                  insertion 1.354 ns, spread 0.271 ns, stagger 2.351 t
 ==========================  =====================================================
 
 The latest register is now u_bank4.addr_q[10] at 2.859 ns in shift mode
-(2.843 ns for u_bank4.addr_q[0] in run 23). It hangs from
-clknet_leaf_457, one of the late leaves that the tree stage found with no
-upper net in reach, which took two of the moved pins and their wire and
-came 0.016 ns later. The move judged a leaf by its driver's arrival,
-which is not its registers'; a leaf is to be judged by the arrival of its
-registers and the load it takes, so that the branch's latest register
-does not move.
+(2.843 ns for u_bank4.addr_q[0] in run 23). The arrival of every register
+clock pin in shift mode at slow, read by scripts/clock_report.tcl on both
+final databases with their slow SPEF and compared pin by pin, shows three
+effects:
+
+- The registers of clknet_leaf_457, which took bist_men[8] and
+  mismatch_q[8] and went from 8 loads and 11.8 fF to 10 loads and
+  24.9 fF, came 0.051 ns later. They are not among the latest (2.60 ns),
+  but the leaf broke the fanout limit (section 6).
+- The leaves clknet_leaf_456, 459 and 460 below clknet_7_20, the upper
+  net that mismatch_q[8] left, came 0.038 to 0.044 ns later.
+  u_bank4.addr_q[10] hangs from clknet_leaf_460. The ECO stage routes
+  every net under the clock_trunk rule again, clknet_7_20 among them; with
+  its pins changed it came back at about the same length (1,179 um against
+  1,176 um) in 86 route segments against 37, with 306 um of Metal3 against
+  192 um, and the slew at clkbuf_leaf_456's input rose from 0.227 to
+  0.274 ns.
+- clknet_leaf_455 below clknet_7_21, which bist_men[8] left, came
+  0.023 ns earlier.
+
+An earlier version of this record put u_bank4.addr_q[10] on
+clknet_leaf_457; the comparison shows that it is on clknet_leaf_460. The
+move is to judge a leaf by the arrival of its registers and respect the
+fanout limit; the reroute of the upper net that a pin leaves is a spread
+of its own, of the order of 0.04 ns, against a margin of 0.012 ns in run
+23.
 
 6. Run 23e Sign-off, Own Checks and Hand-off
 ============================================
 
 ``signoff run signoff/fdn_core.toml --record`` ran on run 23e's build,
 with shift_clocks on the pending list, beside ``make handoff`` and the own
-checks. It passed every check that it reached: lock, design, bench,
+checks. It passed every check that it reached but one: lock, design, bench,
 size, structure, antenna, equiv, crossings, grid, placement, mutants,
-macros, gatesim, power, parasitics, electrical, slack (84 of 84),
-corners, routing, exceptions, clocks (41 of 41: the clock pin slew now
-passes), constrained, sdc, ir, rtl and lvs, LVS at 1,696 s. Its DRC ran six
+macros, gatesim, power, parasitics, slack (84 of 84), corners, routing,
+exceptions, clocks (41 of 41: the clock pin slew now passes),
+constrained, sdc, ir, rtl and lvs, LVS at 1,696 s. electrical failed 12
+of 37 items, every one the fanout of clkbuf_leaf_457 (10 against 8) in
+each mode and corner: the leaf that took two moved pins. An earlier
+version of this record listed electrical as passed. Its DRC ran six
 decks (extra0 to extra5) that run 23's release run did not run, and two
 of them were still running after 30 minutes when the session ended, so it gave no verdict and wrote no
 record. runs/signoff.csv still holds run 22's figures, which run 23's
