@@ -182,3 +182,17 @@ File                        Run 25 against
 
 So run 24f is what a build from scratch at commit c54525e makes, and its
 sign-off and own checks stand for run 25.
+
+7. Release Run
+==============
+
+``signoff run signoff/fdn_core.toml --release --out build/signoff_release
+-j 8`` ran on run 25's build, checked out at commit 75c306a (pending list
+empty, runs/signoff.csv from run 24f), from 16:29 to 16:59 UTC (1,772 s),
+beside the first half of the continuous-integration run. It ended
+``SIGNOFF PASS fdn_core: 30 passed`` (not applicable: frozen, rebuilt,
+levels, faults): the record check passed 17 of 17 against run 24f's
+figures, and DRC passed 3 of 3 with the note that the kit's extra rules
+are not run in a release of over 10,000 cells (run 24f's plain run had
+run them, clean). ``.ci/run`` on a clean clone of commit 75c306a passed in
+788 s.
