@@ -175,9 +175,10 @@ File                        Run 25 against
 6_final_fast.spef
 6_final.gds                 equal to run 24f's record by record, with the
                             dates of the library and structure headers
-                            left out (11,242,141 records); the same
-                            comparison of run 24f's GDS with run 23's
-                            differs
+                            left out (scripts/gds_compare.py: SAME,
+                            11,242,141 records); the same script gives
+                            DIFFER for run 24f's GDS against run 23's and
+                            refuses a truncated copy
 ==========================  ==============================================
 
 So run 24f is what a build from scratch at commit c54525e makes, and its
