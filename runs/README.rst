@@ -92,7 +92,9 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      PASS
 25   5b6e66a         make final, clean clone    +0.110    0.00      +0.032     0         0    0.853            eighth_route.rst
                      of c54525e; databases
-                     equal to run 24f's
+                     equal to run 24f's;
+                     signoff --release PASS;
+                     make signoff PASS
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 signoff.csv holds the main figures of run 24f's full sign-off (SIGNOFF

@@ -197,3 +197,16 @@ figures, and DRC passed 3 of 3 with the note that the kit's extra rules
 are not run in a release of over 10,000 cells (run 24f's plain run had
 run them, clean). ``.ci/run`` on a clean clone of commit 75c306a passed in
 788 s.
+
+8. make signoff on Run 25
+=========================
+
+``make signoff`` ran on run 25's clone, checked out at commit 4e807e3,
+from 17:09 UTC. Its ``make final`` found every stage current (the commit
+changes only records and documents after c54525e). The sign-off part
+ended ``SIGNOFF PASS fdn_core: 30 passed`` (not applicable: frozen,
+rebuilt, levels, faults), with the record check 17 of 17 against run
+24f's figures and DRC 3 of 3 in 4,423 s by its own count, and the own
+checks ended ``OWN CHECKS PASS`` (about 4,100 s), 8,566 s in all.
+``make handoff`` (554 s) and ``make handoff-check`` (``HANDOFF CHECK
+PASS``, 128 s) ran on the same build beside the own checks.
