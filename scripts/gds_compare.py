@@ -4,8 +4,9 @@
 # ======================================================================
 # Usage: python3 scripts/gds_compare.py A.gds B.gds
 # The library and structure headers (BGNLIB, BGNSTR) carry the time of
-# writing, so two streams of the same layout differ there. Every other
-# record, in order, must be equal. Prints SAME or DIFFER with the record
+# writing, so two streams of the same layout differ there; their payload
+# is left out, their header (length and type) kept. Every other record,
+# header and payload, must be equal in order. Prints SAME or DIFFER with the record
 # counts; exits 0 when the files are the same, 1 when they differ and 2
 # when one cannot be read.
 import hashlib
@@ -26,7 +27,7 @@ def digest(path):
             raise ValueError(f"{path}: bad record length {length} at byte {offset}")
         kind = data[offset + 2]
         payload = b"" if kind in DATED else data[offset + 4:offset + length]
-        checksum.update(data[offset + 2:offset + 4] + payload)
+        checksum.update(data[offset:offset + 4] + payload)
         records += 1
         offset += length
         if kind == 0x04:  # ENDLIB
