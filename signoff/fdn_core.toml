@@ -4,7 +4,10 @@
 # ======================================================================
 include = "signoff/fdn_core.limits.toml"
 design  = "design.json"
-patience = 4
+# The rtl check proves the netlist through its optimised reading of the RTL.
+# Its first ABC round took 3.3 minutes beside one six-thread build, and passed
+# the 12-minute limit of patience 4 when the check had a fifth of a core.
+patience = 12
 
 # ----------------------------------------------------------------------
 # Macros
