@@ -96,12 +96,15 @@ also needs no full clear in progress, at least 144 cycles since the previous
 start, and a free entry in the return FIFO after counting the slot-samples
 already running. With two lanes a start can wait up to six
 cycles beyond the 144-cycle spacing, so that the programs of two
-slot-samples never meet on a lane or a port. The latency bound of section 3
-still holds. A started slot-sample takes the pair, so that the slot can
+slot-samples never meet on a lane or a port. The latency bound of section
+3.1 still holds. A started slot-sample takes the pair, so that the slot can
 take the next one.
 
 3. Return Stream
 ================
+
+3.1 Order and Latency
+---------------------
 
 The return FIFO holds eight beats, in the order in which their slot-samples
 started. aout_valid is high while the FIFO holds a beat. Because a start
@@ -120,6 +123,53 @@ At 48 kHz with eight slots and each frame's sixteen sample beats sent at the
 start of the frame, the return beats of one frame leave at most 144 cycles
 apart and all eight leave within the frame.
 
+3.2 Muted Slots
+---------------
+
+A return beat of a slot whose MUTE bit is set (specification, section 4.3)
+carries zero in its left and right fields, and its slot, phase and overflow
+fields as computed. The bit is read in the cycle in which the beat is
+written into the return FIFO, which is the cycle before the beat can first
+be presented. A beat already in the FIFO or on aout_data is never changed,
+so its data holds while aout_valid waits for aout_ready.
+
+A MUTE write changes the bit in the cycle after its CFG_HI beat is passed
+on. Let c be the cycle in which that beat is accepted and a the first cycle
+after c in which ain_ready is high. The beat is passed on in cycle a, which
+is c + 1 unless it waited in the input stage behind a held beat (section
+2.1). The write applies to a return beat of its slot exactly as follows.
+
+- With the return FIFO empty and aout_ready high, a beat first presented in
+  cycle p is affected exactly when p >= a + 2, which is p >= c + 3 for a
+  CFG_HI beat passed on without waiting.
+- A beat that waits in the FIFO is affected exactly when it entered the
+  FIFO in cycle a + 2 or later. Its entry is the first cycle in which the
+  FIFO holds it, which is the cycle in which it would be presented with the
+  FIFO empty.
+- If an MBIST run begins before the CFG_HI beat is passed on, the write is
+  dropped with the unfinished packet (section 6.3).
+
+MUTE does not enter the coefficient queue, so a MUTE write overtakes
+coefficient writes that are still queued. An unmute whose CFG_HI beat is
+passed on at least 1,568 cycles after that of the last coefficient packet
+acts after every queued write has been made, and after the return of every
+slot-sample that used a replaced coefficient has entered the FIFO. The wait
+holds with aout_ready high and no clear or MBIST run in progress.
+
+The wait is derived as follows. A queued write waits for the writes ahead of
+it, for the end of at most one slot-sample of its own slot, and then for a
+free cycle of the coefficient RAM, which comes at least once in every 9
+cycles. From the packet's CFG_HI beat to the start of the last slot-sample
+that a write waits for, at most nine slot-samples start, at most 151 cycles
+apart (144 cycles, or 151 when the spacing rule of section 2.3 delays a
+start). They are the pairs complete when the beat is passed on, at most one
+per slot, and at most one younger pair, which can start while the older
+pairs wait for queued writes to their own slots. A slot-sample ends at most
+172 cycles after its start, so every queued write is made within
+9 x 151 + 172 + 4 x 9 = 1,567 cycles. The return of a slot-sample enters the
+FIFO 170 cycles after its start, which can be one cycle after a write that
+waited for it, and the extra cycle of the wait covers that return.
+
 4. Order of Requests
 ====================
 
@@ -137,8 +187,14 @@ Write to a running slot        The write waits in the queue until that
                                slot-sample ends, so each slot-sample uses one set
                                of coefficients throughout.
 Writes to one word             They take effect in stream order.
-Register write                 SLOT_EN and RATE act in the cycle after their
-                               CFG_HI beat is passed on, ahead of later beats.
+Register write                 SLOT_EN, RATE and MUTE act in the cycle after
+                               their CFG_HI beat is passed on, ahead of later
+                               beats.
+MUTE and queued writes         A MUTE write overtakes coefficient writes still
+                               in the queue. An unmute follows them after the
+                               wait of section 3.2.
+MUTE and returns               A MUTE write applies to the return beats of its
+                               slot from the cycle given in section 3.2 on.
 Bank read and write-back       They never meet. The write-back cycle of each bank
                                is reserved in the next slot-sample's read
                                pattern, and two slot-samples of one slot never
@@ -155,7 +211,7 @@ Disable before a start         Whether a pair that completed but has not started
                                is returned depends on timing. The router waits
                                for the return of a slot's last pair before it
                                disables the slot, changes RATE or starts MBIST.
-Return backpressure            Section 3. No beat is dropped.
+Return backpressure            Section 3.1. No beat is dropped.
 First cycle after rst_n        No beat is accepted, since ain_ready stays low
                                until the clear of section 5 ends, and aout_valid
                                is low.
@@ -174,16 +230,17 @@ Reset          Minimum low time  Clears
 =============  ================  ============================================
 rst_n          4 clk cycles      every clk-domain register: streams, pairs,
                                  queues, scheduler, lanes, MBIST controller,
-                                 control registers, the clk side of the
-                                 MBIST crossings
+                                 control registers (SLOT_EN, RATE, MUTE), the
+                                 clk side of the MBIST crossings
 jtag_trst_n    3 jtag_tck        the TAP, its instruction and data registers,
                cycles            the jtag_tck side of the MBIST crossings
 =============  ================  ============================================
 
 rst_n is asserted asynchronously and released two clk edges after the pin
 rises. After release the core clears all ten memories in 2,048 cycles, with
-ain_ready low, and then starts with every slot disabled at 48 kHz. rst_n
-alone leaves the TAP as it is, and the TAP then reads MBIST status as idle.
+ain_ready low, and then starts with every slot disabled and unmuted at
+48 kHz. rst_n alone leaves the TAP as it is, and the TAP then reads MBIST
+status as idle.
 
 jtag_trst_n alone puts the TAP into Test-Logic-Reset with IDCODE selected and
 clears MBIST_CTRL. The TAP controller takes jtag_trst_n directly, as IEEE
@@ -208,7 +265,7 @@ BYPASS.
 ======  ==============  =====  ================================================
 Code    Name            Bits   Data register
 ======  ==============  =====  ================================================
-0001    IDCODE          32     0x1FDC00A3, selected in Test-Logic-Reset
+0001    IDCODE          32     0x2FDC00A3, selected in Test-Logic-Reset
 0100    MBIST_CTRL      12     written on Update-DR, captures its own value
 0101    MBIST_STATUS    13     captures status; updates are ignored
 1111    BYPASS          1      captures 0
@@ -253,10 +310,11 @@ all-one words: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1,
 w0); up (r0). It takes about 10 x 2,048 clk cycles. The run waits for the
 running slot-sample to end, and ain_ready is low from its start. The memory
 enables are low for one cycle before and after each change of A_BIST_EN.
-At its end the core clears all ten memories, disables every slot, sets RATE
-to 0 and empties the coefficient queue and any unfinished configuration
-packet, so functional use resumes from the state after reset. A beat
-accepted before the run that is still in the input stage acts after the run.
+At its end the core clears all ten memories, disables and unmutes every
+slot, sets RATE to 0 and empties the coefficient queue and any unfinished
+configuration packet, so functional use resumes from the state after
+reset. A beat accepted before the run that is still in the input stage acts
+after the run.
 
 A run needs a rising edge of run after the previous run has ended, so a run
 bit left at 1 across rst_n starts no run. done is cleared when a run starts
@@ -264,3 +322,19 @@ and by rst_n. fail and the per-memory flags refer to the last run and read 0
 while done is 0. An MBIST request cut by rst_n
 either runs or is dropped, and in both cases use resumes from the state
 after reset.
+
+7. Revisions
+============
+
+This document describes release 1.1. Its differences from release 1.0 are
+listed below.
+
+==========  ===============================  ================================
+Section     Release 1.1                      Release 1.0
+==========  ===============================  ================================
+3.2, 4, 5,  register 2 is MUTE, cleared by   writes to register 2 are ignored
+6.3         rst_n and at the end of an
+            MBIST run
+6.1         IDCODE reads 0x2FDC00A3,         IDCODE reads 0x1FDC00A3,
+            version 2                        version 1
+==========  ===============================  ================================

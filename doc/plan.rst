@@ -240,15 +240,19 @@ specification, section 4.
 ---------------------
 
 The control registers are listed below. They are written by register
-packets, which act when their CFG_HI beat is accepted and do not enter the
-queue. Only bit 0 of the configuration word is used.
+packets, which act when their CFG_HI beat is passed on and do not enter the
+queue, so they overtake coefficient writes still queued (interface
+specification, sections 3.2 and 4). Only bit 0 of the configuration word is
+used. SLOT_EN and MUTE hold one bit per slot, and RATE one bit for the
+core.
 
 ======  ===========  ===========  ============================================
 Number  Name         Reset        Meaning
 ======  ===========  ===========  ============================================
 0       SLOT_EN      0            1 enables the packet's slot, 0 disables it
 1       RATE         0            0: 8 slots at 48 kHz; 1: 4 slots at 96 kHz
-2, 3    none                      writes are ignored
+2       MUTE         0            1 mutes the packet's slot, 0 unmutes it
+3       none                      writes are ignored
 ======  ===========  ===========  ============================================
 
 Enabling a disabled slot clears its delay line words and state words and
@@ -263,6 +267,19 @@ enabled slot is not cleared again. RATE changes only while every slot is
 disabled, and a write at any other time, or of the value it holds, is
 ignored. A change starts a full clear of the eight banks and the state RAM.
 
+A muted slot returns zero in the left and right fields of its return beats,
+while slot, phase and overflow are sent as computed. The slot keeps running,
+and its delay lines, state, modulators and time index advance as before, so
+the first return after an unmute continues the reverb tail where it stands.
+A disable and a later enable cannot do this, because the enable clears the
+slot. The mute is applied as a return beat enters the return FIFO, so a beat
+already queued or presented on aout is never changed.
+
+MUTE is cleared by rst_n and at the end of an MBIST run, with SLOT_EN and
+RATE. It is kept across SLOT_EN and RATE writes and across the clears they
+start. In 96 kHz mode a MUTE write for slots 4 to 7 is ignored, whatever its
+value.
+
 4.4 Return Beats
 ----------------
 
@@ -276,8 +293,8 @@ Bits       Field     Meaning
 68         phase     t[0] of the slot-sample at 96 kHz, 0 at 48 kHz
 67         overflow  a saturation occurred (section 3.8)
 66:64      zero
-63:32      right     right return sample
-31:0       left      left return sample
+63:32      right     right return sample, 0 while the slot is muted
+31:0       left      left return sample, 0 while the slot is muted
 =========  ========  =========================================================
 
 5. Memory Map
@@ -687,3 +704,17 @@ used 583 delay cells, 0.77% of cell area.
 Static IR drop must stay within 2% per rail at 1.25 times the heavier of
 the full-load power (the testbench's workload run) and the shift-mode
 power.
+
+11. Revisions
+=============
+
+This specification describes release 1.1. Its differences from release 1.0
+are listed below.
+
+=======  ===============================  ===================================
+Section  Release 1.1                      Release 1.0
+=======  ===============================  ===================================
+4.3      register 2 is MUTE               writes to register 2 are ignored
+4.4      left and right are 0 while the   left and right always carry the
+         slot is muted                    return samples
+=======  ===============================  ===================================
