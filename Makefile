@@ -54,6 +54,7 @@ xcheck:
 # Implementation
 # ----------------------------------------------------------------------
 include flow/flow.mk
+include eco/eco.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb
@@ -88,7 +89,8 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check floorplan-cases chains-check scan-shift
+ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check floorplan-cases chains-check scan-shift \
+    eco-model-test eco-vectors-check eco-bench
 
 # ----------------------------------------------------------------------
 # Sign-off
