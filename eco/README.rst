@@ -23,6 +23,13 @@ vectors/               testbench vectors of release 1.1, written by the patched
                        model/gen_vectors.py (make eco-vectors)
 design.json            design description of release 1.1, on the patched copy
 eco.mk                 make targets of release 1.1
+cone.py                gates of the changed registers' cones in the patched
+                       netlist, as lists for the edit
+edit.tcl               netlist edit, clock leaves, scan chain and placement on
+                       release 1.0's final database
+route.rst and the      route of the listed nets with every other net held
+scripts it names       (method and trials in route.rst)
+finish.tcl             the routed database from the spliced DEF
 =====================  ==========================================================
 
 The make targets are listed below. Each one remakes the patched copy in
@@ -40,4 +47,11 @@ eco-bench            sign-off lock, design and bench checks of release 1.1
 eco-mutants          the same with coverage and mutants
 eco-synth            the frozen synthesis on the patched RTL, the reference
                      netlist of the ECO
+eco-edit             netlist edit and placement on build/flow/6_final.odb,
+                     which make builds with the frozen flow
+eco-route            route of the listed nets, comparison with release 1.0's
+                     final DEF
+eco-final            the frozen final stage and GDS step on the ECO's folder
+                     (build/eco1/flow)
+eco-clock-modes      clock targets of the ECO's database in every mode
 ===================  ============================================================

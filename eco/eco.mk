@@ -47,3 +47,77 @@ eco-mutants: eco-source
 # final netlist with it.
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth FLOW_RTL_DIR=$(ECO_SOURCE)/rtl FLOW_BUILD=$(ECO_BUILD)/flow
+
+# ------------------------------------------------------------------------------
+#  Netlist edit and placement on release 1.0's final database
+# ------------------------------------------------------------------------------
+# The registers whose next state the patch changes, and the registers it adds
+ECO_TARGETS = 'u_out_tx.g_entry[*].entry_q[*]/D' 'u_jtag_tap.dr_shift_q[28]/D' 'u_jtag_tap.dr_shift_q[29]/D'
+ECO_NEW     = 'u_ain_rx.mute[*]'
+ECO_FLOW    = $(ECO_BUILD)/flow
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco-cones eco-edit eco-route eco-final eco-clock-modes
+# The netlist of the start database, whose nets the cones reuse where a net
+# of the patched netlist takes the same values
+$(ECO_FLOW)/start.v: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(ECO_FLOW)
+	env ECO_START=$< ECO_OUT=$@ $(FLOW_OPENROAD) eco/netlist.tcl > $(ECO_FLOW)/start_netlist.log 2>&1 \
+	    || (tail -20 $(ECO_FLOW)/start_netlist.log; exit 1)
+
+eco-cones: eco-synth $(ECO_FLOW)/start.v
+	$(PYTHON) eco/cone.py --netlist $(ECO_FLOW)/1_synth.v --old $(ECO_FLOW)/start.v --liberty $(ECO_LIBERTY) \
+	    $(addprefix --target ,$(ECO_TARGETS)) $(addprefix --new ,$(ECO_NEW)) --out $(ECO_FLOW)/eco_cones.tcl
+
+eco-edit: eco-cones $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(ECO_FLOW)/logs
+	/usr/bin/time -f "eco edit: %e s" -o $(ECO_FLOW)/logs/edit.time \
+	    env FLOW_BUILD=$(ECO_FLOW) ECO_START=$(FLOW_BUILD)/6_final.odb ECO_SPEF=$(FLOW_BUILD)/6_final.spef \
+	    ECO_CONES=$(ECO_FLOW)/eco_cones.tcl \
+	    ECO_DIR=$(ECO_FLOW) $(FLOW_OPENROAD) eco/edit.tcl > $(ECO_FLOW)/logs/edit.log 2>&1 \
+	    || (tail -20 $(ECO_FLOW)/logs/edit.log; exit 1)
+	@cat $(ECO_FLOW)/logs/edit.time
+
+# ------------------------------------------------------------------------------
+#  Route of the changed nets, every other net held
+# ------------------------------------------------------------------------------
+# Every net that the edit did not list is held as special wiring while the
+# listed nets are routed, and the result must carry every unlisted net's
+# wiring word for word as release 1.0's final DEF has it.
+ECO_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+define eco_step
+	/usr/bin/time -f "eco $(1): %e s" -o $(ECO_FLOW)/logs/$(1).time $(2) > $(ECO_FLOW)/logs/$(1).log 2>&1 \
+	    || (tail -20 $(ECO_FLOW)/logs/$(1).log; exit 1)
+	@cat $(ECO_FLOW)/logs/$(1).time
+endef
+
+eco-route: eco-edit
+	$(call eco_step,def,env ECO_START=$(ECO_FLOW)/eco_1_edit.odb ECO_OUT=$(ECO_FLOW)/eco_edit.def $(FLOW_OPENROAD) eco/def.tcl)
+	$(call eco_step,hold,$(PYTHON) eco/hold_nets.py $(ECO_TECH_LEF) $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_held.def)
+	$(call eco_step,check_held,openroad -python -exit -no_splash eco/check_held.py $(ECO_FLOW)/eco_edit.def \
+	    $(ECO_FLOW)/eco_held.def $(FLOW_LEFS))
+	$(call eco_step,route,env FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) eco/route_changed.tcl)
+	$(call eco_step,splice,$(PYTHON) eco/splice_routes.py $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_spliced.def)
+	$(call eco_step,compare,$(PYTHON) eco/compare_routes.py $(FLOW_BUILD)/6_final.def $(ECO_FLOW)/eco_spliced.def $(ECO_FLOW)/eco_nets.txt)
+	$(call eco_step,finish,env FLOW_BUILD=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/eco_spliced.def $(FLOW_OPENROAD) eco/finish.tcl)
+
+# ------------------------------------------------------------------------------
+#  Final database, extraction and GDS
+# ------------------------------------------------------------------------------
+# The frozen flow's final stage and GDS step, on the ECO's folder
+eco-final: eco-route
+	$(call eco_step,final,env FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/scripts/final.tcl)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(ECO_FLOW)/klayout.lyt \
+	    --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(ECO_FLOW)) \
+	    --map-files $(FLOW_PLATFORM)/sg13g2.map
+	$(call eco_step,gds,env GDS_ALLOW_EMPTY='$(FLOW_EMPTY_CELLS)' klayout -zz -rd design_name=fdn_core \
+	    -rd in_def=$(ECO_FLOW)/6_final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" \
+	    -rd out_file=$(ECO_FLOW)/6_final.gds -rd tech_file=$(ECO_FLOW)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# Clock targets on the ECO's database; the ECO stops on a miss.
+eco-clock-modes:
+	CLOCK_MODES_DIR=$(ECO_FLOW)/clock_modes CLOCK_SPEF_SLOW=$(ECO_FLOW)/6_final_slow.spef \
+	    CLOCK_SPEF_FAST=$(ECO_FLOW)/6_final_fast.spef scripts/clock_modes.sh $(ECO_FLOW)/6_final.odb
