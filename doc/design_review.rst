@@ -199,3 +199,50 @@ R17  The planned size was an estimate of       medium    LANES = 2 stays as the 
                                                                                                  10.25 mm2 against 10.226 mm2
                                                                                                  (run 24f, passes)
 ===  ========================================  ========  ======================================  =============================
+
+4. Review of Release 1.1
+========================
+
+The plan of release 1.1 (specification, section 11) was reviewed before the
+change was written, for faults between the new function, the frozen
+layout and the clock margins that release 1.0 leaves. Each finding below
+is fixed in the plan. The ECO's results are in runs/tenth_route.rst.
+
+===  ========================================  ========  ======================================  =============================
+No.  Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  =============================
+R18  The MUTE flip-flops join a group-3 leaf   high      The leaf is chosen by its timed         eco/edit.tcl's leaf choice on
+     with fanout room, chosen without its                arrival on release 1.0's extraction:    release 1.0's extraction
+     arrival. Eight more clock pins and                  it must clock registers only, no port   (latest register of each
+     about 100 to 150 um of branch add about             register, have room under the fanout    chosen leaf 2.480 to 2.510
+     40 fF, which delays the leaf's sinks by             limit, and its latest register must be  ns against the block's 2.807
+     0.03 to 0.05 ns at slow. Near the                   at least 0.10 ns before the block's     ns); clock-modes on the ECO
+     latest arrival that takes skew from                 latest. The eight flip-flops spread     database in every mode at
+     0.579 to about 0.62 ns and shift spread             over seven leaves of one or two added   slow and fast; [frozen]
+     from 0.469 to about 0.51 ns. A leaf                 pins each. The leaves are listed as     clock_tree
+     that clocks port registers moves the                changed nets, and the clock targets
+     audio port timing.                                  are measured after the route.
+R19  A router that repairs what is in          high      New cells go only on filler sites with  the route's comparison of
+     violation cannot keep every other net's             no Metal1 or Via1 of another net over   every unlisted net with
+     wires. A new cell under a neighbour's               them and a free Metal2 track over each  release 1.0's final DEF;
+     Metal1 or Metal2 makes that neighbour               pin. Every net that the edit does not   nets_rerouted goal and
+     short or lose access, and the goal                  list is held as special wiring while    [frozen] placement of the
+     "the patch's own nets" leaves out the               the listed nets are routed, and the     ECO sign-off
+     clock leaf, reset and scan enable                   result must carry every unlisted net's
+     leaves and stitch nets.                             wiring word for word.
+R20  A leaf chosen for fanout room can sit     medium    The MUTE flip-flops are clocked from    equivalence of the ECO's
+     below a clock gate that is off when a               leaves of SLOT_EN's ungated branch      netlist with the synthesized
+     register packet is accepted, so the                 (the same branch head), as the          patched RTL; bench:return_mute
+     MUTE write is lost.                                 patched RTL clocks them.                (pass on the patched RTL,
+                                                                                                 fails on release 1.0's)
+R21  An exact MUTE boundary is only possible   medium    MUTE acts as SLOT_EN does, at its       bench:return_mute, writes
+     if MUTE skips the coefficient queue.                CFG_HI beat, outside the queue. The     placed one and two cycles
+     An unmute after queued gain writes can              interface note gives the boundary (p    before the entry of a return,
+     let a beat out with a mix of old and                >= a + 2) and the wait of 1,568         with and without queued
+     new gains.                                          cycles after the last coefficient       coefficient writes, checked
+                                                         packet.                                 against the model
+R22  The plan's balance figure rests on        low       The flip-flops join group 3's shortest  chain report of the ECO's
+     group counts that do not add up (R13).              chain, and the chain lengths after the  edit (432 to 440) and
+     Eight flip-flops on a 432 chain against             ECO are taken from the stitched         check_chains.tcl on the ECO
+     a 418 one would be 5.3% over.                       database.                               database
+===  ========================================  ========  ======================================  =============================

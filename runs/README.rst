@@ -95,7 +95,28 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      equal to run 24f's;
                      signoff --release PASS;
                      make signoff PASS
+26   5b6e66a         make signoff, clean clone  +0.110    0.00      +0.032     0         0    0.853            ninth_route.rst
+                     of 1bc04bf, own checks
+                     beside it; SIGNOFF FAIL
+                     (rtl)
+27   5b6e66a         make final, clean clone    +0.110    0.00      +0.032     0         0    0.853            ninth_route.rst
+                     of 1bc04bf; rtl check
+                     idle and under load
+28   5b6e66a         make signoff, clean clone  +0.110    0.00      +0.032     0         0    0.853            ninth_route.rst
+                     of 8c2a17d; databases      RUN28ROW
+                     equal to run 27's
+29   release 1.1     ECO edit on run 27's                                                                      tenth_route.rst
+                     final database; route
+                     stopped at 157 violations
+29b  release 1.1     same with a Metal2 track                                                                  tenth_route.rst
+                     free over each new pin;
+                     route stopped at 18 shorts
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
+
+From run 26 on, each record names the versions of the sign-off command and
+Yosys that its runs used. Runs 26 to 29b used signoff 1.6d, Yosys
+0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
+name theirs.
 
 signoff.csv holds the main figures of run 24f's full sign-off (SIGNOFF
 PASS, commit 12c291d). The sign-off
