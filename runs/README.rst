@@ -111,10 +111,13 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
 29b  release 1.1     same with a Metal2 track                                                                  tenth_route.rst
                      free over each new pin;
                      route stopped at 18 shorts
+29c  release 1.1     29b with held Metal2 also                                                                 tenth_route.rst
+                     as blockages; route
+                     stopped at 36 violations
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 29b used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 29c used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 

@@ -111,9 +111,14 @@ pins of old cells on changed nets (u_ain_rx.packet_low_q[0] twice,
 u_ain_rx.stage_data_q[39] and _000172_), whose wires were taken out to be
 routed again.
 
-The router's pin access does not take the held special wiring as
-blockage, so it places access vias under held Metal2 and cannot move
-them. No routed ECO database exists yet, so the clock targets, timing,
+**Trial 3.** Trial 2's held DEF with each held Metal2 shape within 2 um
+of a cell on a listed net written again as a Metal2 blockage (4,354 of
+them, a scratch script outside the repository). The router stood at 36
+violations after its sixth round, at the same nine places, now shorts
+against both the held wire and the blockage. The access points of these
+pins are not changed by blockages: each of the nine pins has no access
+point that the held Metal2 leaves free, and the router keeps using one
+under a held wire. No routed ECO database exists yet, so the clock targets, timing,
 equivalence and the sign-off of release 1.1 have not been run.
 
 4. Next
