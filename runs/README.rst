@@ -114,10 +114,15 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
 29c  release 1.1     29b with held Metal2 also                                                                 tenth_route.rst
                      as blockages; route
                      stopped at 36 violations
+29d  release 1.1     29b with the old wiring                                                                   tenth_route.rst
+                     kept on 92 changed nets;
+                     route stopped at 13
+                     violations, all at five
+                     new cells
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 29c used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 29d used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 

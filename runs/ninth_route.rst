@@ -97,17 +97,29 @@ final (6_final)     4         beside the build    PASS 7 of 7, 415 s; 288 points
 final               4         a fifth of a core   PASS 7 of 7, 1,605 s; 328 points
                                                   undecided
 final               12        a fifth of a core   PASS 7 of 7, 2,483 s
-final               4         a tenth of a core   LOAD10
+final               4         a tenth of a core   PASS 7 of 7, 2,931 s; 328 points
+                                                  undecided
+final, in run 28's  12        the whole sign-off  PASS 7 of 7, 1,840 s; the plain
+sign-off                      on 15 cores         comparison took 25 minutes, the
+                                                  first round of the optimised one
+                                                  about 3.5 minutes
 ==================  ========  ==================  =====================================
 
-Run 26's failure was not reproduced: on the same final netlist the check
-passed idle and under load, and its plain comparison had no point that
-differs outright in any of these runs. Run 26's rtl check took 2,936 s,
-twice the loaded runs above, while its own checks and the sign-off's DRC
-(11,044 s) shared the machine. The verdict on one netlist therefore
-depends on how fast the check runs, through the search limit and the ABC
-rounds, and a loaded machine can turn it into a failure that names
-register differences. The patience is raised to 12 (commit 8c2a17d), so
-that the ABC rounds have three times as long. The search limit is the
-command's and cannot be set. ``make signoff`` gives the sign-off the
-machine to itself (README, section 2).
+Run 26's failure was not reproduced. On the same final netlist the check
+passed idle, held to a fifth and to a tenth of a core (2,931 s, as long as
+run 26's 2,936 s), and inside run 28's whole sign-off. In each of these
+runs its plain comparison had no point that differs outright, while run
+26's had 192. The netlist itself is not in doubt: every run above proves
+it equal to the RTL, and run 26's equiv check proved it equal to the
+synthesized one.
+
+What differs between run 26 and these runs is not known. The check's
+search for register pairs stops at a wall-clock limit, its ABC rounds stop
+at time limits, and it keeps registers in sets whose order follows the
+objects' places in memory, so a run can take another path on the same
+inputs. None of these is set by the project, except the ABC rounds'
+limits through the patience, which commit 8c2a17d raises from 4 to 12.
+That gives each round three times as long, but it is not shown to remove
+the failure, because the failure did not come back at patience 4 either.
+Run 28's sign-off shared the machine with the runs of this section, the
+release 1.1 trials and a CI run, and its rtl check passed.

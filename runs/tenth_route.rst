@@ -118,14 +118,24 @@ violations after its sixth round, at the same nine places, now shorts
 against both the held wire and the blockage. The access points of these
 pins are not changed by blockages: each of the nine pins has no access
 point that the held Metal2 leaves free, and the router keeps using one
-under a held wire. No routed ECO database exists yet, so the clock targets, timing,
+under a held wire. **Trial 4.** Trial 2's held DEF with the wiring of release 1.0 kept on
+each of the 92 changed nets that only gain pins (a scratch script outside
+the repository), so that their old pins keep their access. The router
+stood at 13 violations after 36 rounds and was stopped: the shorts at old
+cells were gone, and those left are at the same five pins of new cells
+(eco_5, eco_88, eco_127, eco_141, eco_148), with three Metal2 spacing
+faults beside them. The wiring kept this way was not compared with the
+start, since the route did not end.
+
+No routed ECO database exists yet, so the clock targets, timing,
 equivalence and the sign-off of release 1.1 have not been run.
 
 4. Next
 =======
 
-- Keep the wiring of a changed net that only gains or loses pins, and
-  route only the new connection, so that the old cells keep their access.
+- Keep the wiring of a changed net that only gains pins, and route only
+  the new connection, as trial 4 did by hand; it removed the shorts at old
+  cells.
 - Choose a new cell's site with the router's own access points (from the
   pin access of a scratch session) rather than a free track over the pin.
 - Then extraction, timing, clock-modes in every mode at both corners,
