@@ -103,8 +103,10 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      of 1bc04bf; rtl check
                      idle and under load
 28   5b6e66a         make signoff, clean clone  +0.110    0.00      +0.032     0         0    0.853            ninth_route.rst
-                     of 8c2a17d; databases      RUN28ROW
-                     equal to run 27's
+                     of 8c2a17d; databases
+                     equal to run 27's;
+                     SIGNOFF PASS, OWN CHECKS
+                     PASS, 20,066 s
 29   release 1.1     ECO edit on run 27's                                                                      tenth_route.rst
                      final database; route
                      stopped at 157 violations

@@ -123,3 +123,30 @@ That gives each round three times as long, but it is not shown to remove
 the failure, because the failure did not come back at patience 4 either.
 Run 28's sign-off shared the machine with the runs of this section, the
 release 1.1 trials and a CI run, and its rtl check passed.
+
+5. Run 28's Sign-off
+====================
+
+``make signoff`` on run 28's clean clone (commit 8c2a17d, empty build
+folder, signoff 1.6d) took 20,066 s in all: ``make final``, then the
+sign-off from 06:10 to 07:51 (6,047 s) and the own checks (4,595 s). Its
+lines are listed below.
+
+::
+
+    PASS  rtl          7 of 7 items passed, 1840 s
+    PASS  lvs          12 of 12 items passed, 2042 s
+    PASS  drc          3 of 3 items passed, 6046 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fdn_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    CLOCK MODES PASS
+    IR DROP PASS
+    BIST FINAL PASS: 3 runs, zero-delay netlist build/flow/bist_final/fdn_core_final.v
+    SCAN CAPTURE PASS: 6 patterns, 41436 captured bits known and equal to zero-delay, ...
+    OWN CHECKS PASS
+
+Every figure equals run 24f's: setup +0.110 ns, hold +0.032 ns, 50.478 mW,
+func skew 0.579 ns, insertion 2.807 ns (2.842 ns in shift mode), shift
+register spread 0.469 ns, stagger 2.248 to 2.969 ns at slow, IR drop
+0.873% VDD and 1.021% VSS. The sign-off shared the machine with the rtl
+runs of section 4, the release 1.1 trials and a CI run.
