@@ -378,6 +378,14 @@ proc buffered_loads {net} {
     return $loads
 }
 
+# The cone's own net for NAME gives way to NET, an existing or head net
+proc retire_cone_net {name wanted net} {
+    global new_nets cone_nets
+    odb::dbNet_destroy $wanted
+    set new_nets [lsearch -all -inline -not -exact $new_nets $wanted]
+    dict set cone_nets $name $net
+}
+
 set wanted_pins [dict create]
 foreach entry $cone_roots {
     lassign $entry base pin net
@@ -453,9 +461,7 @@ dict for {net iterms} $wanted_pins {
                 $driver disconnect
                 $driver connect $head
                 mark_changed $feed
-                odb::dbNet_destroy $wanted
-                set new_nets [lsearch -all -inline -not -exact $new_nets $wanted]
-                dict set cone_nets $net $head
+                retire_cone_net $net $wanted $head
                 incr redriven
                 continue
             }
@@ -473,9 +479,7 @@ dict for {net iterms} $wanted_pins {
                 $driver disconnect
                 $driver connect $source
                 mark_changed $source
-                odb::dbNet_destroy $wanted
-                set new_nets [lsearch -all -inline -not -exact $new_nets $wanted]
-                dict set cone_nets $net $source
+                retire_cone_net $net $wanted $source
                 incr redriven
                 continue
             }
@@ -701,7 +705,19 @@ foreach inst [$block getInsts] {
 # A net's wires are looked for within wire_margin of the box of its pins.
 set wire_margin [expr {50 * $dbu}]
 set wires [dict create]
-set wire_boxes {}
+set wire_boxes [dict create]
+set tile_size [expr {100 * $dbu}]
+
+proc tiles_of {x1 y1 x2 y2} {
+    global tile_size
+    set tiles {}
+    for {set i [expr {int(floor($x1 / $tile_size))}]} {$i <= int(floor($x2 / $tile_size))} {incr i} {
+        for {set j [expr {int(floor($y1 / $tile_size))}]} {$j <= int(floor($y2 / $tile_size))} {incr j} {
+            lappend tiles "$i,$j"
+        }
+    }
+    return $tiles
+}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set x1 1e12
@@ -723,8 +739,11 @@ foreach net [$block getNets] {
         set y2 [expr {max($y2, [$box yMax])}]
     }
     if {$x1 > $x2} continue
-    lappend wire_boxes [list [expr {$x1 - $wire_margin}] [expr {$y1 - $wire_margin}] \
+    set entry [list [expr {$x1 - $wire_margin}] [expr {$y1 - $wire_margin}] \
         [expr {$x2 + $wire_margin}] [expr {$y2 + $wire_margin}] $net]
+    foreach tile [tiles_of {*}[lrange $entry 0 3]] {
+        dict lappend wire_boxes $tile $entry
+    }
 }
 
 # Boxes of the wires that reach into a box, each with the layer it blocks:
@@ -732,10 +751,19 @@ foreach net [$block getNets] {
 proc low_shapes {x1 y1 x2 y2} {
     global wire_boxes wires
     set found {}
-    foreach entry $wire_boxes {
+    set seen [dict create]
+    set entries {}
+    foreach tile [tiles_of $x1 $y1 $x2 $y2] {
+        if {[dict exists $wire_boxes $tile]} {
+            lappend entries {*}[dict get $wire_boxes $tile]
+        }
+    }
+    foreach entry $entries {
         lassign $entry a b c d net
         if {$c < $x1 || $a > $x2 || $d < $y1 || $b > $y2} continue
         set name [$net getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
         if {![dict exists $wires $name]} {
             set shapes {}
             set iterator [odb::new_dbWirePathItr]

@@ -57,7 +57,10 @@ finds 152 gates (64 of them the and2 cells of the data), 137 nets at the
 boundary.
 
 eco/edit.tcl then gave the figures below on run 27's final database (two
-threads, 139 s without and 691 s with the pin track check of section 3).
+threads, 139 s without and 691 s with the pin track check of section 3;
+189 s with that check once the wire query reads only the nets of nearby
+100 um tiles, with the same nets to route, log and placement of every
+cell).
 
 ==================================  ===============================================
 Item                                Result
