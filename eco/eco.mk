@@ -105,17 +105,11 @@ eco-route: eco-edit
 # ------------------------------------------------------------------------------
 #  Final database, extraction and GDS
 # ------------------------------------------------------------------------------
-# The frozen flow's final stage and GDS step, on the ECO's folder
+# The frozen flow's final stage and GDS rule, on the ECO's folder. -o keeps
+# the GDS rule from building the final database there again.
 eco-final: eco-route
 	$(call eco_step,final,env FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) flow/scripts/final.tcl)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	    --template $(FLOW_PLATFORM)/sg13g2.lyt --output $(ECO_FLOW)/klayout.lyt \
-	    --lef-files $(FLOW_LEFS) --reference-dir $(abspath $(ECO_FLOW)) \
-	    --map-files $(FLOW_PLATFORM)/sg13g2.map
-	$(call eco_step,gds,env GDS_ALLOW_EMPTY='$(FLOW_EMPTY_CELLS)' klayout -zz -rd design_name=fdn_core \
-	    -rd in_def=$(ECO_FLOW)/6_final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" \
-	    -rd out_file=$(ECO_FLOW)/6_final.gds -rd tech_file=$(ECO_FLOW)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
 
 # Clock targets on the ECO's database; the ECO stops on a miss.
 eco-clock-modes:
