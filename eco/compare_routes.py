@@ -1,11 +1,13 @@
 # ==============================================================================
 #  compare_routes.py  wiring of unlisted nets, before and after
 # ==============================================================================
-# python3 eco/compare_routes.py START_DEF RESULT_DEF NETS
+# python3 eco/compare_routes.py START_DEF RESULT_DEF NETS [REMOVED]
 #
 # Every net of NETS and SPECIALNETS that is not listed must have the same
 # connections and wiring, word for word, in both DEFs. Listed nets with two
-# or more connections must be wired in RESULT_DEF. Prints SAME or DIFFER
+# or more connections must be wired in RESULT_DEF. The nets of REMOVED, the
+# edit's list of nets that lost every pin, must be in START_DEF and not in
+# RESULT_DEF. Prints SAME or DIFFER
 # with the nets at fault; exits 0 when the same, 1 when not, 2 when a DEF
 # cannot be read.
 import sys
@@ -29,17 +31,22 @@ def nets(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        stop("compare_routes", "usage: compare_routes.py START_DEF RESULT_DEF NETS")
+    if len(sys.argv) not in (4, 5):
+        stop("compare_routes", "usage: compare_routes.py START_DEF RESULT_DEF NETS [REMOVED]")
     try:
         start, start_sections, start_lines, start_spans = nets(sys.argv[1])
         result, _, result_lines, result_spans = nets(sys.argv[2])
         listed = {plain(name) for name in read_names(sys.argv[3])}
+        removed = {plain(name) for name in read_names(sys.argv[4])} if len(sys.argv) == 5 else set()
     except (Refused, OSError) as error:
         stop("compare_routes", error)
 
     faults = []
-    for name in sorted(set(start) | set(result)):
+    for name in sorted(set(start) | set(result) | removed):
+        if name in removed:
+            if name not in start or name in result:
+                faults.append(f"{name}: listed as removed, {'not in the start' if name not in start else 'still in the result'}")
+            continue
         if name in listed:
             if name in result and result[name][1].count("(") >= 2 and not result[name][2]:
                 faults.append(f"{name}: listed, not wired")
@@ -61,8 +68,8 @@ def main():
 
     for fault in faults[:50]:
         print(f"  {fault}")
-    print(f"{'SAME' if not faults else 'DIFFER'}: {len(start) - len(listed & set(start))} unlisted nets compared, "
-          f"{len(faults)} at fault, {len(listed)} listed; other sections changed: {' '.join(changed) or 'none'}")
+    print(f"{'SAME' if not faults else 'DIFFER'}: {len(start) - len((listed | removed) & set(start))} unlisted nets compared, "
+          f"{len(faults)} at fault, {len(listed)} listed, {len(removed)} removed; other sections changed: {' '.join(changed) or 'none'}")
     return 0 if not faults else 1
 
 

@@ -99,7 +99,7 @@ eco-route: eco-edit
 	    $(ECO_FLOW)/eco_held.def $(FLOW_LEFS))
 	$(call eco_step,route,env FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) eco/route_changed.tcl)
 	$(call eco_step,splice,$(PYTHON) eco/splice_routes.py $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_spliced.def)
-	$(call eco_step,compare,$(PYTHON) eco/compare_routes.py $(FLOW_BUILD)/6_final.def $(ECO_FLOW)/eco_spliced.def $(ECO_FLOW)/eco_nets.txt)
+	$(call eco_step,compare,$(PYTHON) eco/compare_routes.py $(FLOW_BUILD)/6_final.def $(ECO_FLOW)/eco_spliced.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_removed_nets.txt)
 	$(call eco_step,finish,env FLOW_BUILD=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/eco_spliced.def $(FLOW_OPENROAD) eco/finish.tcl)
 
 # ------------------------------------------------------------------------------

@@ -67,6 +67,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Pins of each signal net of the start database. A changed net that keeps
+# every one of them keeps its wiring too, and the router adds the new
+# connections to it, so that the old pins keep the access they have.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return $pins
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set start_pins [$net getName] [net_pins $net]
+}
+
 set new_nets     {}
 set changed_nets [dict create]
 set added_cells  {}
@@ -534,17 +553,26 @@ while {$again} {
         set again 1
     }
 }
+# Nets left without a pin go, and are listed for the route comparison.
+set removed_nets {}
 foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
         dict unset changed_nets $name
+        lappend removed_nets $name
         odb::dbNet_destroy $net
     }
 }
+set channel [open $eco_dir/eco_removed_nets.txt w]
+foreach name [lsort $removed_nets] {
+    puts $channel $name
+}
+close $channel
 puts "eco: [llength $removed] cells removed without loads"
 foreach line $removed {
     puts "eco:   removed $line"
 }
+puts "eco: [llength $removed_nets] nets removed with them, listed in $eco_dir/eco_removed_nets.txt"
 
 # ------------------------------------------------------------------------------
 #  Scan chain
@@ -805,42 +833,106 @@ proc low_shapes {x1 y1 x2 y2} {
     return $found
 }
 
-# Whether each signal pin of a placed cell has a Metal2 track over it that
-# no wire of another net comes within a wire's spacing of
+# Whether each signal pin of a placed cell can be reached on Metal2. The
+# router enters a standard cell pin at its preferred access point, a Via1
+# whose Metal2 pad stands over the point, and leaves it on the Metal2 track
+# through that point. The access points of a master in one orientation are
+# the same in every instance, since the site width equals the Metal2 pitch
+# and the row height is a multiple of the Metal1 pitch, so they are read from
+# the start database's instances. A pin is reachable when no wire of another
+# net comes within the Metal2 spacing of the pad, nor within a wire's spacing
+# of the track over the pin's height. A master and orientation that the start
+# database does not hold take any free Metal2 track over the pin instead.
 set metal2      [[$db getTech] findLayer Metal2]
 set track_grid  [$block findTrackGrid $metal2]
 lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
 set clearance   [expr {[$metal2 getWidth] / 2 + [$metal2 getSpacing]}]
+set pad_half_x  100
+set pad_half_y  145
+set via [[$db getTech] findVia Via1_YY]
+if {$via eq "NULL"} {
+    error "eco: no via Via1_YY"
+}
+foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "Metal2"} {
+        set pad_half_x [expr {([$box xMax] - [$box xMin]) / 2}]
+        set pad_half_y [expr {([$box yMax] - [$box yMin]) / 2}]
+    }
+}
 
-proc pins_reachable {inst} {
-    global track_origin track_step clearance
+set access [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set prefix "[[$inst getMaster] getName] [$inst getOrient]"
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set key "$prefix [[$iterm getMTerm] getName]"
+        if {[dict exists $access $key]} continue
+        set points [$iterm getPrefAccessPoints]
+        if {[llength $points] && [[[lindex $points 0] getLayer] getName] eq "Metal1"} {
+            dict set access $key [[lindex $points 0] getPoint]
+        }
+    }
+}
+puts "eco: preferred access points of [dict size $access] pins by master and orientation"
+
+# Whether the Metal2 track at x is clear of the blocks from y1 to y2
+proc track_clear {x y1 y2 blocks} {
+    global clearance
+    foreach block $blocks {
+        lassign $block a b c d
+        if {$a - $clearance < $x && $c + $clearance > $x && $b - $clearance < $y2 && $d + $clearance > $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc pins_reachable {inst} {
+    global track_origin track_step clearance access pad_half_x pad_half_y metal2
+    set spacing [$metal2 getSpacing]
+    lassign [$inst getLocation] origin_x origin_y
+    set prefix "[[$inst getMaster] getName] [$inst getOrient]"
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] eq "NULL"} continue
         set box [$iterm getBBox]
         set x1 [$box xMin]
         set x2 [$box xMax]
         set y1 [$box yMin]
         set y2 [$box yMax]
+        set key "$prefix [[$iterm getMTerm] getName]"
+        if {[dict exists $access $key]} {
+            lassign [dict get $access $key] dx dy
+            set x [expr {$origin_x + $dx}]
+            set y [expr {$origin_y + $dy}]
+            set y1 [expr {min($y1, $y - $pad_half_y)}]
+            set y2 [expr {max($y2, $y + $pad_half_y)}]
+        }
         set blocks {}
-        foreach shape [low_shapes [expr {$x1 - $clearance}] [expr {$y1 - $clearance}] \
-                           [expr {$x2 + $clearance}] [expr {$y2 + $clearance}]] {
+        foreach shape [low_shapes [expr {$x1 - 2 * $clearance}] [expr {$y1 - 2 * $clearance}] \
+                           [expr {$x2 + 2 * $clearance}] [expr {$y2 + 2 * $clearance}]] {
             if {[lindex $shape 1] eq "Metal2"} {
                 lappend blocks [lrange $shape 2 end]
             }
         }
+        if {[dict exists $access $key]} {
+            if {![track_clear $x $y1 $y2 $blocks]} {
+                return 0
+            }
+            foreach block $blocks {
+                lassign $block a b c d
+                if {$a < $x + $pad_half_x + $spacing && $c > $x - $pad_half_x - $spacing
+                    && $b < $y + $pad_half_y + $spacing && $d > $y - $pad_half_y - $spacing} {
+                    return 0
+                }
+            }
+            continue
+        }
         set free 0
         set first [expr {int(ceil(double($x1 - $track_origin) / $track_step))}]
         for {set track $first} {$track_origin + $track * $track_step <= $x2} {incr track} {
-            set x [expr {$track_origin + $track * $track_step}]
-            set open 1
-            foreach block $blocks {
-                lassign $block a b c d
-                if {$a - $clearance < $x && $c + $clearance > $x && $b - $clearance < $y2 && $d + $clearance > $y1} {
-                    set open 0
-                    break
-                }
-            }
-            if {$open} {
+            if {[track_clear [expr {$track_origin + $track * $track_step}] $y1 $y2 $blocks]} {
                 set free 1
                 break
             }
@@ -1067,16 +1159,32 @@ foreach net $new_nets {
     }
 }
 set channel [open $eco_dir/eco_nets.txt w]
+set kept_wiring 0
 foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
+    set keep 0
+    if {[dict exists $start_pins $name] && [$net getWire] ne "NULL"} {
+        set keep 1
+        set pins [net_pins $net]
+        foreach pin [dict get $start_pins $name] {
+            if {$pin ni $pins} {
+                set keep 0
+                break
+            }
+        }
+    }
+    if {$keep} {
+        incr kept_wiring
+        puts "eco:   wiring kept on $name"
+    } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     puts $channel $name
 }
 close $channel
 puts "eco: [dict size $changed_nets] nets to route, listed in $eco_dir/eco_nets.txt"
+puts "eco: $kept_wiring of them keep their wiring, since they only gain pins"
 
 global_connect
 check_placement -verbose

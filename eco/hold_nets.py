@@ -6,8 +6,8 @@
 # Every net of NETS that is not listed moves to SPECIALNETS, its segments
 # and patches as special paths with explicit widths and its vias as placed,
 # so that the detailed router keeps it exactly. The listed nets stay in
-# NETS without wiring. Exits 0 when written, 2 on a construct it does not
-# handle.
+# NETS as the DEF has them, with any wiring that the edit left on them.
+# Exits 0 when written, 2 on a construct it does not handle.
 import re
 import sys
 
@@ -275,8 +275,9 @@ def main():
         for name, first, last in entries(lines, spans["NETS"]):
             name, connections, attributes, rule, statements = parse_net(" ".join(lines[first:last]).split())
             if name in wanted:
-                rule_text = [f"+ NONDEFAULTRULE {rule}"] if rule else []
-                kept.append(f"    - {' '.join([name] + connections + attributes + rule_text)} ;\n")
+                # A listed net keeps the wiring that the edit left on it, to
+                # which the router adds the connections of its new pins.
+                kept.append("".join(lines[first:last]))
                 continue
             held.append(f"    - {' '.join([name] + connections + attributes)}\n")
             held += held_wiring(name, rule, statements, tech)

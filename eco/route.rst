@@ -19,7 +19,10 @@ to the rule and then rips it up, so the changed nets are routed in a
 scratch session of their own.
 
 In that session every unlisted net is special wiring, which the router
-treats as fixed. The listed nets are regular nets without wiring. The
+treats as fixed. The listed nets are regular nets. A listed net that
+keeps every pin it had in the start database and only gains pins keeps
+its wiring, so that its old pins keep the access they have, and the router
+adds the new connections to it; every other listed net has no wiring. The
 session is read from DEF. Once they are routed, the listed nets' wiring
 lines are put into the patched DEF, and no other line of it changes.
 
