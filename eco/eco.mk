@@ -85,6 +85,9 @@ eco-edit: eco-cones $(FLOW_BUILD)/6_final.odb
 # listed nets are routed, and the result must carry every unlisted net's
 # wiring word for word as release 1.0's final DEF has it.
 ECO_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+# The router repeats its result exactly at a fixed thread count; run 29e
+# routed with 8.
+ECO_ROUTE_THREADS = 8
 
 define eco_step
 	/usr/bin/time -f "eco $(1): %e s" -o $(ECO_FLOW)/logs/$(1).time $(2) > $(ECO_FLOW)/logs/$(1).log 2>&1 \
@@ -97,7 +100,8 @@ eco-route: eco-edit
 	$(call eco_step,hold,$(PYTHON) eco/hold_nets.py $(ECO_TECH_LEF) $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_held.def)
 	$(call eco_step,check_held,openroad -python -exit -no_splash eco/check_held.py $(ECO_FLOW)/eco_edit.def \
 	    $(ECO_FLOW)/eco_held.def $(FLOW_LEFS))
-	$(call eco_step,route,env FLOW_BUILD=$(ECO_FLOW) $(FLOW_OPENROAD) eco/route_changed.tcl)
+	$(call eco_step,route,env FLOW_BUILD=$(ECO_FLOW) FLOW_THREADS=$(ECO_ROUTE_THREADS) \
+	    openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) eco/route_changed.tcl)
 	$(call eco_step,splice,$(PYTHON) eco/splice_routes.py $(ECO_FLOW)/eco_edit.def $(ECO_FLOW)/eco_routed.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_spliced.def)
 	$(call eco_step,compare,$(PYTHON) eco/compare_routes.py $(FLOW_BUILD)/6_final.def $(ECO_FLOW)/eco_spliced.def $(ECO_FLOW)/eco_nets.txt $(ECO_FLOW)/eco_removed_nets.txt)
 	$(call eco_step,finish,env FLOW_BUILD=$(ECO_FLOW) ECO_DEF=$(ECO_FLOW)/eco_spliced.def $(FLOW_OPENROAD) eco/finish.tcl)

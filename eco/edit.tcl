@@ -1145,6 +1145,104 @@ foreach net $new_nets {
 }
 puts "eco: $buffered buffers on new nets over the fanout limit"
 
+# A net of the start database that the cones load beyond the limit keeps
+# its old loads. Each new load moves to the nearest net of the same buffer
+# tree (buffers only, no hold delay cells) that has room, within
+# sibling_reach of the load; the new loads left over go behind buffers of
+# eight as above, if the net has room for those buffers.
+set sibling_reach [expr {150 * $dbu}]
+proc tree_nets {source} {
+    set found [list $source]
+    set pending [list $source]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_} [[$cell getMaster] getName]]} continue
+            set output [[$cell findITerm X] getNet]
+            if {$output eq "NULL" || $output in $found} continue
+            lappend found $output
+            lappend pending $output
+        }
+    }
+    return $found
+}
+proc driver_point {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    return [center [$driver getInst]]
+}
+set sibling_moves 0
+set over_limit {}
+foreach name [lsort [dict keys $changed_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $start_pins $name]} continue
+    set loads [loads_of $net]
+    if {[llength $loads] <= 8} continue
+    set old [dict get $start_pins $name]
+    set added {}
+    foreach iterm $loads {
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $old} {
+            lappend added $iterm
+        }
+    }
+    set source [source_net $net]
+    foreach iterm $added {
+        if {[llength [loads_of $net]] <= 8} break
+        lassign [center [$iterm getInst]] x y
+        set best {}
+        foreach other [tree_nets $source] {
+            if {$other eq $net || [llength [loads_of $other]] >= 8} continue
+            set point [driver_point $other]
+            if {![llength $point]} continue
+            set distance [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) * $dbu}]
+            if {$distance > $sibling_reach} continue
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $other]
+            }
+        }
+        if {![llength $best]} continue
+        move_pin $iterm [lindex $best 1]
+        incr sibling_moves
+    }
+    set loads [loads_of $net]
+    if {[llength $loads] <= 8} continue
+    set added {}
+    foreach iterm $loads {
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $old} {
+            lappend added $iterm
+        }
+    }
+    set groups [expr {([llength $added] + 7) / 8}]
+    if {[llength $loads] - [llength $added] + $groups > 8} {
+        lappend over_limit "$name [llength $loads]"
+        continue
+    }
+    for {set group 0} {$group < $groups} {incr group} {
+        set buffer [new_cell "${name}_buffer$group" sg13g2_buf_2]
+        set output [new_net "${name}_buffer$group"]
+        [$buffer findITerm X] connect $output
+        foreach iterm [lrange $added [expr {8 * $group}] [expr {8 * $group + 7}]] {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        place_at $buffer {*}[neighbours_center $buffer]
+        incr buffered
+    }
+}
+puts "eco: $sibling_moves new loads moved to nets of the same buffer tree with room"
+puts "eco: $buffered buffers in all over the fanout limit"
+foreach entry $over_limit {
+    puts "eco:   over the fanout limit, no room for a buffer: $entry loads"
+}
+if {[llength $over_limit]} {
+    error "eco: [llength $over_limit] nets over the fanout limit"
+}
+
 puts "eco: [llength $filler_removed] filler cells taken out"
 foreach line $filler_removed {
     puts "eco:   filler $line"

@@ -139,8 +139,8 @@ sources.VSS = [["TopMetal2", 607.680, 38.000], ["TopMetal2", 1823.040, 38.000], 
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ain_rx.mute*", "_208696_", "_208697_", "_208698_", "_208706_", "_208710_", "_208712_", "_208714_", "FILLER_*"]
-reason = "u_ain_rx.mute[0..7] are the eight MUTE flip-flops that release 1.1 adds, new sinks on seven leaves of SLOT_EN's branch; _208696_ to _208714_ are the seven gates that captured IDCODE bits 28 and 29 of version 1, which IDCODE version 2 makes constants; the filler cells on the sites that the new cells take are removed and the gaps filled again"
+except = ["u_ain_rx.mute*", "_208696_", "_208697_", "_208698_", "_208706_", "_208710_", "_208712_", "_208714_"]
+reason = "u_ain_rx.mute[0..7] are the eight MUTE flip-flops that release 1.1 adds, new sinks on seven leaves of SLOT_EN's branch; _208696_ to _208714_ are the seven gates that captured IDCODE bits 28 and 29 of version 1, which IDCODE version 2 makes constants"
 
 # The ECO moves no cell, and routes only the nets that it lists: 170 new
 # nets and 168 changed ones (eco_nets.txt of the edit).
