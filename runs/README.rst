@@ -121,10 +121,14 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      route stopped at 13
                      violations, all at five
                      new cells
+29e  release 1.1     edit of 79c6a60: access    +0.110    0.00      +0.032     0         0                     tenth_route.rst
+                     points, kept wiring;
+                     route clean, 72 nets
+                     open, 12 fanout misses
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 29d used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 29e used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 

@@ -133,14 +133,101 @@ start, since the route did not end.
 No routed ECO database exists yet, so the clock targets, timing,
 equivalence and the sign-off of release 1.1 have not been run.
 
-4. Next
+4. Run 29e: Access Points and Kept Wiring
+=========================================
+
+Commit 79c6a60 changes the edit in two ways, and run 29e is that edit on
+run 27's final database with the route, splice, comparison, finish, final
+and GDS steps run by hand in a trial folder, as eco.mk runs them (edit at
+two threads, the rest at eight).
+
+- A new cell's site is accepted only if, for each connected signal pin,
+  the Metal2 pad of a Via1 at the router's preferred access point and the
+  Metal2 track through it over the pin's height are clear of other nets'
+  Metal2 by the spacing rule. The access points are read from the start
+  database, which holds them for 255,370 of 255,900 signal pins; each
+  master and orientation has one preferred point a pin (380 pins of
+  masters and orientations in all), the same in every instance.
+- A changed net that keeps every pin of the start database keeps its
+  wiring (92 of the 338 listed nets), and hold_nets.py passes it to the
+  route session as it is.
+
+The figures below are the ones measured.
+
+==========================================  ====================================================
+Step                                        Result
+==========================================  ====================================================
+edit (2 threads)                            202 s; the same 160 cells, 10 buffers, 7 removed
+                                            gates, chain 7 of 440; 295 filler cells out
+route_changed.tcl (8 threads)               163 s; 176, 25, 29, 1, 1, 0 violations; DRC
+                                            report empty
+check_held.py                               SAME, 82,911 held nets
+splice_routes.py                            338 nets spliced
+compare_routes.py                           first DIFFER: the 7 nets of the removed gates
+                                            were missing; with the removed nets listed (now
+                                            written by the edit), SAME, 82,913 unlisted nets
+finish.tcl                                  276 filler cells placed; the first run left
+                                            their 552 supply pins on no net (a DEF session
+                                            has no global connection rules), mended in
+                                            finish.tcl, which now also counts open supply
+                                            pins; 0 after the mend
+final.tcl                                   setup +0.110 ns slow, hold +0.032 ns fast (the
+                                            flow's report)
+==========================================  ====================================================
+
+signoff run signoff/fdn_core_eco1.toml --only
+frozen,goals,equiv,slack,clocks,electrical,parasitics,corners,placement,routing,antenna
+on that database gave:
+
+============  ===================================================================
+Check         Result
+============  ===================================================================
+equiv         PASS, 6 of 6, 81 s: the ECO's netlist equals the patched synthesis
+              (scan_en and test_mode held at 0)
+placement     PASS, 3 of 3
+frozen        FAIL, 6 of 7: only because the except list named FILLER_*, which
+              matched no change (removed from the list); placement and clock_tree
+              passed with the 7 removed gates and the 8 MUTE flip-flops excepted
+antenna       PASS
+slack         PASS, 84 of 84
+corners       PASS, 18 of 18
+parasitics    FAIL, 0 of 3: 72 loaded nets have partial parasitics
+              (_000172_, _007880_, _021111_, ...)
+electrical    FAIL, 25 of 37: fanout, 12 pins over 8 in every mode and corner,
+              the worst u_ain_rx.stage_data_q[38] and [39] with 17
+============  ===================================================================
+
+The run was stopped after these; routing, clocks, goals and the decks
+were not judged. scripts/clock_modes.sh refused the database for the same
+open nets ("6_final_slow.spef leaves 72 nets partly ... without wires").
+
+**Open nets.** The global router takes a net that has wiring as routed
+("Routed nets: 246" of 338), so it gives the 92 nets with kept wiring no
+guides, and the detailed router leaves their new pins unconnected while
+reporting no violation. A second trial detached that wiring while the
+global router ran (then 338 nets routed) and attached it again before the
+detailed router: the detailed router still added no wire to those nets
+(_000172_ has the same 47 wiring statements as in the start). Keeping a
+net's wiring therefore does not serve as written; the route step has no
+connectivity check of its own, and the sign-off's parasitics check is
+the one that found it.
+
+**Fanout.** The cones load existing register outputs, such as the packet
+slot and the staged data bits that the MUTE write decodes, beyond the
+Liberty limit of 8; the edit buffered only the new nets. The working copy
+after 79c6a60 moves a new load to a net of the same buffer tree with room
+within 150 um, and puts the rest behind buffers of eight where the net has
+room for them. On run 27's database that moved 13 loads and added 9
+buffers, and left two nets with no room (net28170, 8 old loads and 1 new;
+u_ain_rx.stage_data_q[37], 8 old and 6 new), on which the edit stops.
+
+5. Next
 =======
 
-- Keep the wiring of a changed net that only gains pins, and route only
-  the new connection, as trial 4 did by hand; it removed the shorts at old
-  cells.
-- Choose a new cell's site with the router's own access points (from the
-  pin access of a scratch session) rather than a free track over the pin.
-- Then extraction, timing, clock-modes in every mode at both corners,
-  equivalence with the patched synthesis and the ECO's sign-off
-  configuration with its [frozen] table and goals.
+- Route the new pins of a net that keeps its wiring, or give up kept
+  wiring and clear the access of the old pins another way; the route step
+  must check that every listed net is connected.
+- The two nets without fanout room: a driver of the other polarity
+  (Q_N and an inverter) or a sibling net further away.
+- Then clock-modes in every mode at both corners, the full sign-off of
+  release 1.1 with --record, and the own checks on the ECO database.
