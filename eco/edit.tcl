@@ -67,9 +67,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Pins of each signal net of the start database. A changed net that keeps
-# every one of them keeps its wiring too, and the router adds the new
-# connections to it, so that the old pins keep the access they have.
+# Pins of each signal net of the start database, so that the loads that
+# the edit adds to a net are known.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -1175,12 +1174,22 @@ proc driver_point {net} {
     }
     return [center [$driver getInst]]
 }
+# Loads that count against the fanout limit: antenna diodes do not
+proc fanout_of {net} {
+    set loads {}
+    foreach iterm [loads_of $net] {
+        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
 set sibling_moves 0
 set over_limit {}
 foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL" || ![dict exists $start_pins $name]} continue
-    set loads [loads_of $net]
+    set loads [fanout_of $net]
     if {[llength $loads] <= 8} continue
     set old [dict get $start_pins $name]
     set added {}
@@ -1191,11 +1200,11 @@ foreach name [lsort [dict keys $changed_nets]] {
     }
     set source [source_net $net]
     foreach iterm $added {
-        if {[llength [loads_of $net]] <= 8} break
+        if {[llength [fanout_of $net]] <= 8} break
         lassign [center [$iterm getInst]] x y
         set best {}
         foreach other [tree_nets $source] {
-            if {$other eq $net || [llength [loads_of $other]] >= 8} continue
+            if {$other eq $net || [llength [fanout_of $other]] >= 8} continue
             set point [driver_point $other]
             if {![llength $point]} continue
             set distance [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) * $dbu}]
@@ -1208,7 +1217,7 @@ foreach name [lsort [dict keys $changed_nets]] {
         move_pin $iterm [lindex $best 1]
         incr sibling_moves
     }
-    set loads [loads_of $net]
+    set loads [fanout_of $net]
     if {[llength $loads] <= 8} continue
     set added {}
     foreach iterm $loads {
@@ -1216,8 +1225,38 @@ foreach name [lsort [dict keys $changed_nets]] {
             lappend added $iterm
         }
     }
+    # Where the net has no room for the buffers, the old loads nearest to
+    # the new ones go behind them too, as long as the buffers have room.
+    if {![llength $added]} {
+        lappend over_limit "$name [llength $loads]"
+        continue
+    }
     set groups [expr {([llength $added] + 7) / 8}]
-    if {[llength $loads] - [llength $added] + $groups > 8} {
+    set kept_loads {}
+    foreach iterm $loads {
+        if {$iterm ni $added} {
+            lassign [center [$iterm getInst]] x y
+            lappend kept_loads [list $x $y $iterm]
+        }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $added {
+        lassign [center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set mean_x [expr {$sum_x / [llength $added]}]
+    set mean_y [expr {$sum_y / [llength $added]}]
+    set nearest {{x y a b} {
+        expr {abs([lindex $a 0] - $x) + abs([lindex $a 1] - $y) < abs([lindex $b 0] - $x) + abs([lindex $b 1] - $y) ? -1 : 1}
+    }}
+    set kept_loads [lsort -command [list apply $nearest $mean_x $mean_y] $kept_loads]
+    while {[llength $kept_loads] + $groups > 8 && [llength $added] < 8 * $groups} {
+        lappend added [lindex $kept_loads 0 2]
+        set kept_loads [lrange $kept_loads 1 end]
+    }
+    if {[llength $kept_loads] + $groups > 8} {
         lappend over_limit "$name [llength $loads]"
         continue
     }
@@ -1256,33 +1295,20 @@ foreach net $new_nets {
         mark_changed $net
     }
 }
+# Every listed net loses its wiring and is routed again whole. Kept wiring
+# was tried (run 29e): the global router takes a net with wiring as routed
+# and the detailed router then leaves its new pins open.
 set channel [open $eco_dir/eco_nets.txt w]
-set kept_wiring 0
 foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    set keep 0
-    if {[dict exists $start_pins $name] && [$net getWire] ne "NULL"} {
-        set keep 1
-        set pins [net_pins $net]
-        foreach pin [dict get $start_pins $name] {
-            if {$pin ni $pins} {
-                set keep 0
-                break
-            }
-        }
-    }
-    if {$keep} {
-        incr kept_wiring
-        puts "eco:   wiring kept on $name"
-    } elseif {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     puts $channel $name
 }
 close $channel
 puts "eco: [dict size $changed_nets] nets to route, listed in $eco_dir/eco_nets.txt"
-puts "eco: $kept_wiring of them keep their wiring, since they only gain pins"
 
 global_connect
 check_placement -verbose

@@ -19,10 +19,12 @@ to the rule and then rips it up, so the changed nets are routed in a
 scratch session of their own.
 
 In that session every unlisted net is special wiring, which the router
-treats as fixed. The listed nets are regular nets. A listed net that
-keeps every pin it had in the start database and only gains pins keeps
-its wiring, so that its old pins keep the access they have, and the router
-adds the new connections to it; every other listed net has no wiring. The
+treats as fixed. The listed nets are regular nets without wiring. A
+listed net that only gains pins cannot keep its wiring: the global router
+takes a net with wiring as routed and gives it no guides, and the detailed
+router then leaves its new pins open without reporting a violation (run
+29e). The edit places each new cell where the router's preferred access
+point of each of its pins is clear of held Metal2. The
 session is read from DEF. Once they are routed, the listed nets' wiring
 lines are put into the patched DEF, and no other line of it changes.
 
