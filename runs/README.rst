@@ -125,10 +125,15 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      points, kept wiring;
                      route clean, 72 nets
                      open, 12 fanout misses
+29f  release 1.1     edit of 4e7e4ac: every      +0.110    0.00      +0.032     0         --                    tenth_route.rst
+                     listed net routed whole;
+                     signoff without decks,
+                     bench and rtl: 15 checks
+                     pass; clock-modes PASS
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 29e used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 29f used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 

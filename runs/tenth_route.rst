@@ -221,13 +221,109 @@ room for them. On run 27's database that moved 13 loads and added 9
 buffers, and left two nets with no room (net28170, 8 old loads and 1 new;
 u_ain_rx.stage_data_q[37], 8 old and 6 new), on which the edit stops.
 
-5. Next
+5. Run 29f: Every Listed Net Routed Whole
+=========================================
+
+Commit 4e7e4ac gives up kept wiring: every listed net loses its wiring and
+is routed again whole, as in trial 2, with the access-point placement of
+run 29e. The fanout pass of the edit also puts the old loads nearest to
+the new ones behind a new buffer where a net has no room for it, and no
+longer counts antenna diodes as fanout. Run 29f is that edit on run 27's
+final database, with the later steps run by hand in a trial folder as
+eco.mk runs them (edit at two threads, the rest at eight).
+
+==========================================  ====================================================
+Step                                        Result
+==========================================  ====================================================
+edit (2 threads)                            273 s; 160 cells from the cones and flip-flops,
+                                            20 sg13g2_buf_2 (10 on the data gates' select
+                                            net, 10 on start nets over the limit), 19 new
+                                            loads moved to nets of the same buffer tree, 7
+                                            gates and their 7 nets removed; chain 7 of 440
+nets to route                               358: 180 new, 178 changed
+def, hold_nets.py, check_held.py            6 s, 12 s, 51 s; check_held SAME, 82,901 held nets
+route_changed.tcl (8 threads)               204 s; 102, 2, 1, 1, 0 violations, DRC report empty
+splice_routes.py, compare_routes.py         358 nets spliced; SAME, 82,903 unlisted nets, 7
+                                            removed
+finish.tcl, final.tcl, GDS                  18 s, about 80 s, 12 s; setup +0.110 ns slow,
+                                            hold +0.032 ns fast (the flow's report)
+==========================================  ====================================================
+
+signoff run signoff/fdn_core_eco1.toml --only
+frozen,goals,equiv,slack,clocks,electrical,parasitics,corners,placement,routing,antenna,structure,crossings,grid,power,ir
+gave the results below (the checks of the function group ran on the patched copy
+earlier, section 1; the decks were not run).
+
+============  ===================================================================
+Check         Result
+============  ===================================================================
+structure     PASS, 7 of 7
+placement     PASS, 3 of 3
+equiv         PASS, 6 of 6, 94 s, against the patched synthesis
+crossings     PASS, 14 of 14
+grid          PASS, 7 of 7
+frozen        PASS, 7 of 7 (placement and clock_tree with the 7 removed gates
+              and the 8 MUTE flip-flops excepted)
+antenna       PASS, 1 of 1
+power         PASS, 4 of 4
+parasitics    PASS, 3 of 3
+electrical    PASS, 37 of 37
+slack         PASS, 84 of 84
+corners       PASS, 18 of 18
+routing       PASS, 6 of 6
+ir            PASS, 2 of 2: 0.378 % (4.5 mV), at the sign-off's workload
+clocks        PASS, 41 of 41
+goals         ERROR, 5 of 6: cells_moved 0 (at most 0) and nets_rerouted 355 (at
+              most 358) are within their bounds; the locked goal on
+              bench_slot_cycles had no figure, since this run left the bench out
+============  ===================================================================
+
+The figures of this run: cells_added 180, cells_removed 7, cells_moved 0,
+cells_resized 0, nets_rerouted 355, setup slack +0.110 ns, hold slack
++0.032 ns, 50.527 mW (release 1.0, run 28: 50.478 mW).
+
+scripts/clock_modes.sh on the ECO database (its own extraction at each
+corner) gave CLOCK MODES PASS in every mode at both corners. The held
+trunks keep release 1.0's arrivals: the figures against run 24f's are
+below.
+
+===========================  ==========  ===========
+Figure (slow unless named)   Run 24f     Run 29f
+===========================  ==========  ===========
+func insertion (ns)          2.807       2.807
+shift insertion (ns)         2.842       2.843
+func skew (ns)               0.579       0.575
+shift register spread (ns)   0.469       0.469
+stagger pairs (ns)           2.248 to    2.248 to
+                             2.969       2.969
+func skew, fast (ns)         --          0.322
+===========================  ==========  ===========
+
+The own checks run on the ECO database so far:
+
+==================================  ====================================================
+Check                               Result
+==================================  ====================================================
+scripts/check_chains.tcl            all items passed; chain 7 of group 3 has 440
+                                    flip-flops, the other eight of group 3 have 432
+scripts/hold_area.tcl               PASS, hold buffers 1.50 % of standard-cell area
+scripts/reset_macro_drivers.tcl     RESET MACRO DRIVERS PASS
+scripts/tm2_spacing.py              TM2 SPACING PASS
+scripts/scan_shift.sh               FAIL on chain 7 (436 of 865 bits wrong): it read
+                                    release 1.0's chain report, in which chain 7 has
+                                    432 flip-flops. The edit now writes the chain
+                                    report of the ECO database (scan_chains.txt
+                                    beside it); RESHIFT_RESULT
+==================================  ====================================================
+
+6. Next
 =======
 
-- Route the new pins of a net that keeps its wiring, or give up kept
-  wiring and clear the access of the old pins another way; the route step
-  must check that every listed net is connected.
-- The two nets without fanout room: a driver of the other polarity
-  (Q_N and an inverter) or a sibling net further away.
-- Then clock-modes in every mode at both corners, the full sign-off of
-  release 1.1 with --record, and the own checks on the ECO database.
+- The full sign-off of release 1.1 with DRC, LVS and --record, and the
+  own checks not yet run on the ECO database: the four-state reset check
+  on the patched RTL, the timed scan shift, IR drop with the patched
+  workload, timed reset, MBIST and scan capture on the final netlist, and
+  the return_mute run on the final netlist.
+- eco.mk's targets end at eco-final; the chain from make signoff through
+  release 1.0 and then the ECO, the hand-off of release 1.1 and the
+  picture of the ECO's area are still to be written.
