@@ -313,17 +313,29 @@ scripts/scan_shift.sh               FAIL on chain 7 (436 of 865 bits wrong): it 
                                     release 1.0's chain report, in which chain 7 has
                                     432 flip-flops. The edit now writes the chain
                                     report of the ECO database (scan_chains.txt
-                                    beside it); RESHIFT_RESULT
+                                    beside it)
+scripts/scan_shift.sh, again with   SCAN SHIFT PASS: 16 chains, 1,320 shift cycles at
+the ECO's chain report              40 ns (chain 7: 889 bits checked, 0 wrong)
+scripts/scan_shift_timed.sh         SCAN SHIFT TIMED PASS: 16 chains, clocks 2.5 ns
+                                    apart, 318 s of simulation
+scripts/scan_capture.sh             SCAN CAPTURE PASS: 6 patterns, 41,484 captured bits
+                                    equal to zero-delay
+scripts/timed_reset.sh              TIMED RESET PASS
+scripts/bist_final.sh               FAIL as written for release 1.0: every memory
+                                    passes its MBIST in the pass and bank5 runs, and the
+                                    one error is the IDCODE, read as 2fdc00a3 where the
+                                    bench expects 1fdc00a3. A release 1.1 variant of the
+                                    bench (IDCODE 0x2FDC00A3) is not yet written.
 ==================================  ====================================================
 
 6. Next
 =======
 
-- The full sign-off of release 1.1 with DRC, LVS and --record, and the
-  own checks not yet run on the ECO database: the four-state reset check
-  on the patched RTL, the timed scan shift, IR drop with the patched
-  workload, timed reset, MBIST and scan capture on the final netlist, and
-  the return_mute run on the final netlist.
+- The full sign-off of release 1.1 with DRC, LVS, gate simulation, rtl
+  and --record, and the own checks not yet run on the ECO database: the
+  four-state reset check on the patched RTL, the floorplan check, IR drop
+  with the patched workload, MBIST with the release 1.1 IDCODE, and the
+  return_mute run on the final netlist.
 - eco.mk's targets end at eco-final; the chain from make signoff through
   release 1.0 and then the ECO, the hand-off of release 1.1 and the
   picture of the ECO's area are still to be written.
