@@ -321,6 +321,12 @@ scripts/scan_shift_timed.sh         SCAN SHIFT TIMED PASS: 16 chains, clocks 2.5
 scripts/scan_capture.sh             SCAN CAPTURE PASS: 6 patterns, 41,484 captured bits
                                     equal to zero-delay
 scripts/timed_reset.sh              TIMED RESET PASS
+scripts/check_floorplan.tcl on      stops: utilization_placed fails (55.9 %, the final
+the ECO's final database            cells with the tree and hold buffers) and the script
+                                    fails reading wires. It is written for the placed
+                                    database, which the ECO does not have; frozen shows
+                                    outline, pins and placement unchanged from release
+                                    1.0, whose floorplan check passed.
 scripts/bist_final.sh               FAIL as written for release 1.0: every memory
                                     passes its MBIST in the pass and bank5 runs, and the
                                     one error is the IDCODE, read as 2fdc00a3 where the
