@@ -85,8 +85,8 @@ eco-edit: eco-cones $(FLOW_BUILD)/6_final.odb
 # listed nets are routed, and the result must carry every unlisted net's
 # wiring word for word as release 1.0's final DEF has it.
 ECO_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-# The router repeats its result exactly at a fixed thread count; run 29e
-# routed with 8.
+# The router repeats its result exactly at a fixed thread count; runs 29e
+# and 29f routed with 8.
 ECO_ROUTE_THREADS = 8
 
 define eco_step

@@ -6,7 +6,8 @@
 # Every net of NETS that is not listed moves to SPECIALNETS, its segments
 # and patches as special paths with explicit widths and its vias as placed,
 # so that the detailed router keeps it exactly. The listed nets stay in
-# NETS as the DEF has them, with any wiring that the edit left on them.
+# NETS as the DEF has them. The edit leaves them without wiring: the global
+# router takes a net with wiring as routed, and its new pins stay open.
 # Exits 0 when written, 2 on a construct it does not handle.
 import re
 import sys
@@ -275,8 +276,7 @@ def main():
         for name, first, last in entries(lines, spans["NETS"]):
             name, connections, attributes, rule, statements = parse_net(" ".join(lines[first:last]).split())
             if name in wanted:
-                # A listed net keeps the wiring that the edit left on it, to
-                # which the router adds the connections of its new pins.
+                # A listed net goes to the router as the DEF has it.
                 kept.append("".join(lines[first:last]))
                 continue
             held.append(f"    - {' '.join([name] + connections + attributes)}\n")
