@@ -223,7 +223,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
-.PHONY: floorplan-check floorplan-cases
+.PHONY: floorplan-check floorplan-cases floorplan-routed-cases
 floorplan-check: $(FLOW_BUILD)/3_place.odb
 	$(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
@@ -231,6 +231,11 @@ floorplan-check: $(FLOW_BUILD)/3_place.odb
 # core margin, which must fail its core_margin item alone.
 floorplan-cases: $(FLOW_BUILD)/3_place.odb
 	tests/cases/floorplan_margin_bad/run.sh $(FLOW_BUILD)/3_place.odb
+
+# The floorplan check on a copy of the final database with a signal wire on
+# TopMetal1, which must fail its signal_layers item alone.
+floorplan-routed-cases: $(FLOW_BUILD)/6_final.odb
+	tests/cases/floorplan_routed_bad/run.sh $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/3_place.odb
 
 # Insertion, skew, group spread, stagger and memory clock lead in every mode
 # at both corners, on the routed database and its extraction at each

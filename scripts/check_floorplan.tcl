@@ -2,7 +2,14 @@
 #  check_floorplan.tcl  placed design against floorplan and scan targets
 # ==============================================================================
 # Run from the project root: openroad -exit -no_init scripts/check_floorplan.tcl
-# FLOW_BUILD names the build folder (default build/flow).
+# FLOW_BUILD names the build folder (default build/flow) and CHECK_ODB the
+# database (default its 3_place.odb).
+#
+# A functional ECO's database is routed and has no placed stage of its own.
+# Its placed utilization is then its start's placed figure with the cells
+# that the ECO adds and removes: CHECK_START_PLACED and CHECK_START_FINAL
+# name the start's placed and final databases, and the check fails on a
+# routed database without them.
 
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set database  [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/3_place.odb"}]
@@ -98,10 +105,69 @@ item [expr {abs($netlist_utilization - $target_utilization) <= $utilization_tole
     [format "%.3f%% (netlist cells %.0f um2 and macros %.0f um2 over the die's %.0f um2; %.3f%% over the core's %.0f um2)" \
         $netlist_utilization $netlist_area $macro_area $die_area [expr {100.0 * ($netlist_area + $macro_area) / $core_area}] $core_area]
 
-set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-item [expr {$placed_utilization >= $target_utilization - $utilization_tolerance
-            && $placed_utilization <= $target_utilization + $placed_growth_limit}] utilization_placed \
-    [format "%.3f%% (cells %.0f um2, macros %.0f um2)" $placed_utilization $cell_area $macro_area]
+# Cell area as the placed figure counts it: no fill, decap or diode
+proc counted_area {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}
+        || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+        return 0.0
+    }
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc other_block {path} {
+    set other [odb::dbDatabase_create]
+    odb::read_db $other $path
+    return [[$other getChip] getBlock]
+}
+
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {!$routed} {
+    set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    item [expr {$placed_utilization >= $target_utilization - $utilization_tolerance
+                && $placed_utilization <= $target_utilization + $placed_growth_limit}] utilization_placed \
+        [format "%.3f%% (cells %.0f um2, macros %.0f um2)" $placed_utilization $cell_area $macro_area]
+} elseif {![info exists ::env(CHECK_START_PLACED)] || ![info exists ::env(CHECK_START_FINAL)]} {
+    item 0 utilization_placed "$database is routed: CHECK_START_PLACED and CHECK_START_FINAL must name its start's databases"
+} else {
+    # The start's placed cell area, then the cells that the ECO adds to and
+    # removes from the start's final database
+    set start_cell_area 0.0
+    foreach inst [[other_block $::env(CHECK_START_PLACED)] getInsts] {
+        set start_cell_area [expr {$start_cell_area + [counted_area $inst]}]
+    }
+    set start_final [other_block $::env(CHECK_START_FINAL)]
+    set added_area 0.0
+    set added 0
+    foreach inst [$block getInsts] {
+        set area [counted_area $inst]
+        if {$area > 0 && [$start_final findInst [$inst getName]] eq "NULL"} {
+            set added_area [expr {$added_area + $area}]
+            incr added
+        }
+    }
+    set removed_area 0.0
+    set removed 0
+    foreach inst [$start_final getInsts] {
+        set area [counted_area $inst]
+        if {$area > 0 && [$block findInst [$inst getName]] eq "NULL"} {
+            set removed_area [expr {$removed_area + $area}]
+            incr removed
+        }
+    }
+    set eco_cell_area [expr {$start_cell_area + $added_area - $removed_area}]
+    set placed_utilization [expr {100.0 * ($eco_cell_area + $macro_area) / $core_area}]
+    item [expr {$placed_utilization >= $target_utilization - $utilization_tolerance
+                && $placed_utilization <= $target_utilization + $placed_growth_limit}] utilization_placed \
+        [format "%.3f%% (start's placed cells %.0f um2, %d cells added %.1f um2, %d removed %.1f um2, macros %.0f um2)" \
+            $placed_utilization $start_cell_area $added $added_area $removed $removed_area $macro_area]
+}
 
 # ------------------------------------------------------------------------------
 #  Memories
@@ -363,19 +429,23 @@ set min_level [[$tech findLayer $flow_min_signal_layer] getRoutingLevel]
 set set_level [[$tech findLayer $flow_max_signal_layer] getRoutingLevel]
 item [expr {$min_level >= 1 && $set_level <= $max_level}] settings_layers \
     "signal routing $flow_min_signal_layer to $flow_max_signal_layer"
+# Each wire's points, on the layer that the decoder stands on
 set high_wires 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_level} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT $::odb::dbWireDecoder_RECT]
+            && [[$decoder getLayer] getRoutingLevel] > $max_level} {
             incr high_wires
         }
     }
 }
 item [expr {![llength $high_pins] && $high_wires == 0}] signal_layers \
-    "[llength $high_pins] port pins and $high_wires wires above $target_max_layer"
+    "[llength $high_pins] port pins and $high_wires wire points above $target_max_layer"
 
 set supply_layers {}
 foreach name {VDD VSS} {
