@@ -122,10 +122,34 @@ own-checks: final
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-signoff: final
+# make signoff builds release 1.0 to its GDS, then signs off release 1.0
+# (signoff-1.0) and release 1.1 (eco-signoff in eco/eco.mk, which makes the
+# ECO on release 1.0's final database) side by side, SIGNOFF_JOBS cores each.
+# Each writes its log to build/logs; the verdicts are printed at the end.
+SIGNOFF_JOBS ?= 7
+
+.PHONY: signoff-1.0
+signoff-1.0: final
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff: final
+	@mkdir -p build/logs
+	@echo "signoff: release 1.0 in build/logs/signoff_1.0.log, release 1.1 in build/logs/signoff_1.1.log"
+	@status=0; \
+	/usr/bin/time -f "release 1.0: %e s" -o build/logs/signoff_1.0.time \
+	    $(MAKE) --no-print-directory signoff-1.0 > build/logs/signoff_1.0.log 2>&1 & first=$$!; \
+	/usr/bin/time -f "release 1.1: %e s" -o build/logs/signoff_1.1.time \
+	    $(MAKE) --no-print-directory eco-signoff > build/logs/signoff_1.1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	for release in 1.0 1.1; do \
+	    echo "release $$release:"; \
+	    grep -h "^SIGNOFF \|OWN CHECKS \|^[A-Z ]*FAIL" build/logs/signoff_$$release.log | sed 's/^/  /'; \
+	    cat build/logs/signoff_$$release.time; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------

@@ -7,13 +7,15 @@
 # The netlist is written from a database argument, or from
 # $FLOW_BUILD/6_final.odb without one. BIST_FINAL_RUNS=FILE takes the runs
 # from FILE instead of tests/bist_final/runs.txt, and BIST_FINAL_WORK names
-# another work folder.
+# another work folder. BIST_IDCODE gives the IDCODE that the netlist must
+# read, as eight hex digits (default 1FDC00A3, release 1.0's).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build_dir="${FLOW_BUILD:-build/flow}"
 work="${BIST_FINAL_WORK:-build/bist_final}"
 runs="${BIST_FINAL_RUNS:-tests/bist_final/runs.txt}"
+idcode="${BIST_IDCODE:-1FDC00A3}"
 fail() { echo "BIST FINAL FAIL: $*"; exit 1; }
 
 for tool in openroad yosys iverilog vvp; do
@@ -23,6 +25,7 @@ done
 liberty="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 [ -f "$liberty" ] || fail "kit Liberty $liberty not found"
 [ -f "$runs" ] || fail "run list $runs not found"
+[[ "$idcode" =~ ^[0-9A-Fa-f]{8}$ ]] || fail "BIST_IDCODE $idcode is not eight hex digits"
 mkdir -p "$work"
 rm -f "$work"/*.log
 
@@ -48,7 +51,8 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $wor
 # no timing, and the bist mode's timing is the sign-off's. Icarus keeps
 # unknown values, so an unknown status bit fails the run.
 start=$(date +%s)
-iverilog -g2012 -o "$work/bist_final.vvp" -s bist_final_tb tests/bist_final/bist_final_tb.sv \
+iverilog -g2012 -o "$work/bist_final.vvp" -s bist_final_tb -P "bist_final_tb.IDCODE_VALUE=32'h$idcode" \
+    tests/bist_final/bist_final_tb.sv \
     tests/scan_shift/sg13g2_slgcp_1.v "$work/cells.v" tb/models/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
     tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
     tb/models/sram_model.v "$netlist" \

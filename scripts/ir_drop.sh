@@ -5,7 +5,9 @@
 # ======================================================================
 # Usage: scripts/ir_drop.sh
 # IR_ODB, IR_SPEF, IR_CONFIG and IR_WORK override the inputs and the work
-# folder. The chain report is $FLOW_BUILD/scan_chains.txt.
+# folder, and IR_DESIGN names the design description whose RTL and bench
+# give the workload (default design.json). The chain report is
+# $FLOW_BUILD/scan_chains.txt.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -81,12 +83,15 @@ printf '%s\n' '`verilator_config' 'tracing_off -scope "fdn_core_tb"' \
 # elements, 32 by default. slot_sched's stage arrays have 36, and the
 # registers that synthesis names after them (nl, nn, tok_ctx) had no
 # waveform: 224 of 6963 registers, under the 99% floor.
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design="${IR_DESIGN:-design.json}"
+[ -f "$design" ] || fail "design description $design not found"
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 verilator --binary --timing -j "$threads" --top-module fdn_core_tb --trace-saif --trace-max-array 64 \
     "$IR_WORK/workload.vlt" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH \
     --timescale 1ns/1ps -CFLAGS -O1 --Mdir "$IR_WORK/workload_obj" -o workload \
-    tb/fdn_core_tb.sv "$IR_WORK/workload_window.sv" $rtl_files tb/models/*.v \
+    $bench "$IR_WORK/workload_window.sv" $rtl_files tb/models/*.v \
     tests/scan_shift/sg13g2_slgcp_1.v "$IR_WORK/shift/cells.v" \
     > "$IR_WORK/workload_compile.log" 2>&1 || { tail -30 "$IR_WORK/workload_compile.log"; fail "workload compile"; }
 

@@ -4,11 +4,12 @@
 # Four-state Icarus run of control outputs after reset
 # ======================================================================
 # Usage: scripts/reset_xcheck.sh [RTL_DIR]
+# XCHECK_WORK names another work folder (default build/xcheck).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl_dir="${1:-rtl}"
-work=build/xcheck
+work="${XCHECK_WORK:-build/xcheck}"
 mkdir -p "$work"
 cell_dir="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 cells="$cell_dir/sg13g2_stdcell.v $cell_dir/sg13g2_udp.v"

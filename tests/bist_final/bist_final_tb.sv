@@ -5,11 +5,14 @@
 
 `timescale 1ns/1ps
 
-module bist_final_tb;
+// IDCODE_VALUE is the code of the release under test: release 1.0 reads
+// 0x1FDC00A3, release 1.1 0x2FDC00A3 (bist_final.sh sets it from BIST_IDCODE).
+module bist_final_tb #(
+  parameter logic [31:0] IDCODE_VALUE = 32'h1FDC00A3
+);
 
   localparam real         CLK_PERIOD      = 11.625;
   localparam real         TCK_PERIOD      = 50.0;
-  localparam logic [31:0] IDCODE_VALUE    = 32'h1FDC00A3;
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b0100;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b0101;
