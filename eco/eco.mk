@@ -185,3 +185,17 @@ eco-signoff: eco-final
 	signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+#  Hand-off views of release 1.1
+# ------------------------------------------------------------------------------
+# The views of release 1.0's hand-off, written from the ECO's final database
+# (make eco-final first) to $(ECO_HANDOFF_DIR), and read back.
+ECO_HANDOFF_DIR = $(ECO_BUILD)/handoff
+
+.PHONY: eco-handoff eco-handoff-check
+eco-handoff:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff
+
+eco-handoff-check:
+	env READBACK_DIR=$(ECO_BUILD)/handoff_check $(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff-check
