@@ -199,3 +199,11 @@ eco-handoff:
 
 eco-handoff-check:
 	env READBACK_DIR=$(ECO_BUILD)/handoff_check $(MAKE) --no-print-directory HANDOFF_DIR=$(ECO_HANDOFF_DIR) handoff-check
+
+# Pictures of the ECO for the run records: the whole block with the added
+# cells marked, and the window around their largest group
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_FLOW)/6_final.def \
+	    -rd start=$(FLOW_BUILD)/6_final.def -rd png=$(ECO_FLOW)/eco.png -rd zoom_png=$(ECO_FLOW)/eco_zoom.png \
+	    2>&1 | grep -v "^Warning: No mapping"
