@@ -204,6 +204,6 @@ eco-handoff-check:
 # cells marked, and the window around their largest group
 .PHONY: eco-picture
 eco-picture:
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_FLOW)/6_final.def \
+	set -o pipefail; QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_FLOW)/6_final.def \
 	    -rd start=$(FLOW_BUILD)/6_final.def -rd png=$(ECO_FLOW)/eco.png -rd zoom_png=$(ECO_FLOW)/eco_zoom.png \
 	    2>&1 | grep -v "^Warning: No mapping"
