@@ -207,3 +207,11 @@ eco-picture:
 	set -o pipefail; QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py -rd def=$(ECO_FLOW)/6_final.def \
 	    -rd start=$(FLOW_BUILD)/6_final.def -rd png=$(ECO_FLOW)/eco.png -rd zoom_png=$(ECO_FLOW)/eco_zoom.png \
 	    2>&1 | grep -v "^Warning: No mapping"
+
+# doc/scan_groups_1_1.rst is written from the ECO's final database. RUN
+# names the run that built it, for example RUN="run 29f".
+.PHONY: eco-scan-groups-doc
+eco-scan-groups-doc:
+	@test -n "$(RUN)" || { echo "eco-scan-groups-doc: RUN must name the run that built the database"; exit 1; }
+	env FLOW_BUILD=$(ECO_FLOW) CHECK_ODB=$(ECO_FLOW)/6_final.odb CHECK_REPORT=$(ECO_BUILD)/check_chains/groups.rpt \
+	    CHECK_RST=doc/scan_groups_1_1.rst CHECK_RUN="$(RUN)" $(FLOW_OPENROAD) scripts/check_chains.tcl
