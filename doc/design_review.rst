@@ -206,43 +206,51 @@ R17  The planned size was an estimate of       medium    LANES = 2 stays as the 
 The plan of release 1.1 (specification, section 11) was reviewed before the
 change was written, for faults between the new function, the frozen
 layout and the clock margins that release 1.0 leaves. Each finding below
-is fixed in the plan. The ECO's results are in runs/tenth_route.rst.
+is fixed in the plan. The ECO's results are in runs/tenth_route.rst and
+runs/eleventh_route.rst (run 30).
 
 ===  ========================================  ========  ======================================  =============================
 No.  Failing case                              Severity  Fix                                     Covered by
 ===  ========================================  ========  ======================================  =============================
-R18  The MUTE flip-flops join a group-3 leaf   high      The leaf is chosen by its timed         eco/edit.tcl's leaf choice on
-     with fanout room, chosen without its                arrival on release 1.0's extraction:    release 1.0's extraction
-     arrival. Eight more clock pins and                  it must clock registers only, no port   (latest register of each
-     about 100 to 150 um of branch add about             register, have room under the fanout    chosen leaf 2.480 to 2.510
-     40 fF, which delays the leaf's sinks by             limit, and its latest register must be  ns against the block's 2.807
-     0.03 to 0.05 ns at slow. Near the                   at least 0.10 ns before the block's     ns); clock-modes on the ECO
-     latest arrival that takes skew from                 latest. The eight flip-flops spread     database in every mode at
-     0.579 to about 0.62 ns and shift spread             over seven leaves of one or two added   slow and fast; [frozen]
-     from 0.469 to about 0.51 ns. A leaf                 pins each. The leaves are listed as     clock_tree
-     that clocks port registers moves the                changed nets, and the clock targets
-     audio port timing.                                  are measured after the route.
-R19  A router that repairs what is in          high      New cells go only on filler sites with  the route's comparison of
-     violation cannot keep every other net's             no Metal1 or Via1 of another net over   every unlisted net with
-     wires. A new cell under a neighbour's               them and a free Metal2 track over each  release 1.0's final DEF;
-     Metal1 or Metal2 makes that neighbour               pin. Every net that the edit does not   nets_rerouted goal and
-     short or lose access, and the goal                  list is held as special wiring while    [frozen] placement of the
-     "the patch's own nets" leaves out the               the listed nets are routed, and the     ECO sign-off
-     clock leaf, reset and scan enable                   result must carry every unlisted net's
-     leaves and stitch nets.                             wiring word for word.
-R20  A leaf chosen for fanout room can sit     medium    The MUTE flip-flops are clocked from    equivalence of the ECO's
-     below a clock gate that is off when a               leaves of SLOT_EN's ungated branch      netlist with the synthesized
-     register packet is accepted, so the                 (the same branch head), as the          patched RTL; bench:return_mute
-     MUTE write is lost.                                 patched RTL clocks them.                (pass on the patched RTL,
-                                                                                                 fails on release 1.0's)
+R18  The MUTE flip-flops join a group-3 leaf   high      The leaf is chosen by its timed         clock-modes on the ECO's
+     with fanout room, chosen without its                arrival on release 1.0's extraction:    database in every mode at
+     arrival. Eight more clock pins and about            it must clock registers only, no port   slow and fast: func skew
+     100 to 150 um of branch add about 40 fF,            register, have room under the fanout    0.575 ns (release 1.0:
+     which delays the leaf's sinks by 0.03 to            limit, and its latest register must be  0.579), shift spread 0.469
+     0.05 ns at slow. Near the latest arrival            at least 0.10 ns before the block's     ns, stagger 2.248 to 2.969 ns
+     that takes skew from 0.579 to about 0.62            latest. The eight flip-flops spread     slow, pass (run 30); [frozen]
+     ns and shift spread from 0.469 to about             over seven leaves of one or two added   clock_tree 7 of 7 items (run
+     0.51 ns. A leaf that clocks port                    pins each. The leaves are listed as     30); the edit's leaf choice
+     registers moves the audio port timing.              changed nets, and the clock targets     (latest register of each
+                                                         are measured after the route.           chosen leaf 2.480 to 2.510 ns
+                                                                                                 against the block's 2.807 ns)
+R19  A router that repairs what is in          high      New cells go only on filler sites with  compare_routes.py: every one
+     violation cannot keep every other net's             no Metal1 or Via1 of another net over   of 82,903 unlisted nets
+     wires. A new cell under a neighbour's               them and a free Metal2 track over each  carries release 1.0's wiring
+     Metal1 or Metal2 makes that neighbour               pin. Every net that the edit does not   word for word (run 30);
+     short or lose access, and the goal "the             list is held as special wiring while    nets_rerouted 355 of at most
+     patch's own nets" leaves out the clock              the listed nets are routed, and the     358, cells_moved 0 and
+     leaf, reset and scan enable leaves and              result must carry every unlisted net's  [frozen] placement (run 30
+     stitch nets.                                        wiring word for word.                   sign-off, pass)
+R20  A leaf chosen for fanout room can sit     medium    The MUTE flip-flops are clocked from    equiv of the ECO's netlist
+     below a clock gate that is off when a               leaves of SLOT_EN's ungated branch      with the synthesized patched
+     register packet is accepted, so the MUTE            (the same branch head), as the patched  RTL, 6 of 6 (run 30);
+     write is lost.                                      RTL clocks them.                        bench:return_mute passes on
+                                                                                                 the patched RTL and fails on
+                                                                                                 release 1.0's, and passes on
+                                                                                                 the ECO's final netlist
+                                                                                                 (gatesim 24 of 24, run 30)
 R21  An exact MUTE boundary is only possible   medium    MUTE acts as SLOT_EN does, at its       bench:return_mute, writes
-     if MUTE skips the coefficient queue.                CFG_HI beat, outside the queue. The     placed one and two cycles
-     An unmute after queued gain writes can              interface note gives the boundary (p    before the entry of a return,
-     let a beat out with a mix of old and                >= a + 2) and the wait of 1,568         with and without queued
-     new gains.                                          cycles after the last coefficient       coefficient writes, checked
-                                                         packet.                                 against the model
-R22  The plan's balance figure rests on        low       The flip-flops join group 3's shortest  chain report of the ECO's
-     group counts that do not add up (R13).              chain, and the chain lengths after the  edit (432 to 440) and
-     Eight flip-flops on a 432 chain against             ECO are taken from the stitched         check_chains.tcl on the ECO
-     a 418 one would be 5.3% over.                       database.                               database
+     if MUTE skips the coefficient queue. An             CFG_HI beat, outside the queue. The     placed one and two cycles
+     unmute after queued gain writes can let             interface note gives the boundary (p    before the entry of a return,
+     a beat out with a mix of old and new                >= a + 2) and the wait of 1,568 cycles  with and without queued
+     gains.                                              after the last coefficient packet.      coefficient writes, checked
+                                                                                                 against the model (bench 20
+                                                                                                 of 20, run 30)
+R22  The plan's balance figure rests on group  low       The flip-flops join group 3's shortest  doc/scan_groups_1_1.rst from
+     counts that do not add up (R13). Eight              chain, and the chain lengths after the  the ECO's database: chain 7
+     flip-flops on a 432 chain against a 418             ECO are taken from the stitched         has 440, the chains 429 to
+     one would be 5.3% over.                             database.                               440, 2.56% apart;
+                                                                                                 check_chains.tcl passes (run
+                                                                                                 30)
 ===  ========================================  ========  ======================================  =============================

@@ -112,7 +112,8 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      stopped at 157 violations
 29b  release 1.1     same with a Metal2 track                                                                  tenth_route.rst
                      free over each new pin;
-                     route stopped at 18 shorts
+                     route stopped at 18
+                     shorts
 29c  release 1.1     29b with held Metal2 also                                                                 tenth_route.rst
                      as blockages; route
                      stopped at 36 violations
@@ -125,20 +126,29 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      points, kept wiring;
                      route clean, 72 nets
                      open, 12 fanout misses
-29f  release 1.1     edit of 4e7e4ac: every      +0.110    0.00      +0.032     0         --                    tenth_route.rst
+29f  release 1.1     edit of 4e7e4ac: every     +0.110    0.00      +0.032     0         --                    tenth_route.rst
                      listed net routed whole;
                      signoff without decks,
                      bench and rtl: 15 checks
                      pass; clock-modes PASS
+30   release 1.0     make signoff, clean clone  +0.110    0.00      +0.032     0         0                     eleventh_route.rst
+     and 1.1         of e988f78, both releases
+                     side by side; ECO equal
+                     to run 29f's; SIGNOFF
+                     PASS and own checks PASS
+                     on both, 10,091 s
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 29f used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 30 used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 
 signoff.csv holds the main figures of run 24f's full sign-off (SIGNOFF
-PASS, commit 12c291d). The sign-off
-command wrote it (``signoff run signoff/fdn_core.toml --record``), and it
-is not edited by hand. The command's record check compares each later run
-with it.
+PASS, commit 12c291d) under fdn_core, and those of release 1.1's
+sign-off in run 30 (SIGNOFF PASS, commit e988f78) under fdn_core_eco1. The
+sign-off command wrote them (``signoff run signoff/fdn_core.toml
+--record``, and ``--record`` through ECO_SIGNOFF_FLAGS in run 30's ``make
+signoff``), and they are not edited by hand. The command's record check
+compares each later run of a configuration with that configuration's
+rows.

@@ -345,3 +345,7 @@ scripts/bist_final.sh               FAIL as written for release 1.0: every memor
 - eco.mk's targets end at eco-final; the chain from make signoff through
   release 1.0 and then the ECO, the hand-off of release 1.1 and the
   picture of the ECO's area are still to be written.
+
+Run 30 (runs/eleventh_route.rst) made these: the full sign-off of release
+1.1, its own checks, ``make signoff`` of both releases, its hand-off and
+the pictures.
