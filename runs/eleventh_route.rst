@@ -41,9 +41,10 @@ finish, final, GDS                 112 s     filler back in the gaps, extraction
 =================================  ========  ==================================================
 
 The edit placed the eight MUTE flip-flops on seven leaves of SLOT_EN's
-branch in group 3 (clknet_leaf_149, 163 to 167 and 33), 12 to 131 um from
-their loads, each leaf's latest register at 2.480 to 2.510 ns against the
-block's 2.807 ns. The ECO's final DEF, net list and edited database are
+branch in group 3 (clknet_leaf_149, 163 to 167 and 33), leaves of 3 to 7
+loads lying 12 to 131 um from the SLOT_EN flip-flop of the same slot,
+each leaf's latest register at 2.480 to 2.510 ns against the block's
+2.807 ns. The ECO's final DEF, net list and edited database are
 equal byte for byte to run 29f's (runs/tenth_route.rst, section 5), so
 run 29f's own-check figures and run 30's are of one database.
 
@@ -165,7 +166,7 @@ the same grid, connections and currents once the database is read from
 DEF. The cause inside the analysis was not found. Release 1.0's figure
 stays its own-check figure, and it is the higher one; release 1.1 has
 only the DEF-read database. Both are under a quarter of the 2% limit.
-These probes were run by hand on copies and are not part of any target.
+These probes ran on copies, outside any make target.
 
 4. Hand-off of Release 1.1
 ==========================
