@@ -160,7 +160,8 @@ eco-ir-drop:
 eco-bist-final:
 	env BIST_IDCODE=2FDC00A3 $(ECO_CHECK_MAKE) bist-final
 
-# Clock targets on the ECO's database; the ECO stops on a miss.
+# The other checks take the ECO's folder as FLOW_BUILD. clock-modes times
+# the clock targets on the routed ECO and fails on a miss.
 eco-clock-modes eco-hold-area eco-tm2-spacing eco-reset-drivers eco-timed-reset eco-scan-shift-timed eco-scan-capture:
 	$(ECO_CHECK_MAKE) $(patsubst eco-%,%,$@)
 
