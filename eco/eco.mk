@@ -116,10 +116,14 @@ eco-route: eco-edit
 #  Final database, extraction and GDS
 # ------------------------------------------------------------------------------
 # The frozen flow's final stage and GDS rule, on the ECO's folder. -o keeps
-# the GDS rule from building the final database there again.
+# the GDS rule from building the final database there again. The ECO then
+# stops on a clock miss: clock-modes measures insertion, skew, register
+# spread, stagger and memory clock lead in every mode at slow and fast on
+# the routed ECO (it runs again among the own checks).
 eco-final: eco-route
 	$(call eco_step,final,env FLOW_BUILD=$(ECO_FLOW) $(ECO_OPENROAD) flow/scripts/final.tcl)
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+	$(MAKE) --no-print-directory eco-clock-modes
 
 # ------------------------------------------------------------------------------
 #  Own checks of release 1.1
