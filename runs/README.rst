@@ -137,10 +137,14 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      to run 29f's; SIGNOFF
                      PASS and own checks PASS
                      on both, 10,091 s
+31   release 1.1     make eco-final of 06dfe09                                                                 eleventh_route.rst
+                     (clock-modes at its end);
+                     DEF equal to run 30's,
+                     CLOCK MODES PASS
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 30 used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 31 used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 

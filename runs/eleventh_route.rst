@@ -48,7 +48,13 @@ each leaf's latest register at 2.480 to 2.510 ns against the block's
 equal byte for byte to run 29f's (runs/tenth_route.rst, section 5), so
 run 29f's own-check figures and run 30's are of one database.
 
-The sign-off results are listed below.
+Run 31 is ``make eco-final`` at commit 06dfe09, which ends eco-final with
+clock-modes so that the ECO stops on a clock miss before its sign-off. On
+the main build folder it made the ECO again in 939 s (at 8 threads beside
+no other run), with a final DEF equal byte for byte to run 30's, and
+ended ``CLOCK MODES PASS``.
+
+The sign-off results of run 30 are listed below.
 
 ==============  ==============================================  ==============================================
 Check           Release 1.0 (signoff/fdn_core.toml)             Release 1.1 (signoff/fdn_core_eco1.toml)
@@ -206,8 +212,6 @@ held filler.
   signoff`` of both releases from an empty folder has not been run (about
   2.6 hours of flow more: 9,428 s of stage time in run 28).
 - The own IR check's dependence on the database's origin (section 3).
-- The ECO stops on a clock miss only in make eco-own-checks (clock-modes),
-  after the sign-off, not in eco-final itself.
 - The route step has no connectivity check of its own; the sign-off's
   parasitics check is what found run 29e's open nets.
 - The access-point table of the edit assumes one preferred point for each
