@@ -114,13 +114,19 @@ clock-cases:
 	FLOW_BUILD=$(FLOW_BUILD) tests/cases/clock_lead_bad/run.sh || status=1; \
 	exit $$status
 
-own-checks: final
+# Runs every check of the list $(1), and fails, under the verdict's name
+# $(2), if any of them fails. eco/eco.mk uses it for release 1.1.
+define run_checks
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(1); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "OWN CHECKS PASS"
+	if [ -n "$$failed" ]; then echo "$(2) FAIL:$$failed"; exit 1; fi; \
+	echo "$(2) PASS"
+endef
+
+own-checks: final
+	$(call run_checks,$(OWN_CHECKS),OWN CHECKS)
 
 # make signoff builds release 1.0 to its GDS, then signs off release 1.0
 # (signoff-1.0) and release 1.1 (eco-signoff in eco/eco.mk, which makes the

@@ -170,12 +170,7 @@ eco-clock-modes eco-hold-area eco-tm2-spacing eco-reset-drivers eco-timed-reset 
 	$(ECO_CHECK_MAKE) $(patsubst eco-%,%,$@)
 
 eco-own-checks:
-	@failed=""; \
-	for check in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "RELEASE 1.1 OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "RELEASE 1.1 OWN CHECKS PASS"
+	$(call run_checks,$(ECO_OWN_CHECKS),RELEASE 1.1 OWN CHECKS)
 
 # ------------------------------------------------------------------------------
 #  Sign-off of release 1.1
@@ -218,5 +213,4 @@ eco-picture:
 .PHONY: eco-scan-groups-doc
 eco-scan-groups-doc:
 	@test -n "$(RUN)" || { echo "eco-scan-groups-doc: RUN must name the run that built the database"; exit 1; }
-	env FLOW_BUILD=$(ECO_FLOW) CHECK_ODB=$(ECO_FLOW)/6_final.odb CHECK_REPORT=$(ECO_BUILD)/check_chains/groups.rpt \
-	    CHECK_RST=doc/scan_groups_1_1.rst CHECK_RUN="$(RUN)" $(FLOW_OPENROAD) scripts/check_chains.tcl
+	env CHECK_RST=doc/scan_groups_1_1.rst CHECK_RUN="$(RUN)" $(MAKE) --no-print-directory eco-chains-check

@@ -86,26 +86,7 @@ set record [open $build_dir/floorplan.txt]
 set netlist_area [dict get [read $record] cell_area_um2]
 close $record
 
-set cell_area  0.0
-set macro_area 0.0
-set memories {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-        lappend memories $inst
-    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match *decap* [$master getName]]
-              && ![string match *fill* [$master getName]]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set netlist_utilization [expr {100.0 * ($netlist_area + $macro_area) / $die_area}]
-item [expr {abs($netlist_utilization - $target_utilization) <= $utilization_tolerance}] utilization_netlist \
-    [format "%.3f%% (netlist cells %.0f um2 and macros %.0f um2 over the die's %.0f um2; %.3f%% over the core's %.0f um2)" \
-        $netlist_utilization $netlist_area $macro_area $die_area [expr {100.0 * ($netlist_area + $macro_area) / $core_area}] $core_area]
-
-# Cell area as the placed figure counts it: no fill, decap or diode
+# Cell area as the placed figure counts it: no macro, fill, decap or diode
 proc counted_area {inst} {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}
@@ -115,10 +96,48 @@ proc counted_area {inst} {
     return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+set cell_area  0.0
+set macro_area 0.0
+set memories {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        lappend memories $inst
+    } else {
+        set cell_area [expr {$cell_area + [counted_area $inst]}]
+    }
+}
+set netlist_utilization [expr {100.0 * ($netlist_area + $macro_area) / $die_area}]
+item [expr {abs($netlist_utilization - $target_utilization) <= $utilization_tolerance}] utilization_netlist \
+    [format "%.3f%% (netlist cells %.0f um2 and macros %.0f um2 over the die's %.0f um2; %.3f%% over the core's %.0f um2)" \
+        $netlist_utilization $netlist_area $macro_area $die_area [expr {100.0 * ($netlist_area + $macro_area) / $core_area}] $core_area]
+
+# Count and counted area of the cells of block 'from' that block 'other'
+# lacks
+proc cells_missing {from other} {
+    set count 0
+    set area 0.0
+    foreach inst [$from getInsts] {
+        set inst_area [counted_area $inst]
+        if {$inst_area > 0 && [$other findInst [$inst getName]] eq "NULL"} {
+            set area [expr {$area + $inst_area}]
+            incr count
+        }
+    }
+    return [list $count $area]
+}
+
 proc other_block {path} {
     set other [odb::dbDatabase_create]
     odb::read_db $other $path
     return [[$other getChip] getBlock]
+}
+
+proc placed_within {utilization} {
+    global target_utilization utilization_tolerance placed_growth_limit
+    return [expr {$utilization >= $target_utilization - $utilization_tolerance
+                  && $utilization <= $target_utilization + $placed_growth_limit}]
 }
 
 set routed 0
@@ -130,8 +149,7 @@ foreach net [$block getNets] {
 }
 if {!$routed} {
     set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    item [expr {$placed_utilization >= $target_utilization - $utilization_tolerance
-                && $placed_utilization <= $target_utilization + $placed_growth_limit}] utilization_placed \
+    item [placed_within $placed_utilization] utilization_placed \
         [format "%.3f%% (cells %.0f um2, macros %.0f um2)" $placed_utilization $cell_area $macro_area]
 } elseif {![info exists ::env(CHECK_START_PLACED)] || ![info exists ::env(CHECK_START_FINAL)]} {
     item 0 utilization_placed "$database is routed: CHECK_START_PLACED and CHECK_START_FINAL must name its start's databases"
@@ -143,28 +161,11 @@ if {!$routed} {
         set start_cell_area [expr {$start_cell_area + [counted_area $inst]}]
     }
     set start_final [other_block $::env(CHECK_START_FINAL)]
-    set added_area 0.0
-    set added 0
-    foreach inst [$block getInsts] {
-        set area [counted_area $inst]
-        if {$area > 0 && [$start_final findInst [$inst getName]] eq "NULL"} {
-            set added_area [expr {$added_area + $area}]
-            incr added
-        }
-    }
-    set removed_area 0.0
-    set removed 0
-    foreach inst [$start_final getInsts] {
-        set area [counted_area $inst]
-        if {$area > 0 && [$block findInst [$inst getName]] eq "NULL"} {
-            set removed_area [expr {$removed_area + $area}]
-            incr removed
-        }
-    }
+    lassign [cells_missing $block $start_final] added added_area
+    lassign [cells_missing $start_final $block] removed removed_area
     set eco_cell_area [expr {$start_cell_area + $added_area - $removed_area}]
     set placed_utilization [expr {100.0 * ($eco_cell_area + $macro_area) / $core_area}]
-    item [expr {$placed_utilization >= $target_utilization - $utilization_tolerance
-                && $placed_utilization <= $target_utilization + $placed_growth_limit}] utilization_placed \
+    item [placed_within $placed_utilization] utilization_placed \
         [format "%.3f%% (start's placed cells %.0f um2, %d cells added %.1f um2, %d removed %.1f um2, macros %.0f um2)" \
             $placed_utilization $start_cell_area $added $added_area $removed $removed_area $macro_area]
 }

@@ -93,17 +93,23 @@ layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 dbu = layout.dbu
 
-boxes = []
-for name in added:
-    master, x, y, orient = new[name]
-    if master not in sizes:
-        sys.exit("eco_picture: master %s of %s has no SIZE in the LEFs" % (master, name))
+
+
+def cell_box(master, x, y, orient):
+    """The placed outline of a component, in layout units."""
     width, height = (int(round(value / dbu)) for value in sizes[master])
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     left = int(round(x / dbu))
     bottom = int(round(y / dbu))
-    boxes.append(pya.Box(left, bottom, left + width, bottom + height))
+    return pya.Box(left, bottom, left + width, bottom + height)
+
+
+boxes = []
+for name in added:
+    if new[name][0] not in sizes:
+        sys.exit("eco_picture: master %s of %s has no SIZE in the LEFs" % (new[name][0], name))
+    boxes.append(cell_box(*new[name]))
 
 marks = layout.layer(pya.LayerInfo(1000, 0, "eco_marks"))
 outlines = layout.layer(pya.LayerInfo(1001, 0, "eco_cells"))
@@ -147,17 +153,13 @@ inside = sum(1 for c in centres if window.contains(c))
 # and decap left out, and the added cells red
 others = layout.layer(pya.LayerInfo(1002, 0, "start_cells"))
 margin = int(20.0 / dbu)
-for name, (master, x, y, orient) in new.items():
-    if name in added or LEFT_OUT.search(master) or master not in sizes:
+reach = window.enlarged(margin, margin)
+for name, placed in new.items():
+    if name in added or LEFT_OUT.search(placed[0]) or placed[0] not in sizes:
         continue
-    left = int(round(x / dbu))
-    bottom = int(round(y / dbu))
-    if not window.enlarged(margin, margin).contains(pya.Point(left, bottom)):
-        continue
-    width, height = (int(round(value / dbu)) for value in sizes[master])
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    top.shapes(others).insert(pya.Box(left, bottom, left + width, bottom + height))
+    box = cell_box(*placed)
+    if reach.contains(box.p1):
+        top.shapes(others).insert(box)
 node = pya.LayerPropertiesNode()
 node.source = "1002/0@1"
 node.name = "start_cells"
