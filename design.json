@@ -48,7 +48,8 @@
       "+test=resets",
       "+test=jtag_resets",
       "+test=mbist_pass",
-      "+test=mbist_fail +mem_fault=u_bank5"
+      "+test=mbist_fail +mem_fault=u_bank5",
+      "+test=return_mute"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,6 +19,7 @@ KIND_CFG_HI = 4
 
 REG_SLOT_EN = 0
 REG_RATE = 1
+REG_MUTE = 2
 
 # coefficient word fields, (word, half) with half 0 = bits 31:0
 COEF_B = (0, 0)
@@ -132,6 +133,10 @@ def pack_return(slot, phase, overflow, left, right):
         | ((right & MASK32) << 32) | (left & MASK32)
 
 
+def silenced(beat):
+    return beat & ~MASK64
+
+
 def pack_beat(slot, kind, payload):
     return ((slot & 7) << 37) | ((kind & 31) << 32) | (payload & MASK32)
 
@@ -150,6 +155,7 @@ class FdnModel:
         self.coef = [0] * TABLE_WORDS
         self.state = [0] * TABLE_WORDS
         self.enabled = [False] * SLOTS
+        self.muted = [False] * SLOTS
         self.rate = 0
         self.time = [0] * SLOTS
         self.pending_left = [None] * SLOTS
@@ -158,6 +164,8 @@ class FdnModel:
         self.packet_addr = 0
         self.packet_low = 0
         self.last_lines = None
+        self.deferred = False
+        self.in_flight = []
 
     @property
     def length(self):
@@ -179,7 +187,11 @@ class FdnModel:
                 return []
             left = self.pending_left[slot]
             self.pending_left[slot] = None
-            return [self.slot_sample(slot, signed(left, 32), signed(payload, 32))]
+            raw = self.slot_sample(slot, signed(left, 32), signed(payload, 32))
+            if self.deferred:
+                self.in_flight.append(raw)
+                return []
+            return [self.enter_fifo(raw)]
 
         if kind == KIND_CFG_ADDR:
             self.packet_stage = 1
@@ -213,6 +225,8 @@ class FdnModel:
             self.set_enable(slot, value)
         elif number == REG_RATE:
             self.set_rate(value)
+        elif number == REG_MUTE:
+            self.set_mute(slot, value)
 
     def set_enable(self, slot, value):
         if not value:
@@ -239,6 +253,26 @@ class FdnModel:
 
         self.rate = value
         self.full_clear()
+
+    # Kept across SLOT_EN and RATE writes and their clears
+    def set_mute(self, slot, value):
+        if self.rate and slot >= 4:
+            return
+        self.muted[slot] = bool(value)
+
+    # The MUTE bit is read as a return enters the FIFO. With deferred set,
+    # returns wait in in_flight until the caller enters them, so that a
+    # MUTE write can be placed before or after the entry of a return that
+    # was computed earlier in stream order.
+    def enter_fifo(self, raw):
+        slot = (raw >> 69) & 7
+        return silenced(raw) if self.muted[slot] else raw
+
+    def enter_returns(self, count=None):
+        count = len(self.in_flight) if count is None else count
+        entered = [self.enter_fifo(raw) for raw in self.in_flight[:count]]
+        del self.in_flight[:count]
+        return entered
 
     def full_clear(self):
         for bank in self.banks:

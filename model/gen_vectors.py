@@ -12,12 +12,12 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fdn_model import (FdnModel, pack_beat, sat, MASK32, LINES,
+from fdn_model import (FdnModel, pack_beat, sat, MASK32, MASK64, LINES,
                        KIND_LEFT, KIND_RIGHT, KIND_CFG_ADDR, KIND_CFG_LO,
-                       KIND_CFG_HI, REG_SLOT_EN, REG_RATE)
+                       KIND_CFG_HI, REG_SLOT_EN, REG_RATE, REG_MUTE)
 
 OUTPUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                          "..", "tests", "cases", "vectors")
+                          "..", "eco", "vectors")
 
 OP_BEAT = 0x00
 OP_IDLE = 0x01
@@ -30,6 +30,9 @@ OP_JTAG = 0x07
 OP_JTAGEXP = 0x08
 OP_CHECKPT = 0x09
 OP_ARMRESET = 0x0A
+OP_PLACE = 0x0B
+OP_WAITCOEF = 0x0C
+OP_WAITSLOT = 0x0D
 OP_END = 0xFF
 
 # RESET data [15:8] also pulses jtag_trst_n for that many TCK cycles.
@@ -37,6 +40,10 @@ OP_END = 0xFF
 # after the Update-DR of the next DR shift, so that it can land inside the
 # MBIST request crossing. JTAGEXP compares the low arg bits of the capture
 # of the preceding DR shift or, after an MBIST action, the final status.
+# PLACE offers its beat so that it is accepted arg cycles before the
+# return of the slot's oldest pair still due enters the FIFO, from the
+# latency that the bench measured on the slot's last return into an empty
+# FIFO.
 
 JTAG_TRST = 0
 JTAG_IR = 1
@@ -48,11 +55,12 @@ IR_MBIST_CTRL = 0x4
 IR_MBIST_STATUS = 0x5
 IR_BYPASS = 0xF
 
-IDCODE = 0x1FDC00A3
+IDCODE = 0x2FDC00A3
 MBIST_ALL = 0x7FE
 MBIST_STATE = 1 << 10
 FLAG_CHECK_ALL = 0x3
 FLAG_OPTIONAL = 0x4
+FLAG_MUTED = 0x8
 JTAG_IDLE = 5
 JTAG_BACKGROUND = 1 << 35
 JTAG_WAIT = 15
@@ -66,6 +74,10 @@ FRAME_48K = 1792
 FRAME_96K = 896
 CLEAR_CYCLES = 2048
 SLOT_SAMPLE_CYCLES = 168
+
+# An unmute at least this many cycles after the last coefficient packet
+# follows every queued write (interface specification, section 3.2).
+UNMUTE_WAIT = 1568
 
 
 # ----------------------------------------------------------------------
@@ -231,20 +243,54 @@ class Run:
         self.returns = 0
         self.count_known = True
         self.audio = {}
+        self.model.deferred = True
+        self.holding = False
+        self.entries = []
 
     # stimulus words
     def op(self, code, arg=0, data=0):
         self.stim.append((code << 56) | ((arg & 0xFFFF) << 40) | (data & ((1 << 40) - 1)))
 
     # An optional return may be missing, and it is left out of the count.
-    def beat(self, slot, kind, payload, optional=False):
+    def beat(self, slot, kind, payload, optional=False, code=OP_BEAT, arg=0):
         data = pack_beat(slot, kind, payload)
-        self.op(OP_BEAT, 0, data)
-        flags = FLAG_CHECK_ALL | (FLAG_OPTIONAL if optional else 0)
-        for value in self.model.beat(data):
-            self.expected.append((self.sync << 88) | (flags << 80) | value)
+        self.op(code, arg, data)
+        self.model.beat(data)
+        if optional:
+            self.enter(optional=True)
+        elif not self.holding:
+            self.enter()
+
+    # Returns enter the FIFO, and take the MUTE bit of their slot, in the
+    # stream order of the model. While holding, the caller enters them.
+    # A nonzero distance asks the bench to check that the return entered
+    # exactly that many cycles after the slot's last MUTE write was passed on.
+    def enter(self, count=None, distance=0, optional=False):
+        in_flight = self.model.in_flight
+        count = len(in_flight) if count is None else count
+        for raw in in_flight[:count]:
+            slot = (raw >> 69) & 7
+            muted = self.model.muted[slot]
+            flags = FLAG_CHECK_ALL | (FLAG_OPTIONAL if optional else 0) \
+                | (FLAG_MUTED if muted else 0)
+            value = self.model.enter_fifo(raw)
+            self.expected.append((self.sync << 88) | (flags << 80) | (distance << 72) | value)
+            self.entries.append((slot, muted, raw))
             if not optional:
                 self.returns += 1
+        del in_flight[:count]
+
+    # muted and unmuted returns with data of one slot since a mark
+    def tally(self, slot, mark):
+        entries = [entry for entry in self.entries[mark:] if entry[0] == slot and entry[2] & MASK64]
+        muted = sum(1 for entry in entries if entry[1])
+        return muted, len(entries) - muted
+
+    def expect_tally(self, slot, mark, muted=0, plain=0):
+        have = self.tally(slot, mark)
+        if have[0] < muted or have[1] < plain:
+            raise SystemExit(f"{self.name}: slot {slot} has {have[0]} muted and {have[1]} "
+                             f"unmuted returns with data, the run needs {muted} and {plain}")
 
     def idle(self, cycles):
         while cycles > 0:
@@ -281,6 +327,7 @@ class Run:
 
     def after_reset(self):
         self.model.reset()
+        self.model.deferred = True
         self.sync += 1
         self.count_known = False
         self.op(OP_EXPSYNC, 0, self.sync)
@@ -313,7 +360,11 @@ class Run:
                 | (JTAG_BACKGROUND if background else 0))
         self.op(OP_JTAGEXP, 13, status)
         if not background:
-            self.model.mbist()
+            self.mbist_end()
+
+    def mbist_end(self):
+        self.model.mbist()
+        self.model.deferred = True
 
     # configuration
     def write_word(self, slot, addr, word, splits=None):
@@ -331,11 +382,20 @@ class Run:
     def write_reg(self, slot, number, value):
         self.write_word(slot, 0x80000000 | number, value & 1)
 
+    def place(self, lead, slot, kind, payload):
+        self.beat(slot, kind, payload, code=OP_PLACE, arg=lead)
+
     def enable(self, slot, value=1):
         self.write_reg(slot, REG_SLOT_EN, value)
 
     def set_rate(self, value):
         self.write_reg(0, REG_RATE, value)
+
+    # Waiting for the slot's returns puts the write ahead of the entry of
+    # every later return of the slot and behind every earlier one.
+    def mute(self, slot, value=1):
+        self.op(OP_WAITSLOT, slot)
+        self.write_reg(slot, REG_MUTE, value)
 
     def load_preset(self, slot, preset):
         for line, word, value in preset_words(preset):
@@ -782,7 +842,7 @@ def run_mbist_pass():
         run.idle(MBIST_CROSSING + offset)
         run.beat(0, KIND_RIGHT, right, optional=True)
         run.jtag_wait()
-        run.model.mbist()
+        run.mbist_end()
     run.checkpoint(3)
 
     configure(run, (1,), presets)
@@ -812,6 +872,194 @@ def run_mbist_fail():
     return run
 
 
+# The pair's return enters an empty FIFO in cycle e, and the MUTE CFG_HI
+# is accepted in cycle e - lead and passed on in e - lead + 1. The return
+# takes the new bit exactly when it enters two or more cycles after the
+# pass-on, so from a lead of 3 on. Beats of extra stand between the pair
+# and the MUTE packet, and returns of their pairs enter after the write.
+def placed_mute(run, slot, value, lead, extra=None):
+    if run.model.muted[slot] == bool(value):
+        raise SystemExit(f"{run.name}: MUTE {value} of slot {slot} changes nothing")
+    run.holding = True
+    run.audio_pair(slot)
+    if extra:
+        extra()
+    run.beat(slot, KIND_CFG_ADDR, 0x80000000 | REG_MUTE)
+    run.beat(slot, KIND_CFG_LO, value)
+    distance = lead - 1
+    mark = len(run.entries)
+    if distance < 2:
+        run.enter(1, distance)
+    run.place(lead, slot, KIND_CFG_HI, 0)
+    if distance >= 2:
+        run.enter(1, distance)
+    run.holding = False
+    run.enter()
+
+    raw = run.entries[mark][2]
+    if raw & MASK32 == 0 or (raw >> 32) & MASK32 == 0:
+        raise SystemExit(f"{run.name}: placed return of slot {slot} has a zero side")
+
+
+def run_return_mute():
+    run = Run("return_mute", "MUTE writes placed one and two cycles before the entry "
+              "of a return, into an empty FIFO, behind aout_ready low and with coefficient "
+              "writes queued, the unmute after a coefficient load, muted slots beside "
+              "running ones, across enables, rate changes, MBIST and rst_n", seed=11201)
+    rng = run.rng
+    presets = {slot: reverb_preset(rng, 0) for slot in range(8)}
+    spares = {slot: reverb_preset(rng, 0) for slot in range(8)}
+    configure(run, range(3), presets)
+    cases = ((1, 2), (0, 2), (1, 3), (0, 3))
+
+    # one slot muted while two run
+    back_to_back(run, range(3), 8)
+    mark = len(run.entries)
+    back_to_back(run, (0, 2), 1)
+    run.mute(1)
+    back_to_back(run, range(3), 6)
+    run.expect_tally(1, mark, muted=6)
+    run.expect_tally(0, mark, plain=7)
+    back_to_back(run, (0, 2), 1)
+    mark = len(run.entries)
+    run.mute(1, 0)
+    back_to_back(run, range(3), 4)
+    run.expect_tally(1, mark, plain=4)
+    run.checkpoint(1)
+
+    # boundary into an empty FIFO, latency first measured on a lone pair
+    run.drain()
+    run.idle(200)
+    run.audio_pair(0)
+    run.drain()
+    for value, lead in cases:
+        run.idle(200)
+        placed_mute(run, 0, value, lead)
+        run.drain()
+    run.checkpoint(2)
+
+    # boundary with aout_ready low, a second return queued behind
+    def queued_pair():
+        run.idle(50)
+        run.audio_pair(2)
+
+    run.idle(200)
+    run.audio_pair(2)
+    run.drain()
+    for value, lead in cases:
+        run.idle(200)
+        run.aout_mode(2, hold=500)
+        placed_mute(run, 2, value, lead, queued_pair)
+        run.drain()
+    run.checkpoint(3)
+
+    # boundary with three coefficient writes queued behind a later pair
+    def queued_writes():
+        run.idle(100)
+        run.audio_pair(1)
+        for line in range(3):
+            run.write_coef(1, line, 7, preset_words(spares[1])[line * 8 + 7][2])
+
+    for value, lead in cases:
+        run.idle(200)
+        placed_mute(run, 0, value, lead, queued_writes)
+        run.drain()
+    run.checkpoint(4)
+
+    # coefficient load of a muted slot, unmute after the wait
+    mark = len(run.entries)
+    run.mute(2)
+    back_to_back(run, (0, 2), 2)
+    for index, (line, word, value) in enumerate(preset_words(spares[2])):
+        run.write_coef(2, line, word, value)
+        if index % 16 == 15:
+            back_to_back(run, (0, 2), 1)
+    back_to_back(run, (0, 2), 2)
+    run.expect_tally(2, mark, muted=10)
+    mark = len(run.entries)
+    run.op(OP_WAITSLOT, 2)
+    run.beat(2, KIND_CFG_ADDR, 0x80000000 | REG_MUTE)
+    run.beat(2, KIND_CFG_LO, 0)
+    run.op(OP_WAITCOEF, UNMUTE_WAIT - 1)
+    run.beat(2, KIND_CFG_HI, 0)
+    back_to_back(run, (0, 2), 6)
+    run.expect_tally(2, mark, plain=6)
+    run.checkpoint(5)
+
+    # muted while disabled, then enabled, disabled and enabled again
+    mark = len(run.entries)
+    run.mute(3)
+    run.load_preset(3, presets[3])
+    run.enable(3)
+    back_to_back(run, (0, 3), 10)
+    run.drain()
+    run.enable(3, 0)
+    run.enable(3)
+    back_to_back(run, (0, 3), 10)
+    run.expect_tally(3, mark, muted=10)
+    mark = len(run.entries)
+    run.mute(3, 0)
+    back_to_back(run, (0, 3), 4)
+    run.expect_tally(3, mark, plain=4)
+    run.checkpoint(6)
+
+    # rate change with slots muted; slots 4 to 7 ignore MUTE at 96 kHz
+    run.mute(6)
+    run.mute(2)
+    run.drain()
+    for slot in range(4):
+        run.enable(slot, 0)
+    run.set_rate(1)
+    run.mute(5)
+    run.mute(6, 0)
+    run.enable(0)
+    run.enable(2)
+    mark = len(run.entries)
+    back_to_back(run, (0, 2), 10)
+    run.expect_tally(2, mark, muted=6)
+    run.expect_tally(0, mark, plain=6)
+    run.drain()
+    run.enable(0, 0)
+    run.enable(2, 0)
+    run.set_rate(0)
+    run.load_preset(5, presets[5])
+    run.load_preset(6, presets[6])
+    run.enable(5)
+    run.enable(6)
+    mark = len(run.entries)
+    back_to_back(run, (5, 6), 10)
+    run.expect_tally(5, mark, plain=6)
+    run.expect_tally(6, mark, muted=6)
+    run.checkpoint(7)
+
+    # the end of an MBIST run unmutes
+    run.drain()
+    run.jtag_mbist(MBIST_STATE, 0x002)
+    configure(run, (6,), presets)
+    mark = len(run.entries)
+    back_to_back(run, (6,), 8)
+    run.expect_tally(6, mark, plain=4)
+    run.checkpoint(8)
+
+    # rst_n with slots muted, then a MUTE packet from the first cycle after it
+    configure(run, (0, 1, 4), presets)
+    run.mute(0)
+    run.mute(4)
+    mark = len(run.entries)
+    back_to_back(run, (0, 1, 4), 8)
+    run.expect_tally(4, mark, muted=4)
+    run.expect_tally(1, mark, plain=4)
+    run.reset(4)
+    run.write_reg(4, REG_MUTE, 1)
+    configure(run, (0, 4), presets)
+    mark = len(run.entries)
+    back_to_back(run, (0, 4), 10)
+    run.expect_tally(0, mark, plain=6)
+    run.expect_tally(4, mark, muted=6)
+    run.end()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "rate96": run_rate96,
@@ -824,6 +1072,7 @@ RUNS = {
     "jtag_resets": run_jtag_resets,
     "mbist_pass": run_mbist_pass,
     "mbist_fail": run_mbist_fail,
+    "return_mute": run_return_mute,
 }
 
 

@@ -254,6 +254,144 @@ phases = [(send_pair(model, 0, 0, 0)[0] >> 68) & 1 for _ in range(4)]
 check("phase bit", phases == [0, 1, 0, 1], str(phases))
 
 
+# ----------------------------------------------------------------------
+# MUTE register
+# ----------------------------------------------------------------------
+
+def mute(model, slot, value=1):
+    write_word(model, slot, 0x80000000 | fm.REG_MUTE, value)
+
+
+def reverb_slot(model, slot, seed):
+    local = random.Random(seed)
+    for line in range(16):
+        write_fields(model, slot, line, {
+            fm.COEF_B: local.randrange(3, 20) << 18, fm.COEF_DEPTH: 1 << 16,
+            fm.COEF_RATE: local.randrange(1 << 24, 1 << 28),
+            fm.COEF_GAIN_IN: local.randrange(-COEF_ONE // 4, COEF_ONE // 4),
+            fm.COEF_B0: COEF_ONE * 3 // 4, fm.COEF_B0P: COEF_ONE,
+            fm.COEF_GL: local.randrange(-COEF_ONE // 2, COEF_ONE // 2),
+            fm.COEF_GR: local.randrange(-COEF_ONE // 2, COEF_ONE // 2),
+        })
+    enable(model, slot)
+
+
+def noise_pairs(seed, count):
+    local = random.Random(seed)
+    return [(local.randrange(-ONE // 2, ONE // 2), local.randrange(-ONE // 2, ONE // 2))
+            for _ in range(count)]
+
+
+def same_state(first, second):
+    return (first.banks == second.banks and first.state == second.state
+            and first.time == second.time)
+
+
+# muted returns against a twin that is never muted
+plain = FdnModel()
+quiet = FdnModel()
+for model in (plain, quiet):
+    reverb_slot(model, 2, 21)
+    reverb_slot(model, 6, 22)
+mute(quiet, 2)
+check("mute sets slot bit", quiet.muted == [False, False, True] + [False] * 5)
+pairs = noise_pairs(23, 40)
+differ = 0
+for index, (left, right) in enumerate(pairs):
+    if index == 30:
+        mute(quiet, 2, 0)
+    for slot in (2, 6):
+        want = send_pair(plain, slot, left, right)[0]
+        got = send_pair(quiet, slot, left, right)[0]
+        if slot == 2 and index < 30:
+            differ += want & fm.MASK64 != 0
+            check(f"muted return {index}", got == want & ~fm.MASK64, f"{got:018x} {want:018x}")
+        else:
+            check(f"running return {slot} {index}", got == want, f"{got:018x} {want:018x}")
+check("muted returns carried data", differ > 20, str(differ))
+check("muted slot keeps running", same_state(plain, quiet))
+
+# slot, phase and overflow of a muted return
+model, beat = preload_run({line: three_quarter for line in range(16)})
+mute(model, 2)
+for line in range(16):
+    poke_line(model, 2, line, 255, three_quarter)
+quiet_beat = send_pair(model, 2, 0, 0)[0]
+check("muted overflow kept", (quiet_beat >> 67) & 1 and quiet_beat & fm.MASK64 == 0
+      and quiet_beat >> 69 == 2, f"{quiet_beat:018x}")
+
+model = FdnModel()
+write_word(model, 0, 0x80000000 | fm.REG_RATE, 1)
+reverb_slot(model, 1, 24)
+mute(model, 1)
+phases = [send_pair(model, 1, 5, 5)[0] for _ in range(4)]
+check("muted phase kept", [(beat >> 68) & 1 for beat in phases] == [0, 1, 0, 1]
+      and all(beat & fm.MASK64 == 0 for beat in phases))
+
+# register 3 stays unused
+model = FdnModel()
+write_word(model, 4, 0x80000000 | 3, 1)
+check("register 3 ignored", not any(model.muted) and not any(model.enabled) and model.rate == 0)
+
+# kept across SLOT_EN, RATE and their clears, cleared by reset and MBIST
+model = FdnModel()
+mute(model, 3)
+reverb_slot(model, 3, 25)
+enable(model, 3, 0)
+enable(model, 3)
+check("mute kept across enable", model.muted[3])
+enable(model, 3, 0)
+write_word(model, 0, 0x80000000 | fm.REG_RATE, 1)
+check("mute kept across rate", model.rate == 1 and model.muted[3])
+mute(model, 5)
+mute(model, 3, 0)
+mute(model, 3)
+check("96 kHz mute of slot 5 ignored", not model.muted[5] and model.muted[3])
+model.rate = 0
+mute(model, 6)
+write_word(model, 0, 0x80000000 | fm.REG_RATE, 1)
+mute(model, 6, 0)
+write_word(model, 0, 0x80000000 | fm.REG_RATE, 0)
+check("96 kHz unmute of slot 6 ignored", model.rate == 0 and model.muted[6])
+model.reset()
+check("reset unmutes", not any(model.muted))
+mute(model, 0)
+mute(model, 7)
+model.mbist()
+check("MBIST end unmutes", not any(model.muted))
+
+# packet rules apply to MUTE packets
+model = FdnModel()
+model.beat(pack_beat(4, fm.KIND_CFG_ADDR, 0x80000000 | fm.REG_MUTE))
+model.beat(pack_beat(4, fm.KIND_CFG_HI, 0))
+model.beat(pack_beat(4, fm.KIND_CFG_LO, 1))
+check("mute needs its CFG_LO first", not model.muted[4])
+model.beat(pack_beat(1, fm.KIND_CFG_HI, 0))
+check("mute takes the CFG_ADDR slot", model.muted[4] and not model.muted[1])
+
+# the bit is read as a return enters the FIFO
+model = FdnModel()
+reverb_slot(model, 0, 26)
+for left, right in noise_pairs(27, 12):
+    send_pair(model, 0, left, right)
+model.deferred = True
+check("deferred return waits", send_pair(model, 0, 1 << 28, 1 << 27) == [])
+mute(model, 0)
+entered = model.enter_returns()
+check("return entering after a mute", len(entered) == 1 and entered[0] & fm.MASK64 == 0
+      and model.in_flight == [])
+send_pair(model, 0, 1 << 28, 1 << 27)
+mute(model, 0, 0)
+entered = model.enter_returns()[0]
+check("return entering after an unmute", entered & fm.MASK64 != 0)
+send_pair(model, 0, 1 << 28, 1 << 27)
+entered = model.enter_returns()[0]
+mute(model, 0)
+check("return entered before a mute", entered & fm.MASK64 != 0)
+model.reset()
+check("reset drops returns in flight", model.in_flight == [] and not model.deferred)
+
+
 if failures:
     print(f"test_model: {len(failures)} check(s) failed")
     sys.exit(1)

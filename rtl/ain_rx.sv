@@ -29,6 +29,7 @@ module ain_rx (
 
   output logic [7:0]  slot_en,
   output logic        rate,
+  output logic [7:0]  mute,
   output logic [7:0]  slot_clear_req,
   output logic        rate_clear_req
 );
@@ -61,6 +62,7 @@ module ain_rx (
 
   logic [7:0]  slot_en_q;
   logic        rate_q;
+  logic [7:0]  mute_q;
   logic [7:0]  slot_clear_req_q;
   logic        rate_clear_req_q;
 
@@ -210,20 +212,25 @@ module ain_rx (
   logic slot_enable;
   logic slot_disable;
   logic rate_change;
+  logic mute_write;
+  logic mute_change;
 
   assign enable_write = register_write & (packet_addr_q[1:0] == 2'd0);
   assign rate_write   = register_write & (packet_addr_q[1:0] == 2'd1);
+  assign mute_write   = register_write & (packet_addr_q[1:0] == 2'd2);
 
   // Slots 4 to 7 do not exist at 96 kHz
   assign slot_enable  = enable_write & packet_low_q[0] & ~slot_en_q[packet_slot_q]
                       & ~(rate_q & packet_slot_q[2]);
   assign slot_disable = enable_write & ~packet_low_q[0];
   assign rate_change  = rate_write & (slot_en_q == 8'd0) & (packet_low_q[0] != rate_q);
+  assign mute_change  = mute_write & ~(rate_q & packet_slot_q[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_en_q        <= 8'd0;
       rate_q           <= 1'b0;
+      mute_q           <= 8'd0;
       slot_clear_req_q <= 8'd0;
       rate_clear_req_q <= 1'b0;
     end else begin
@@ -232,6 +239,7 @@ module ain_rx (
       if (disable_all) begin
         slot_en_q <= 8'd0;
         rate_q    <= 1'b0;
+        mute_q    <= 8'd0;
       end else begin
         if (slot_enable) begin
           slot_en_q[packet_slot_q]        <= 1'b1;
@@ -244,12 +252,16 @@ module ain_rx (
           rate_q           <= packet_low_q[0];
           rate_clear_req_q <= 1'b1;
         end
+        if (mute_change) begin
+          mute_q[packet_slot_q] <= packet_low_q[0];
+        end
       end
     end
   end
 
   assign slot_en        = slot_en_q;
   assign rate           = rate_q;
+  assign mute           = mute_q;
   assign slot_clear_req = slot_clear_req_q;
   assign rate_clear_req = rate_clear_req_q;
 

@@ -88,6 +88,7 @@ module fdn_core #(
   logic                  cfg_allowed;
   logic [7:0]            slot_en;
   logic                  rate;
+  logic [7:0]            mute;
   logic [7:0]            slot_clear_req;
   logic                  rate_clear_req;
 
@@ -210,6 +211,7 @@ module fdn_core #(
     .cfg_take       (cfg_take),
     .slot_en        (slot_en),
     .rate           (rate),
+    .mute           (mute),
     .slot_clear_req (slot_clear_req),
     .rate_clear_req (rate_clear_req)
   );
@@ -621,6 +623,7 @@ module fdn_core #(
     .push_slot    (push_slot),
     .push_phase   (push_phase),
     .push_clipped (had_clipped),
+    .mute         (mute),
     .aout_valid   (aout_valid),
     .aout_data    (aout_data),
     .aout_ready   (aout_ready)

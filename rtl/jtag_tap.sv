@@ -43,7 +43,7 @@ module jtag_tap (
   localparam logic [3:0]  INSTR_MBIST_CTRL   = 4'b0100;
   localparam logic [3:0]  INSTR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0]  IR_CAPTURE         = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE       = 32'h1FDC00A3;
+  localparam logic [31:0] IDCODE_VALUE       = 32'h2FDC00A3;
 
   // ====================================================================
   // Reset

@@ -20,6 +20,7 @@ module out_tx (
   input  logic [2:0]         push_slot,
   input  logic               push_phase,
   input  logic               push_clipped,
+  input  logic [7:0]         mute,
 
   output logic               aout_valid,
   output logic [71:0]        aout_data,
@@ -97,6 +98,7 @@ module out_tx (
   logic [2:0]  push_slot_q;
   logic        push_phase_q;
   logic        push_clipped_q;
+  logic        muted;
   logic [71:0] beat;
 
   always_ff @(posedge clk) begin
@@ -115,9 +117,14 @@ module out_tx (
     end
   end
 
+  // Muted at the entry write, because a beat already queued must keep its data
+  assign muted = mute[push_slot_q];
+
   assign beat = {push_slot_q, push_phase_q,
                  push_clipped_q | left_round_q[32] | right_round_q[32],
-                 3'b000, right_round_q[31:0], left_round_q[31:0]};
+                 3'b000,
+                 right_round_q[31:0] & ~{32{muted}},
+                 left_round_q[31:0] & ~{32{muted}}};
 
   // ====================================================================
   // FIFO

@@ -3,7 +3,7 @@
 // Self-checking top-level testbench of fdn_core
 // ======================================================================
 //
-// Stimulus word, tests/cases/vectors/<test>.stim.hex, 64 bits
+// Stimulus word, eco/vectors/<test>.stim.hex, 64 bits
 //   [63:56] op  [55:40] arg  [39:0] data
 //   00 BEAT      offer ain_data = data until it is accepted
 //   01 IDLE      ain_valid low for arg cycles
@@ -31,12 +31,21 @@
 //   09 CHECKPT   print arg
 //   0A ARMRESET  RESET of arg cycles at phase data[3:0], data[31:16] + 1
 //                rising edges of clk after the next Update-DR
+//   0B PLACE     offer ain_data = data so that it is accepted arg cycles
+//                before the return of the oldest pair of slot data[39:37]
+//                still due enters the FIFO, predicted from the latency of
+//                the slot's last return into an empty FIFO
+//   0C WAITCOEF  wait until a beat offered next is accepted at least arg
+//                cycles after the last coefficient CFG_HI was passed on
+//   0D WAITSLOT  wait until every pair of slot arg has returned
 //   FF END       wait for every expected return, then finish
 //
-// Expected word, tests/cases/vectors/<test>.exp.hex, 96 bits
+// Expected word, eco/vectors/<test>.exp.hex, 96 bits
 //   [95:88] sync  [87:80] flags (0 overflow checked, 1 phase checked,
-//   2 optional)  [79:72] zero  [71:0] aout_data
+//   2 optional, 3 muted)  [79:72] distance  [71:0] aout_data
 //   An optional entry may be missing and is not counted by WAITRET or END.
+//   A nonzero distance is the number of cycles by which the return must
+//   enter an empty FIFO after the last MUTE write of its slot is passed on.
 // ======================================================================
 
 `timescale 1ns/1ps
@@ -51,7 +60,7 @@ module fdn_core_tb;
   localparam int EXP_DEPTH = 1 << 15;
   localparam int FRAME_LIMIT = 1 << 13;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1FDC00A3;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2FDC00A3;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
@@ -64,6 +73,7 @@ module fdn_core_tb;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int RUN_LIMIT_CYCLES = 4000000;
   localparam int POLL_LIMIT = 2000;
+  localparam string VECTOR_DIR = "eco/vectors/";
 
   // ====================================================================
   // Ports
@@ -199,6 +209,23 @@ module fdn_core_tb;
   bit ready_seen = 1;
   bit mbist_requested = 0;
 
+  // MUTE writes in the order they are passed on, -1 until then
+  int mute_slot [$];
+  bit mute_value [$];
+  int mute_accepted [$];
+  int mute_passed [$];
+  int coef_accepted = -1;
+  int coef_passed = -1;
+
+  // per-slot pair edges and the latency into an empty FIFO
+  int slot_pairs [8][$];
+  int slot_latency [8];
+  bit valid_before = 0;
+  bit head_shown = 0;
+  int head_first = 0;
+  bit head_exact = 0;
+  int timed_checked = 0;
+
   // frame checks
   int frame_length = 0;
   int frame_origin = -1;
@@ -236,11 +263,22 @@ module fdn_core_tb;
       slot_enabled[slot] = 0;
       left_pending[slot] = 0;
       slot_outstanding[slot] = 0;
+      slot_pairs[slot].delete();
     end
     rate_96 = 0;
     packet_state = 0;
     clear_from = -1;
     clear_to = -1;
+    mute_forget();
+  endfunction
+
+  function automatic void mute_forget();
+    mute_slot.delete();
+    mute_value.delete();
+    mute_accepted.delete();
+    mute_passed.delete();
+    coef_accepted = -1;
+    coef_passed = -1;
   endfunction
 
   function automatic void register_write(int edge_number);
@@ -265,6 +303,14 @@ module fdn_core_tb;
           rate_96 = value;
           clear_from = edge_number + 4;
           clear_to = edge_number + CLEAR_CYCLES;
+        end
+      end
+      2: begin
+        if (slot_exists(slot)) begin
+          mute_slot.push_back(slot);
+          mute_value.push_back(value);
+          mute_accepted.push_back(edge_number);
+          mute_passed.push_back(-1);
         end
       end
       default: ;
@@ -292,6 +338,7 @@ module fdn_core_tb;
           if (slot_outstanding[slot] > 0)
             disarm(edge_number);
           slot_outstanding[slot]++;
+          slot_pairs[slot].push_back(edge_number);
           pair_edge.push_back(edge_number);
           pair_slot.push_back(slot);
           frame = frame_of(edge_number);
@@ -316,8 +363,12 @@ module fdn_core_tb;
         disarm(edge_number);
         if (packet_state == 2) begin
           packet_state = 0;
-          if (packet_address[31])
+          if (packet_address[31]) begin
             register_write(edge_number);
+          end else begin
+            coef_accepted = edge_number;
+            coef_passed = -1;
+          end
         end
       end
       default: ;
@@ -333,17 +384,77 @@ module fdn_core_tb;
     return (beat & mask) == (entry[71:0] & mask);
   endfunction
 
+  // The MUTE bit of a slot in cycle at, which a write changes from the
+  // cycle after its CFG_HI is passed on
+  function automatic bit mute_bit(int slot, int at);
+    bit value = 0;
+    for (int index = 0; index < mute_slot.size(); index++)
+      if (mute_slot[index] == slot && mute_passed[index] >= 0 && mute_passed[index] + 1 <= at)
+        value = mute_value[index];
+    return value;
+  endfunction
+
+  // The bit is read in the cycle before the entry, which is known exactly
+  // for a return into an empty FIFO and bounded by its pair otherwise.
+  function automatic void check_mute(logic [71:0] beat, logic [95:0] entry, int pair_accepted);
+    int slot = int'(beat[71:69]);
+    int distance = int'(entry[79:72]);
+    int low;
+    int high = head_first;
+    bit value;
+    bit known = 1;
+    int last_pass = -1;
+
+    if (head_exact)
+      low = head_first;
+    else if (pair_accepted >= 0)
+      low = pair_accepted + 1;
+    else
+      low = -1;
+
+    value = mute_bit(slot, high - 1);
+    if (low >= 0 && mute_bit(slot, low - 1) != value)
+      known = 0;
+    for (int index = 0; index < mute_slot.size(); index++) begin
+      if (mute_slot[index] != slot || mute_passed[index] < 0)
+        continue;
+      if (mute_passed[index] < head_first)
+        last_pass = mute_passed[index];
+      if ((low < 0 || mute_passed[index] + 1 > low - 1) && mute_passed[index] + 1 <= high - 1
+          && mute_value[index] != value)
+        known = 0;
+    end
+    if (known && value != entry[83])
+      fail($sformatf("return %h of slot %0d entered the FIFO in cycles %0d to %0d with MUTE %0d, the vectors have %0d",
+                     beat, slot, low, high, value, entry[83]));
+
+    if (distance != 0) begin
+      timed_checked++;
+      if (!head_exact)
+        fail($sformatf("return %h of slot %0d is placed against a MUTE write but did not enter an empty FIFO",
+                       beat, slot));
+      else if (last_pass < 0 || head_first - last_pass != distance)
+        fail($sformatf("return %h of slot %0d entered in cycle %0d, %0d cycles after its MUTE write was passed on, the vectors place it %0d after",
+                       beat, slot, head_first, head_first - last_pass, distance));
+    end
+  endfunction
+
   function automatic void check_return(logic [71:0] beat, int edge_number);
     int slot = int'(beat[71:69]);
     int index;
     int frame;
     int pair_number;
     int bound;
+    int pair_accepted = -1;
     logic [71:0] want;
     logic [7:0] flags;
 
     returns_total++;
     note_progress();
+    if (slot_pairs[slot].size() > 0)
+      pair_accepted = slot_pairs[slot].pop_front();
+    if (head_exact && pair_accepted >= 0)
+      slot_latency[slot] = head_first - pair_accepted;
 
     // per-slot order against the expected entries of the current sync
     while (slot_queue[slot].size() > 0 && expected[slot_queue[slot][0]][95:88] < current_sync)
@@ -363,6 +474,7 @@ module fdn_core_tb;
       if (!return_matches(beat, expected[index]))
         fail($sformatf("return %0d of slot %0d is %h, expected %h (entry %0d)",
                        matched_current, slot, beat, want, index));
+      check_mute(beat, expected[index], pair_accepted);
       if (!flags[2]) begin
         matched_current++;
         remaining_current--;
@@ -482,6 +594,15 @@ module fdn_core_tb;
     if (clear_from >= 0 && upcoming >= clear_from && upcoming <= clear_to && ain_ready)
       fail("ain_ready high during the full clear of a rate change");
 
+    // a CFG_HI is passed on in the first cycle after its transfer with ain_ready high
+    if (rst_n && ain_ready) begin
+      for (int index = 0; index < mute_passed.size(); index++)
+        if (mute_passed[index] < 0 && upcoming > mute_accepted[index])
+          mute_passed[index] = upcoming;
+      if (coef_accepted >= 0 && coef_passed < 0 && upcoming > coef_accepted)
+        coef_passed = upcoming;
+    end
+
     // frame boundary: close the frame, arm the frame checks
     if (frame_origin >= 0 && upcoming > frame_origin && (upcoming - frame_origin) % frame_length == 0) begin
       frame = (upcoming - frame_origin) / frame_length;
@@ -514,14 +635,24 @@ module fdn_core_tb;
 
     // return transfer and the valid/ready rule
     if (rst_n) begin
+      if (aout_valid && !head_shown) begin
+        head_shown = 1;
+        head_first = upcoming;
+        head_exact = !valid_before;
+      end
       if (hold_seen && !(aout_valid && aout_data == hold_data))
         fail($sformatf("return %h changed or withdrawn while aout_ready was low", hold_data));
-      if (aout_valid && aout_ready)
+      if (aout_valid && aout_ready) begin
         check_return(aout_data, upcoming);
+        head_shown = 0;
+      end
       hold_seen = aout_valid && !aout_ready;
       hold_data = aout_data;
+      valid_before = aout_valid;
     end else begin
       hold_seen = 0;
+      head_shown = 0;
+      valid_before = 0;
     end
 
     // watchdog and end after a failure
@@ -753,6 +884,7 @@ module fdn_core_tb;
     end
     rate_96 = 0;
     packet_state = 0;
+    mute_forget();
     disarm(cycle + 1);
   endfunction
 
@@ -849,6 +981,38 @@ module fdn_core_tb;
     @(negedge clk);
   endtask
 
+  task automatic place_beat(input logic [39:0] beat, input int lead);
+    int slot = int'(beat[39:37]);
+    int target;
+
+    if (slot_pairs[slot].size() == 0 || slot_latency[slot] <= 0) begin
+      fail($sformatf("PLACE with no pair of slot %0d in flight or no latency measured", slot));
+      offer_beat(beat);
+      return;
+    end
+    target = slot_pairs[slot][0] + slot_latency[slot] - lead;
+    while (cycle + 1 < target) begin
+      note_progress();
+      @(negedge clk);
+    end
+    if (cycle + 1 > target || !ain_ready)
+      fail($sformatf("beat %h could not be accepted in cycle %0d", beat, target));
+    offer_beat(beat);
+  endtask
+
+  task automatic wait_coefficient(input int cycles);
+    if (coef_accepted < 0) begin
+      fail("WAITCOEF with no coefficient packet");
+      return;
+    end
+    while (coef_passed < 0)
+      @(negedge clk);
+    while (cycle + 1 < coef_passed + cycles) begin
+      note_progress();
+      @(negedge clk);
+    end
+  endtask
+
   task automatic go_idle();
     ain_valid = 1'b0;
     ain_data = {8'($urandom), $urandom};
@@ -884,6 +1048,8 @@ module fdn_core_tb;
     if (frames_checked > 0)
       $display("frames checked %0d, latency checked on %0d returns, least slack %0d cycles",
                frames_checked, latency_checked, latency_worst_slack);
+    if (timed_checked > 0)
+      $display("returns placed against a MUTE write %0d", timed_checked);
     if (frames_per_count > 0)
       $display("FIGURE slot_cycles %0d", slot_cycles);
     if (error_count == 0) begin
@@ -999,6 +1165,10 @@ module fdn_core_tb;
         8'h08: fail("JTAGEXP without a DR shift before it");
         8'h09: $display("checkpoint %0d at cycle %0d", arg, cycle);
         8'h0A: arm_reset(arg, int'(word[3:0]), int'(word[31:16]));
+        8'h0B: place_beat(word[39:0], arg);
+        8'h0C: wait_coefficient(arg);
+        8'h0D: while (slot_outstanding[arg & 7] > 0)
+          @(negedge clk);
         8'hFF: end_of_stimulus();
         default: fail($sformatf("unknown op %h", op));
       endcase
@@ -1028,8 +1198,8 @@ module fdn_core_tb;
       fail("no +test=NAME given");
       return;
     end
-    stim_path = {"tests/cases/vectors/", test_name, ".stim.hex"};
-    exp_path = {"tests/cases/vectors/", test_name, ".exp.hex"};
+    stim_path = {VECTOR_DIR, test_name, ".stim.hex"};
+    exp_path = {VECTOR_DIR, test_name, ".exp.hex"};
     if (!file_exists(stim_path) || !file_exists(exp_path)) begin
       fail($sformatf("missing vector file %s or %s", stim_path, exp_path));
       return;
@@ -1064,7 +1234,7 @@ module fdn_core_tb;
         if (sync == 0)
           remaining_current++;
       end
-      if (expected[index][79:72] != 0 || expected[index][66:64] != 0)
+      if (expected[index][66:64] != 0)
         fail($sformatf("expected entry %0d has nonzero reserved bits", index));
     end
     $display("test %s: %0d stimulus words, %0d expected returns", test_name, stim_count, expected_count);
