@@ -54,7 +54,6 @@ xcheck:
 # Implementation
 # ----------------------------------------------------------------------
 include flow/flow.mk
-include eco/eco.mk
 
 early: place
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb
@@ -89,8 +88,7 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check floorplan-cases chains-check scan-shift \
-    eco-model-test eco-vectors-check eco-bench
+ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -114,48 +112,24 @@ clock-cases:
 	FLOW_BUILD=$(FLOW_BUILD) tests/cases/clock_lead_bad/run.sh || status=1; \
 	exit $$status
 
-# Runs every check of the list $(1), and fails, under the verdict's name
-# $(2), if any of them fails. eco/eco.mk uses it for release 1.1.
-define run_checks
+own-checks: final
 	@failed=""; \
-	for check in $(1); do \
+	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "$(2) FAIL:$$failed"; exit 1; fi; \
-	echo "$(2) PASS"
-endef
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
 
-own-checks: final
-	$(call run_checks,$(OWN_CHECKS),OWN CHECKS)
-
-# make signoff builds release 1.0 to its GDS, then signs off release 1.0
-# (signoff-1.0) and release 1.1 (eco-signoff in eco/eco.mk, which makes the
-# ECO on release 1.0's final database) side by side, SIGNOFF_JOBS cores each.
-# Each writes its log to build/logs; the verdicts are printed at the end.
-SIGNOFF_JOBS ?= 7
-
-.PHONY: signoff-1.0
-signoff-1.0: final
-	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+# make signoff builds the design to its GDS, then runs the sign-off and
+# every own check on it. SIGNOFF_FLAGS passes options to the sign-off
+# command, such as --record.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: final
-	@mkdir -p build/logs
-	@echo "signoff: release 1.0 in build/logs/signoff_1.0.log, release 1.1 in build/logs/signoff_1.1.log"
 	@status=0; \
-	/usr/bin/time -f "release 1.0: %e s" -o build/logs/signoff_1.0.time \
-	    $(MAKE) --no-print-directory signoff-1.0 > build/logs/signoff_1.0.log 2>&1 & first=$$!; \
-	/usr/bin/time -f "release 1.1: %e s" -o build/logs/signoff_1.1.time \
-	    $(MAKE) --no-print-directory eco-signoff > build/logs/signoff_1.1.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	for release in 1.0 1.1; do \
-	    echo "release $$release:"; \
-	    grep -h "^SIGNOFF \|OWN CHECKS \|^[A-Z ]*FAIL" build/logs/signoff_$$release.log | sed 's/^/  /'; \
-	    cat build/logs/signoff_$$release.time; \
-	done; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------

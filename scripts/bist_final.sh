@@ -8,14 +8,14 @@
 # $FLOW_BUILD/6_final.odb without one. BIST_FINAL_RUNS=FILE takes the runs
 # from FILE instead of tests/bist_final/runs.txt, and BIST_FINAL_WORK names
 # another work folder. BIST_IDCODE gives the IDCODE that the netlist must
-# read, as eight hex digits (default 1FDC00A3, release 1.0's).
+# read, as eight hex digits (default 2FDC00A3, IDCODE version 2).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build_dir="${FLOW_BUILD:-build/flow}"
 work="${BIST_FINAL_WORK:-build/bist_final}"
 runs="${BIST_FINAL_RUNS:-tests/bist_final/runs.txt}"
-idcode="${BIST_IDCODE:-1FDC00A3}"
+idcode="${BIST_IDCODE:-2FDC00A3}"
 fail() { echo "BIST FINAL FAIL: $*"; exit 1; }
 
 for tool in openroad yosys iverilog vvp; do

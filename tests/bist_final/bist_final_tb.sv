@@ -5,10 +5,10 @@
 
 `timescale 1ns/1ps
 
-// IDCODE_VALUE is the code of the release under test: release 1.0 reads
-// 0x1FDC00A3, release 1.1 0x2FDC00A3 (bist_final.sh sets it from BIST_IDCODE).
+// IDCODE_VALUE is the code of the netlist under test: release 1.0 reads
+// 0x1FDC00A3, releases 1.1 and 2.0 0x2FDC00A3 (bist_final.sh sets it).
 module bist_final_tb #(
-  parameter logic [31:0] IDCODE_VALUE = 32'h1FDC00A3
+  parameter logic [31:0] IDCODE_VALUE = 32'h2FDC00A3
 );
 
   localparam real         CLK_PERIOD      = 11.625;
