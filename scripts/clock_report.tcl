@@ -9,7 +9,8 @@
 # guides with CLOCK_GLOBAL_ROUTE=1.
 # CLOCK_SPEF_OUT keeps an extraction for later runs, CLOCK_SDC names a
 # constraints file in place of the mode's, and CLOCK_TARGETS overrides
-# targets as name value pairs ("max_skew 0.5").
+# targets as name value pairs ("max_skew 0.5"). CLOCK_SINKS_OUT names a
+# file for every sink's latency.
 
 set database [expr {[info exists ::env(CLOCK_ODB)]    ? $::env(CLOCK_ODB)    : "build/flow/4_cts.odb"}]
 set mode     [expr {[info exists ::env(CLOCK_MODE)]   ? $::env(CLOCK_MODE)   : "func"}]
@@ -321,6 +322,20 @@ for {set group 0} {$group < 4} {incr group} {
     lappend all_memories {*}$memory_timed
 }
 set all_sinks [concat $all_registers $all_memories]
+
+# Every sink's latency, for a histogram, where CLOCK_SINKS_OUT names a file
+if {[info exists ::env(CLOCK_SINKS_OUT)]} {
+    set sinks_out [open $::env(CLOCK_SINKS_OUT) w]
+    foreach register_timed $group_timed group {0 1 2 3} {
+        foreach sink $register_timed {
+            puts $sinks_out [format "%d\t%s\t%.4f" $group [plain [lindex $sink 0]] [lindex $sink 1]]
+        }
+    }
+    foreach sink $all_memories {
+        puts $sinks_out [format "memory\t%s\t%.4f" [plain [lindex $sink 0]] [lindex $sink 1]]
+    }
+    close $sinks_out
+}
 
 # ------------------------------------------------------------------------------
 #  Memory clock lead
