@@ -50,6 +50,24 @@ mutants:
 xcheck:
 	scripts/reset_xcheck.sh
 
+# Register clock gating over the bench runs: gates open at every load, and
+# the workload's open edges as in tests/cases/gating_duty/expected.txt.
+# gating-table writes a fresh table beside the build, never the committed one.
+.PHONY: gating-check gating-table gating-cases
+gating-check:
+	tests/gating/gating_check.sh
+
+gating-table:
+	tests/gating/gating_check.sh --write build/gating_duty.txt
+
+# The gating check on copies of rtl/ with one gate spoiled, each of which
+# must fail its own item
+gating-cases:
+	@status=0; \
+	tests/cases/gating_always_open/run.sh || status=1; \
+	tests/cases/gating_late_enable/run.sh || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------
@@ -88,7 +106,7 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check spacing-check mutants xcheck place early floorplan-check floorplan-cases chains-check scan-shift
+ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off

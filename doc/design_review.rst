@@ -254,3 +254,45 @@ R22  The plan's balance figure rests on group  low       The flip-flops join gro
                                                                                                  check_chains.tcl passes (run
                                                                                                  30)
 ===  ========================================  ========  ======================================  =============================
+
+5. Review of Release 2.0
+========================
+
+The plan of release 2.0 (specification, section 11) was reviewed before the
+RTL was changed, against the kit's Liberty, the clock targets and the
+budgets. The gating checks were found to have several nanoseconds of slack
+at the slow corner, and IR drop, hold-buffer area and scan balance to stay
+within their limits. Each finding below is fixed in the plan. R27 was found
+while the power split of release 1.1 was measured.
+
+===  ========================================  ========  ======================================  =============================
+No.  Failing case                              Severity  Fix                                     Covered by
+===  ========================================  ========  ======================================  =============================
+R23  A clock gate cannot take a buffer         high      Each gate drives 16 to 24 flip-flops,   clock-modes on the trial tree
+     level's place. The kit's one gate,                  and a larger group gets several gates   and on the routed database,
+     sg13g2_slgcp_1, takes about 0.5 ns into             on one enable. The tree taps each       every mode at slow and fast;
+     16 flip-flops and 1.27 ns into 64 at                gate's clock about 0.3 ns earlier, and  sign-off clocks and
+     slow, against 0.2 ns for a buf_8 leaf,              a gated leaf counts as about 0.6 ns of  electrical checks
+     so gated leaves arrive 0.3 to 1.0 ns                insertion. A trial tree at slow with
+     after free ones. A 128-bit group                    every gate comes before the first
+     exceeds the gate's 0.3 pF limit.                    route.
+R24  A saving of 15 to 20% may be out of       medium    The goal is at most 46.5 mW, 8% below   sign-off power of the
+     reach at full load. Gating every held               release 1.1, and is tightened where     workload run against the
+     flip-flop in every cycle saves at most              the derivation from the measured split  goal; power split of both
+     about 7.6 mW at 2.2 uW a flip-flop, and             shows more with margin.                 releases
+     the lane registers still clock in
+     1,152 of 1,792 cycles.
+R25  A valid carried inside each lane is the   low       The stage valids are made once in       rtl check of the sign-off,
+     same flip-flop in both lanes, which                 slot_sched beside its issue strobes     no register without a
+     synthesis merges, so the rtl check again            and feed both lanes' gates.             partner
+     finds RTL registers without a partner.
+R26  The group table of section 10 does not    low       The group counts and chain lengths are  chain check on the final
+     agree with sixteen chains of 429 to 432,            restated from the stitched database,    database; the test note's
+     and clock gating changes the counts                 and the four groups add up to the       tables generated from it
+     again.                                              sixteen chains.
+R27  A gate drives its leaf net directly,      medium    Each gate drives one buffer, which      sign-off electrical check
+     but the kit's Liberty limits every net              drives leaves of at most eight          (fanout); clock-modes
+     to a fanout of 8, clock nets included,              flip-flops, as below the memory         
+     so a gate of 16 to 24 flip-flops breaks             gates. A gated leaf is then three
+     the limit.                                          cells deep, about 0.65 ns at slow.
+===  ========================================  ========  ======================================  =============================
