@@ -6,6 +6,7 @@
 module ain_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ain_valid,
   input  logic [39:0] ain_data,
@@ -80,10 +81,10 @@ module ain_rx (
   logic [2:0]       older_writes_q [8];
   logic [7:0]       older_pair_q [8];
 
-  logic [QUEUE_DEPTH-1:0]      queue_valid_q;
-  logic [2:0]                  queue_slot_q [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0][6:0] queue_addr_q;
-  logic [63:0]                 queue_data_q [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]       queue_valid_q;
+  logic [QUEUE_DEPTH-1:0][2:0]  queue_slot_q;
+  logic [QUEUE_DEPTH-1:0][6:0]  queue_addr_q;
+  logic [QUEUE_DEPTH-1:0][63:0] queue_data_q;
 
   // ====================================================================
   // Input stage
@@ -120,12 +121,29 @@ module ain_rx (
 
   // A beat that arrives while the stage holds a blocked beat waits in the
   // skid register, because ready only falls one cycle later.
+  logic       skid_open;
+  logic [1:0] skid_clk;
+
+  assign skid_open = stage_valid_q & ~skid_valid_q;
+
+  clk_gate u_cg_skid_0 (.clk(clk), .enable(skid_open), .scan_en(scan_en), .gclk(skid_clk[0]));
+  clk_gate u_cg_skid_1 (.clk(clk), .enable(skid_open), .scan_en(scan_en), .gclk(skid_clk[1]));
+
   always_ff @(posedge clk) begin
     if (stage_free) begin
       stage_data_q <= skid_valid_q ? skid_data_q : ain_data;
     end
+  end
+
+  always_ff @(posedge skid_clk[0]) begin
     if (!stage_free && !skid_valid_q) begin
-      skid_data_q <= ain_data;
+      skid_data_q[19:0] <= ain_data[19:0];
+    end
+  end
+
+  always_ff @(posedge skid_clk[1]) begin
+    if (!stage_free && !skid_valid_q) begin
+      skid_data_q[39:20] <= ain_data[39:20];
     end
   end
 
@@ -166,6 +184,23 @@ module ain_rx (
   logic register_write;
   logic queue_push;
 
+  // Gate enables from the stage register alone: a beat of this kind is in
+  // the stage, passed or not.
+  logic       stage_low;
+  logic       stage_high;
+  logic [7:0] stage_left;
+  logic [7:0] stage_right;
+
+  assign stage_low  = stage_valid_q & (beat_kind == KIND_CFG_LO);
+  assign stage_high = stage_valid_q & (beat_kind == KIND_CFG_HI) & (packet_state_q == PACKET_LO);
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      stage_left[s]  = stage_valid_q & (stage_data_q[39:32] == {3'(s), KIND_LEFT});
+      stage_right[s] = stage_valid_q & (stage_data_q[39:32] == {3'(s), KIND_RIGHT});
+    end
+  end
+
   assign store_left     = pass & beat_left & slot_en_q[beat_slot];
   assign complete_pair  = pass & beat_right & slot_en_q[beat_slot] & pending_valid_q[beat_slot];
   assign packet_addr    = pass & (beat_kind == KIND_CFG_ADDR);
@@ -192,16 +227,21 @@ module ain_rx (
     end
   end
 
+  logic [1:0] low_clk;
+
+  clk_gate u_cg_low_0 (.clk(clk), .enable(stage_low), .scan_en(scan_en), .gclk(low_clk[0]));
+  clk_gate u_cg_low_1 (.clk(clk), .enable(stage_low), .scan_en(scan_en), .gclk(low_clk[1]));
+
   always_ff @(posedge clk) begin
     if (packet_addr) begin
       packet_slot_q     <= beat_slot;
       packet_register_q <= beat_payload[31];
       packet_addr_q     <= beat_payload[6:0];
     end
-    if (packet_low) begin
-      packet_low_q <= beat_payload;
-    end
   end
+
+  always_ff @(posedge low_clk[0]) if (packet_low) packet_low_q[15:0]  <= beat_payload[15:0];
+  always_ff @(posedge low_clk[1]) if (packet_low) packet_low_q[31:16] <= beat_payload[31:16];
 
   // ====================================================================
   // Control registers
@@ -305,16 +345,72 @@ module ain_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+  // Four gates an entry. A push can come only with a high beat in the
+  // stage, and a pop only while the head is valid and the core not held.
+  logic queue_shift;
+
+  assign queue_shift = queue_valid_q[0] & ~core_hold & ~rate_clear_req_q;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic        open;
+    logic        shift;
+    logic [2:0]  slot_next;
+    logic [6:0]  addr_next;
+    logic [63:0] data_next;
+    logic [3:0]  entry_clk;
+
+    if (e < QUEUE_DEPTH - 1) begin : g_shift
+      assign open      = stage_high | queue_shift;
+      assign shift     = queue_pop;
+      assign slot_next = queue_slot_q[e+1];
+      assign addr_next = queue_addr_q[e+1];
+      assign data_next = queue_data_q[e+1];
+    end else begin : g_last
+      assign open      = stage_high;
+      assign shift     = 1'b0;
+      assign slot_next = 3'd0;
+      assign addr_next = 7'd0;
+      assign data_next = 64'd0;
+    end
+
+    clk_gate u_cg_queue_0 (.clk(clk), .enable(open), .scan_en(scan_en), .gclk(entry_clk[0]));
+    clk_gate u_cg_queue_1 (.clk(clk), .enable(open), .scan_en(scan_en), .gclk(entry_clk[1]));
+    clk_gate u_cg_queue_2 (.clk(clk), .enable(open), .scan_en(scan_en), .gclk(entry_clk[2]));
+    clk_gate u_cg_queue_3 (.clk(clk), .enable(open), .scan_en(scan_en), .gclk(entry_clk[3]));
+
+    always_ff @(posedge entry_clk[0]) begin
       if (queue_load[e]) begin
-        queue_slot_q[e] <= packet_slot_q;
-        queue_addr_q[e] <= packet_addr_q;
-        queue_data_q[e] <= {beat_payload, packet_low_q};
-      end else if (queue_pop && e < QUEUE_DEPTH - 1) begin
-        queue_slot_q[e] <= queue_slot_q[e+1];
-        queue_addr_q[e] <= queue_addr_q[e+1];
-        queue_data_q[e] <= queue_data_q[e+1];
+        queue_data_q[e][18:0] <= packet_low_q[18:0];
+      end else if (shift) begin
+        queue_data_q[e][18:0] <= data_next[18:0];
+      end
+    end
+
+    always_ff @(posedge entry_clk[1]) begin
+      if (queue_load[e]) begin
+        queue_data_q[e][37:19] <= {beat_payload[5:0], packet_low_q[31:19]};
+      end else if (shift) begin
+        queue_data_q[e][37:19] <= data_next[37:19];
+      end
+    end
+
+    always_ff @(posedge entry_clk[2]) begin
+      if (queue_load[e]) begin
+        queue_data_q[e][55:38] <= beat_payload[23:6];
+      end else if (shift) begin
+        queue_data_q[e][55:38] <= data_next[55:38];
+      end
+    end
+
+    always_ff @(posedge entry_clk[3]) begin
+      if (queue_load[e]) begin
+        queue_data_q[e][63:56] <= beat_payload[31:24];
+        queue_slot_q[e]        <= packet_slot_q;
+        queue_addr_q[e]        <= packet_addr_q;
+      end else if (shift) begin
+        queue_data_q[e][63:56] <= data_next[63:56];
+        queue_slot_q[e]        <= slot_next;
+        queue_addr_q[e]        <= addr_next;
       end
     end
   end
@@ -373,24 +469,36 @@ module ain_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (store_left && beat_slot == 3'(s)) begin
-        pending_left_q[s] <= beat_payload;
-      end
-      if (complete_pair && beat_slot == 3'(s)) begin
-        pair_left_q[s]  <= pending_left_q[s];
-        pair_right_q[s] <= beat_payload;
-      end
-    end
+  // Two gates for each pending left word and four for each pair
+  for (genvar s = 0; s < 8; s++) begin : g_pair
+    logic       store;
+    logic       complete;
+    logic [1:0] pending_clk;
+    logic [3:0] pair_clk;
+
+    assign store    = store_left & (beat_slot == 3'(s));
+    assign complete = complete_pair & (beat_slot == 3'(s));
+
+    clk_gate u_cg_pending_0 (.clk(clk), .enable(stage_left[s]),  .scan_en(scan_en), .gclk(pending_clk[0]));
+    clk_gate u_cg_pending_1 (.clk(clk), .enable(stage_left[s]),  .scan_en(scan_en), .gclk(pending_clk[1]));
+    clk_gate u_cg_pair_0    (.clk(clk), .enable(stage_right[s]), .scan_en(scan_en), .gclk(pair_clk[0]));
+    clk_gate u_cg_pair_1    (.clk(clk), .enable(stage_right[s]), .scan_en(scan_en), .gclk(pair_clk[1]));
+    clk_gate u_cg_pair_2    (.clk(clk), .enable(stage_right[s]), .scan_en(scan_en), .gclk(pair_clk[2]));
+    clk_gate u_cg_pair_3    (.clk(clk), .enable(stage_right[s]), .scan_en(scan_en), .gclk(pair_clk[3]));
+
+    always_ff @(posedge pending_clk[0]) if (store)    pending_left_q[s][15:0]  <= beat_payload[15:0];
+    always_ff @(posedge pending_clk[1]) if (store)    pending_left_q[s][31:16] <= beat_payload[31:16];
+    always_ff @(posedge pair_clk[0])    if (complete) pair_left_q[s][15:0]     <= pending_left_q[s][15:0];
+    always_ff @(posedge pair_clk[1])    if (complete) pair_left_q[s][31:16]    <= pending_left_q[s][31:16];
+    always_ff @(posedge pair_clk[2])    if (complete) pair_right_q[s][15:0]    <= beat_payload[15:0];
+    always_ff @(posedge pair_clk[3])    if (complete) pair_right_q[s][31:16]   <= beat_payload[31:16];
   end
 
-  // Older queued writes of each pair and the completion order of pairs
+  // Older queued writes of each pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
         older_writes_q[s] <= 3'd0;
-        older_pair_q[s]   <= 8'd0;
       end
     end else begin
       for (int s = 0; s < 8; s++) begin
@@ -400,11 +508,21 @@ module ain_rx (
           older_writes_q[s] <= older_writes_q[s] - 3'd1;
         end
       end
-      if (complete_pair) begin
-        for (int s = 0; s < 8; s++) begin
-          older_pair_q[s][beat_slot] <= 1'b1;
+    end
+  end
+
+  // Completion order of pairs: bit j of row s is set when slot j completes
+  // a pair and cleared when slot s does. Each bit is written with its own
+  // enable, because Yosys otherwise rebuilt the bits of neighbouring slots
+  // as new registers without their names.
+  for (genvar s = 0; s < 8; s++) begin : g_order
+    for (genvar j = 0; j < 8; j++) begin : g_bit
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          older_pair_q[s][j] <= 1'b0;
+        end else if (complete_pair && (beat_slot == 3'(j) || beat_slot == 3'(s))) begin
+          older_pair_q[s][j] <= (beat_slot == 3'(j)) && (j != s);
         end
-        older_pair_q[beat_slot] <= 8'd0;
       end
     end
   end

@@ -138,6 +138,7 @@ module fdn_core #(
   logic [31:0]           tap;
 
   logic                  pos_valid;
+  logic [5:0]            pos_step;
   logic [8:0]            line_t;
   logic [2:0]            line_slot;
   logic [31:0]           c0;
@@ -153,6 +154,8 @@ module fdn_core #(
   logic [LANES-1:0]      acc_last;
   logic [LANES-1:0]      side_en;
   logic [LANES-1:0]      pgx_en;
+  logic                  mul_en;
+  logic                  sum_en;
   logic [LANES-1:0]      ld_b1b0;
   logic [LANES-1:0]      ld_kw;
   logic [LANES-1:0]      ld_b0p;
@@ -177,6 +180,7 @@ module fdn_core #(
   logic [15:0][31:0]     had_w;
   logic                  had_clipped;
 
+  logic                  sum_load;
   logic                  sum_left;
   logic                  sum_right;
   logic                  sum_first;
@@ -193,6 +197,7 @@ module fdn_core #(
   ain_rx u_ain_rx (
     .clk            (clk_grp[3]),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .ain_valid      (ain_valid),
     .ain_data       (ain_data),
     .ain_ready      (ain_ready),
@@ -225,6 +230,7 @@ module fdn_core #(
   ) u_slot_sched (
     .clk             (clk_grp[3]),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .rate            (rate),
     .cand_valid      (cand_valid),
     .cand_slot       (cand_slot),
@@ -259,6 +265,7 @@ module fdn_core #(
     .bank_addr       (bank_addr),
     .tap_line        (tap_line),
     .pos_valid       (pos_valid),
+    .pos_step        (pos_step),
     .line_t          (line_t),
     .line_slot       (line_slot),
     .op_load         (op_load),
@@ -269,6 +276,8 @@ module fdn_core #(
     .acc_last        (acc_last),
     .side_en         (side_en),
     .pgx_en          (pgx_en),
+    .mul_en          (mul_en),
+    .sum_en          (sum_en),
     .ld_b1b0         (ld_b1b0),
     .ld_kw           (ld_kw),
     .ld_b0p          (ld_b0p),
@@ -284,6 +293,7 @@ module fdn_core #(
     .had_lane        (had_lane),
     .had_pass        (had_pass),
     .had_last        (had_last),
+    .sum_load        (sum_load),
     .sum_left        (sum_left),
     .sum_right       (sum_right),
     .sum_first       (sum_first),
@@ -300,7 +310,9 @@ module fdn_core #(
   addr_unit u_addr_unit (
     .clk       (clk_grp[3]),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .pos_valid (pos_valid),
+    .step      (pos_step),
     .pos       (state_rd_data),
     .t         (line_t),
     .slot      (line_slot),
@@ -560,6 +572,7 @@ module fdn_core #(
     mac_lane u_lane (
       .clk        (clk_grp[0]),
       .rst_n      (rst_core_n),
+      .scan_en    (scan_en),
       .op_load    (op_load[l]),
       .a_sel      (a_sel[l]),
       .b_sel      (b_sel[l]),
@@ -568,6 +581,8 @@ module fdn_core #(
       .acc_last   (acc_last[l]),
       .side_en    (side_en[l]),
       .pgx_en     (pgx_en[l]),
+      .mul_en     (mul_en),
+      .sum_en     (sum_en),
       .ld_b1b0    (ld_b1b0[l]),
       .ld_kw      (ld_kw[l]),
       .ld_b0p     (ld_b0p[l]),
@@ -600,6 +615,7 @@ module fdn_core #(
   hadamard16 u_hadamard (
     .clk     (clk_grp[0]),
     .rst_n   (rst_core_n),
+    .scan_en (scan_en),
     .load    (had_load),
     .index   (had_index),
     .h       (lane_h[had_lane]),
@@ -615,6 +631,7 @@ module fdn_core #(
     .scan_en      (scan_en),
     .reserve      (cand_take),
     .can_start    (can_start),
+    .sum_load     (sum_load),
     .sum_left     (sum_left),
     .sum_right    (sum_right),
     .sum_first    (sum_first),

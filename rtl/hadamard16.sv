@@ -6,6 +6,7 @@
 module hadamard16 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              load,
   input  logic [3:0]        index,
@@ -44,18 +45,37 @@ module hadamard16 (
   // scale or saturate on its way into the registers: the add, the
   // rounding and the range check in one cycle missed setup at the slow
   // corner by 0.93 ns.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 16; j++) begin
-        sum_q[j] <= 39'd0;
+  logic signed [38:0] h_wide;
+
+  assign h_wide = 39'(h);
+
+  // Two gates a register, open for its own load and for every pass
+  for (genvar j = 0; j < 16; j++) begin : g_sum
+    logic       write;
+    logic       open;
+    logic [1:0] sum_clk;
+    logic [38:0] next;
+
+    assign write = load & (index == 4'(j));
+    assign open  = write | pass;
+    assign next  = load ? h_wide : butterfly[j];
+
+    clk_gate u_cg_sum_0 (.clk(clk), .enable(open), .scan_en(scan_en), .gclk(sum_clk[0]));
+    clk_gate u_cg_sum_1 (.clk(clk), .enable(open), .scan_en(scan_en), .gclk(sum_clk[1]));
+
+    always_ff @(posedge sum_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_q[j][19:0] <= 20'd0;
+      end else if (write || (pass && !load)) begin
+        sum_q[j][19:0] <= next[19:0];
       end
-    end else begin
-      if (load) begin
-        sum_q[index] <= {{4{h[34]}}, h};
-      end else if (pass) begin
-        for (int j = 0; j < 16; j++) begin
-          sum_q[j] <= butterfly[j];
-        end
+    end
+
+    always_ff @(posedge sum_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_q[j][38:20] <= 19'd0;
+      end else if (write || (pass && !load)) begin
+        sum_q[j][38:20] <= next[38:20];
       end
     end
   end

@@ -6,6 +6,7 @@
 module mac_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               op_load,
   input  logic [3:0]         a_sel,
@@ -15,6 +16,8 @@ module mac_lane (
   input  logic               acc_last,
   input  logic               side_en,
   input  logic               pgx_en,
+  input  logic               mul_en,
+  input  logic               sum_en,
 
   input  logic               ld_b1b0,
   input  logic               ld_kw,
@@ -111,36 +114,64 @@ module mac_lane (
   logic [31:0] z2_q;
   logic [31:0] ph_q;
 
-  always_ff @(posedge clk) begin
-    if (ld_b1b0) begin
-      b0_q <= coef_data[31:0];
-      b1_q <= coef_data[63:32];
-    end
-    if (ld_kw) begin
-      kw_q <= coef_data;
-    end
-    if (ld_b0p) begin
-      b0p_q <= coef_data[63:32];
-    end
-    if (ld_bpre) begin
-      bpre_q <= coef_data[31:0];
-    end
-    if (ld_y1) begin
-      y1_q <= state_data;
-    end
-    if (ld_y2) begin
-      y2_q <= state_data;
-    end
-    if (ld_z1) begin
-      z1_q <= state_data;
-    end
-    if (ld_z2) begin
-      z2_q <= state_data;
-    end
-    if (ld_ph) begin
-      ph_q <= state_data;
-    end
-  end
+  logic [3:0] b1b0_clk;
+  logic [3:0] kw_clk;
+  logic [1:0] b0p_clk;
+  logic [1:0] bpre_clk;
+  logic [1:0] y1_clk;
+  logic [1:0] y2_clk;
+  logic [1:0] z1_clk;
+  logic [1:0] z2_clk;
+  logic [1:0] phase_clk;
+
+  clk_gate u_cg_b1b0_0  (.clk(clk), .enable(ld_b1b0), .scan_en(scan_en), .gclk(b1b0_clk[0]));
+  clk_gate u_cg_b1b0_1  (.clk(clk), .enable(ld_b1b0), .scan_en(scan_en), .gclk(b1b0_clk[1]));
+  clk_gate u_cg_b1b0_2  (.clk(clk), .enable(ld_b1b0), .scan_en(scan_en), .gclk(b1b0_clk[2]));
+  clk_gate u_cg_b1b0_3  (.clk(clk), .enable(ld_b1b0), .scan_en(scan_en), .gclk(b1b0_clk[3]));
+  clk_gate u_cg_kw_0    (.clk(clk), .enable(ld_kw),   .scan_en(scan_en), .gclk(kw_clk[0]));
+  clk_gate u_cg_kw_1    (.clk(clk), .enable(ld_kw),   .scan_en(scan_en), .gclk(kw_clk[1]));
+  clk_gate u_cg_kw_2    (.clk(clk), .enable(ld_kw),   .scan_en(scan_en), .gclk(kw_clk[2]));
+  clk_gate u_cg_kw_3    (.clk(clk), .enable(ld_kw),   .scan_en(scan_en), .gclk(kw_clk[3]));
+  clk_gate u_cg_b0p_0   (.clk(clk), .enable(ld_b0p),  .scan_en(scan_en), .gclk(b0p_clk[0]));
+  clk_gate u_cg_b0p_1   (.clk(clk), .enable(ld_b0p),  .scan_en(scan_en), .gclk(b0p_clk[1]));
+  clk_gate u_cg_bpre_0  (.clk(clk), .enable(ld_bpre), .scan_en(scan_en), .gclk(bpre_clk[0]));
+  clk_gate u_cg_bpre_1  (.clk(clk), .enable(ld_bpre), .scan_en(scan_en), .gclk(bpre_clk[1]));
+  clk_gate u_cg_y1_0    (.clk(clk), .enable(ld_y1),   .scan_en(scan_en), .gclk(y1_clk[0]));
+  clk_gate u_cg_y1_1    (.clk(clk), .enable(ld_y1),   .scan_en(scan_en), .gclk(y1_clk[1]));
+  clk_gate u_cg_y2_0    (.clk(clk), .enable(ld_y2),   .scan_en(scan_en), .gclk(y2_clk[0]));
+  clk_gate u_cg_y2_1    (.clk(clk), .enable(ld_y2),   .scan_en(scan_en), .gclk(y2_clk[1]));
+  clk_gate u_cg_z1_0    (.clk(clk), .enable(ld_z1),   .scan_en(scan_en), .gclk(z1_clk[0]));
+  clk_gate u_cg_z1_1    (.clk(clk), .enable(ld_z1),   .scan_en(scan_en), .gclk(z1_clk[1]));
+  clk_gate u_cg_z2_0    (.clk(clk), .enable(ld_z2),   .scan_en(scan_en), .gclk(z2_clk[0]));
+  clk_gate u_cg_z2_1    (.clk(clk), .enable(ld_z2),   .scan_en(scan_en), .gclk(z2_clk[1]));
+  clk_gate u_cg_phase_0 (.clk(clk), .enable(ld_ph),   .scan_en(scan_en), .gclk(phase_clk[0]));
+  clk_gate u_cg_phase_1 (.clk(clk), .enable(ld_ph),   .scan_en(scan_en), .gclk(phase_clk[1]));
+
+  always_ff @(posedge b1b0_clk[0]) if (ld_b1b0) b0_q[15:0]  <= coef_data[15:0];
+  always_ff @(posedge b1b0_clk[1]) if (ld_b1b0) b0_q[31:16] <= coef_data[31:16];
+  always_ff @(posedge b1b0_clk[2]) if (ld_b1b0) b1_q[15:0]  <= coef_data[47:32];
+  always_ff @(posedge b1b0_clk[3]) if (ld_b1b0) b1_q[31:16] <= coef_data[63:48];
+
+  always_ff @(posedge kw_clk[0]) if (ld_kw) kw_q[15:0]  <= coef_data[15:0];
+  always_ff @(posedge kw_clk[1]) if (ld_kw) kw_q[31:16] <= coef_data[31:16];
+  always_ff @(posedge kw_clk[2]) if (ld_kw) kw_q[47:32] <= coef_data[47:32];
+  always_ff @(posedge kw_clk[3]) if (ld_kw) kw_q[63:48] <= coef_data[63:48];
+
+  always_ff @(posedge b0p_clk[0])  if (ld_b0p)  b0p_q[15:0]   <= coef_data[47:32];
+  always_ff @(posedge b0p_clk[1])  if (ld_b0p)  b0p_q[31:16]  <= coef_data[63:48];
+  always_ff @(posedge bpre_clk[0]) if (ld_bpre) bpre_q[15:0]  <= coef_data[15:0];
+  always_ff @(posedge bpre_clk[1]) if (ld_bpre) bpre_q[31:16] <= coef_data[31:16];
+
+  always_ff @(posedge y1_clk[0])    if (ld_y1) y1_q[15:0]  <= state_data[15:0];
+  always_ff @(posedge y1_clk[1])    if (ld_y1) y1_q[31:16] <= state_data[31:16];
+  always_ff @(posedge y2_clk[0])    if (ld_y2) y2_q[15:0]  <= state_data[15:0];
+  always_ff @(posedge y2_clk[1])    if (ld_y2) y2_q[31:16] <= state_data[31:16];
+  always_ff @(posedge z1_clk[0])    if (ld_z1) z1_q[15:0]  <= state_data[15:0];
+  always_ff @(posedge z1_clk[1])    if (ld_z1) z1_q[31:16] <= state_data[31:16];
+  always_ff @(posedge z2_clk[0])    if (ld_z2) z2_q[15:0]  <= state_data[15:0];
+  always_ff @(posedge z2_clk[1])    if (ld_z2) z2_q[31:16] <= state_data[31:16];
+  always_ff @(posedge phase_clk[0]) if (ld_ph) ph_q[15:0]  <= state_data[15:0];
+  always_ff @(posedge phase_clk[1]) if (ld_ph) ph_q[31:16] <= state_data[31:16];
 
   // Triangle of the phase
   logic [31:0] tri_fold;
@@ -195,70 +226,136 @@ module mac_lane (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (op_load) begin
-      a_q <= operand_a;
-      b_q <= operand_b;
-    end
-  end
+  logic [3:0] operand_clk;
+
+  clk_gate u_cg_operand_0 (.clk(clk), .enable(op_load), .scan_en(scan_en), .gclk(operand_clk[0]));
+  clk_gate u_cg_operand_1 (.clk(clk), .enable(op_load), .scan_en(scan_en), .gclk(operand_clk[1]));
+  clk_gate u_cg_operand_2 (.clk(clk), .enable(op_load), .scan_en(scan_en), .gclk(operand_clk[2]));
+  clk_gate u_cg_operand_3 (.clk(clk), .enable(op_load), .scan_en(scan_en), .gclk(operand_clk[3]));
+
+  always_ff @(posedge operand_clk[0]) if (op_load) a_q[15:0]  <= operand_a[15:0];
+  always_ff @(posedge operand_clk[1]) if (op_load) a_q[31:16] <= operand_a[31:16];
+  always_ff @(posedge operand_clk[2]) if (op_load) b_q[15:0]  <= operand_b[15:0];
+  always_ff @(posedge operand_clk[3]) if (op_load) b_q[31:16] <= operand_b[31:16];
 
   // ====================================================================
   // Multiplier, 16 x 16 partial products then their sum
   // ====================================================================
 
   logic signed [31:0] pp_hh_q;
-  logic signed [32:0] pp_hl_q;
-  logic signed [32:0] pp_lh_q;
+  logic signed [31:0] pp_hl_q;
+  logic signed [31:0] pp_lh_q;
   logic [15:0]        pp_ll_q;
+  logic signed [31:0] hh;
+  logic signed [31:0] hl;
+  logic signed [31:0] lh;
+  logic [15:0]        ll;
+  logic signed [47:0] product_sum;
+  logic [6:0]         partial_clk;
+  logic [1:0]         product_clk;
 
-  always_ff @(posedge clk) begin
-    pp_hh_q <= $signed(a_q[31:16]) * $signed(b_q[31:16]);
-    pp_hl_q <= $signed(a_q[31:16]) * $signed({1'b0, b_q[15:0]});
-    pp_lh_q <= $signed({1'b0, a_q[15:0]}) * $signed(b_q[31:16]);
-    pp_ll_q <= 16'((32'(a_q[15:0]) * 32'(b_q[15:0])) >> 16);
-  end
+  // A signed half times an unsigned half fits in 32 bits
+  assign hh = $signed(a_q[31:16]) * $signed(b_q[31:16]);
+  assign hl = 32'($signed(a_q[31:16]) * $signed({1'b0, b_q[15:0]}));
+  assign lh = 32'($signed({1'b0, a_q[15:0]}) * $signed(b_q[31:16]));
+  assign ll = 16'((32'(a_q[15:0]) * 32'(b_q[15:0])) >> 16);
+
+  // mul_en and sum_en are the operand load one and two cycles on, from
+  // slot_sched. Between operations both stages hold.
+  clk_gate u_cg_partial_0 (.clk(clk), .enable(mul_en), .scan_en(scan_en), .gclk(partial_clk[0]));
+  clk_gate u_cg_partial_1 (.clk(clk), .enable(mul_en), .scan_en(scan_en), .gclk(partial_clk[1]));
+  clk_gate u_cg_partial_2 (.clk(clk), .enable(mul_en), .scan_en(scan_en), .gclk(partial_clk[2]));
+  clk_gate u_cg_partial_3 (.clk(clk), .enable(mul_en), .scan_en(scan_en), .gclk(partial_clk[3]));
+  clk_gate u_cg_partial_4 (.clk(clk), .enable(mul_en), .scan_en(scan_en), .gclk(partial_clk[4]));
+  clk_gate u_cg_partial_5 (.clk(clk), .enable(mul_en), .scan_en(scan_en), .gclk(partial_clk[5]));
+  clk_gate u_cg_partial_6 (.clk(clk), .enable(mul_en), .scan_en(scan_en), .gclk(partial_clk[6]));
+
+  always_ff @(posedge partial_clk[0]) if (mul_en) pp_hh_q[15:0]  <= hh[15:0];
+  always_ff @(posedge partial_clk[1]) if (mul_en) pp_hh_q[31:16] <= hh[31:16];
+  always_ff @(posedge partial_clk[2]) if (mul_en) pp_hl_q[15:0]  <= hl[15:0];
+  always_ff @(posedge partial_clk[3]) if (mul_en) pp_hl_q[31:16] <= hl[31:16];
+  always_ff @(posedge partial_clk[4]) if (mul_en) pp_lh_q[15:0]  <= lh[15:0];
+  always_ff @(posedge partial_clk[5]) if (mul_en) pp_lh_q[31:16] <= lh[31:16];
+  always_ff @(posedge partial_clk[6]) if (mul_en) pp_ll_q        <= ll;
 
   // (a * b) >>> 16, exact in 48 bits
-  always_ff @(posedge clk) begin
-    product <= (48'(pp_hh_q) <<< 16) + 48'(pp_hl_q) + 48'(pp_lh_q) + 48'(pp_ll_q);
-  end
+  assign product_sum = (48'(pp_hh_q) <<< 16) + 48'(pp_hl_q) + 48'(pp_lh_q) + 48'(pp_ll_q);
+
+  clk_gate u_cg_product_0 (.clk(clk), .enable(sum_en), .scan_en(scan_en), .gclk(product_clk[0]));
+  clk_gate u_cg_product_1 (.clk(clk), .enable(sum_en), .scan_en(scan_en), .gclk(product_clk[1]));
+
+  always_ff @(posedge product_clk[0]) if (sum_en) product[23:0]  <= product_sum[23:0];
+  always_ff @(posedge product_clk[1]) if (sum_en) product[47:24] <= product_sum[47:24];
 
   // ====================================================================
   // Accumulator, side results and rounding
   // ====================================================================
 
   logic               round_q;
-  logic signed [47:0] side_q;
+  logic [31:0]        side_q;
   logic signed [34:0] pgx_q;
 
+  logic       acc_en;
+  logic [1:0] acc_clk;
+  logic [1:0] result_clk;
+  logic [1:0] side_clk;
+  logic [1:0] pgx_clk;
+
+  assign acc_en = acc_first | acc_next | acc_last;
+
+  clk_gate u_cg_acc_0    (.clk(clk), .enable(acc_en),  .scan_en(scan_en), .gclk(acc_clk[0]));
+  clk_gate u_cg_acc_1    (.clk(clk), .enable(acc_en),  .scan_en(scan_en), .gclk(acc_clk[1]));
+  clk_gate u_cg_result_0 (.clk(clk), .enable(round_q), .scan_en(scan_en), .gclk(result_clk[0]));
+  clk_gate u_cg_result_1 (.clk(clk), .enable(round_q), .scan_en(scan_en), .gclk(result_clk[1]));
+  clk_gate u_cg_side_0   (.clk(clk), .enable(side_en), .scan_en(scan_en), .gclk(side_clk[0]));
+  clk_gate u_cg_side_1   (.clk(clk), .enable(side_en), .scan_en(scan_en), .gclk(side_clk[1]));
+  clk_gate u_cg_pgx_0    (.clk(clk), .enable(pgx_en),  .scan_en(scan_en), .gclk(pgx_clk[0]));
+  clk_gate u_cg_pgx_1    (.clk(clk), .enable(pgx_en),  .scan_en(scan_en), .gclk(pgx_clk[1]));
+
   // The accumulate loop is one 48-bit add with saturation
+  logic signed [47:0] acc_next_value;
+
+  assign acc_next_value = acc_first ? product : sat48(49'(acc_q) + 49'(product));
+
+  always_ff @(posedge acc_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_q[23:0] <= 24'd0;
+    end else if (acc_en) begin
+      acc_q[23:0] <= acc_next_value[23:0];
+    end
+  end
+
+  always_ff @(posedge acc_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_q[47:24] <= 24'd0;
+    end else if (acc_en) begin
+      acc_q[47:24] <= acc_next_value[47:24];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_q   <= 48'sd0;
       round_q <= 1'b0;
     end else begin
-      if (acc_first) begin
-        acc_q <= product;
-      end else if (acc_next || acc_last) begin
-        acc_q <= sat48(49'(acc_q) + 49'(product));
-      end
       round_q <= acc_last;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (round_q) begin
-      result <= bypass;
-    end
-    if (side_en) begin
-      side_q <= sat48((49'($signed(bpre_q)) <<< 13) + 49'(product));
-    end
-    if (pgx_en) begin
-      pgx_q <= 35'((49'(product) + 49'sd4096) >>> 13);
-    end
-  end
+  logic signed [47:0] side_value;
+  logic signed [34:0] pgx_value;
 
-  assign pos_next = side_q[46:15];
+  assign side_value = sat48((49'($signed(bpre_q)) <<< 13) + 49'(product));
+  assign pgx_value  = 35'((49'(product) + 49'sd4096) >>> 13);
+
+  always_ff @(posedge result_clk[0]) if (round_q) result[15:0]  <= bypass[15:0];
+  always_ff @(posedge result_clk[1]) if (round_q) result[31:16] <= bypass[31:16];
+  always_ff @(posedge side_clk[0])   if (side_en) side_q[15:0]  <= side_value[30:15];
+  always_ff @(posedge side_clk[1])   if (side_en) side_q[31:16] <= side_value[46:31];
+  always_ff @(posedge pgx_clk[0])    if (pgx_en)  pgx_q[16:0]   <= pgx_value[16:0];
+  always_ff @(posedge pgx_clk[1])    if (pgx_en)  pgx_q[34:17]  <= pgx_value[34:17];
+
+  // Only bits 46 to 15 of the side result are kept
+  assign pos_next = side_q;
   assign ph_next  = ph_q + coef_data[31:0];
   // h = r35(sat_48((f << 13) + p)) with p = mul(g', x). Since f << 13 has
   // no bits below 13, this is f + ((p + 2^12) >>> 13), with the second term

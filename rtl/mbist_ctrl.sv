@@ -58,7 +58,6 @@ module mbist_ctrl (
   logic        done_q;
   logic        fail_q;
   logic [9:0]  fail_mem_q;
-  logic        hold_q;
   logic        clear_req_q;
 
   logic        bist_en_q;
@@ -160,7 +159,6 @@ module mbist_ctrl (
       busy_q      <= 1'b0;
       done_q      <= 1'b0;
       fail_q      <= 1'b0;
-      hold_q      <= 1'b0;
       clear_req_q <= 1'b0;
       element_q   <= 3'd0;
       phase_q     <= 1'b0;
@@ -172,7 +170,6 @@ module mbist_ctrl (
             select_q <= sel_async;
             busy_q   <= 1'b1;
             done_q   <= 1'b0;
-            hold_q   <= 1'b1;
             settle_q <= 2'd0;
             state_q  <= WAIT_IDLE;
           end
@@ -229,7 +226,6 @@ module mbist_ctrl (
           if (core_idle) begin
             busy_q  <= 1'b0;
             done_q  <= 1'b1;
-            hold_q  <= 1'b0;
             state_q <= IDLE;
           end
         end
@@ -347,7 +343,8 @@ module mbist_ctrl (
   assign done            = done_q;
   assign fail            = fail_q;
   assign fail_mem        = fail_mem_q;
-  assign mbist_hold      = hold_q;
+  // The core is held for exactly the busy time of a run
+  assign mbist_hold      = busy_q;
   assign mbist_clear_req = clear_req_q;
   assign disable_all     = clear_req_q;
 

@@ -11,6 +11,7 @@ module out_tx (
   input  logic               reserve,
   output logic               can_start,
 
+  input  logic               sum_load,
   input  logic               sum_left,
   input  logic               sum_right,
   input  logic               sum_first,
@@ -36,16 +37,23 @@ module out_tx (
   // The lane products cross the band to the sums in a cycle of their own,
   // and the push is delayed with them so that it still follows the last sum.
   // The clip flag comes registered from the Hadamard unit, a cycle late.
+  // sum_load loads the product register, and sum_left and sum_right come a
+  // cycle later, when it holds the product.
   logic signed [47:0] product_q;
-  logic               sum_left_q;
-  logic               sum_right_q;
   logic               sum_first_q;
   logic               push_in_q;
   logic [2:0]         push_slot_in_q;
   logic               push_phase_in_q;
 
+  logic [1:0] product_clk;
+
+  clk_gate u_cg_product_0 (.clk(clk), .enable(sum_load), .scan_en(scan_en), .gclk(product_clk[0]));
+  clk_gate u_cg_product_1 (.clk(clk), .enable(sum_load), .scan_en(scan_en), .gclk(product_clk[1]));
+
+  always_ff @(posedge product_clk[0]) if (sum_load) product_q[23:0]  <= product[23:0];
+  always_ff @(posedge product_clk[1]) if (sum_load) product_q[47:24] <= product[47:24];
+
   always_ff @(posedge clk) begin
-    product_q         <= product;
     sum_first_q       <= sum_first;
     push_slot_in_q    <= push_slot;
     push_phase_in_q   <= push_phase;
@@ -53,27 +61,35 @@ module out_tx (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_left_q  <= 1'b0;
-      sum_right_q <= 1'b0;
-      push_in_q   <= 1'b0;
+      push_in_q <= 1'b0;
     end else begin
-      sum_left_q  <= sum_left;
-      sum_right_q <= sum_right;
-      push_in_q   <= push;
+      push_in_q <= push;
     end
   end
 
   logic signed [52:0] left_q;
   logic signed [52:0] right_q;
+  logic signed [52:0] left_next;
+  logic signed [52:0] right_next;
+  logic [2:0]         left_clk;
+  logic [2:0]         right_clk;
 
-  always_ff @(posedge clk) begin
-    if (sum_left_q) begin
-      left_q <= sum_first_q ? 53'(product_q) : left_q + 53'(product_q);
-    end
-    if (sum_right_q) begin
-      right_q <= sum_first_q ? 53'(product_q) : right_q + 53'(product_q);
-    end
-  end
+  assign left_next  = sum_first_q ? 53'(product_q) : left_q + 53'(product_q);
+  assign right_next = sum_first_q ? 53'(product_q) : right_q + 53'(product_q);
+
+  clk_gate u_cg_left_0  (.clk(clk), .enable(sum_left),  .scan_en(scan_en), .gclk(left_clk[0]));
+  clk_gate u_cg_left_1  (.clk(clk), .enable(sum_left),  .scan_en(scan_en), .gclk(left_clk[1]));
+  clk_gate u_cg_left_2  (.clk(clk), .enable(sum_left),  .scan_en(scan_en), .gclk(left_clk[2]));
+  clk_gate u_cg_right_0 (.clk(clk), .enable(sum_right), .scan_en(scan_en), .gclk(right_clk[0]));
+  clk_gate u_cg_right_1 (.clk(clk), .enable(sum_right), .scan_en(scan_en), .gclk(right_clk[1]));
+  clk_gate u_cg_right_2 (.clk(clk), .enable(sum_right), .scan_en(scan_en), .gclk(right_clk[2]));
+
+  always_ff @(posedge left_clk[0])  if (sum_left)  left_q[17:0]   <= left_next[17:0];
+  always_ff @(posedge left_clk[1])  if (sum_left)  left_q[35:18]  <= left_next[35:18];
+  always_ff @(posedge left_clk[2])  if (sum_left)  left_q[52:36]  <= left_next[52:36];
+  always_ff @(posedge right_clk[0]) if (sum_right) right_q[17:0]  <= right_next[17:0];
+  always_ff @(posedge right_clk[1]) if (sum_right) right_q[35:18] <= right_next[35:18];
+  always_ff @(posedge right_clk[2]) if (sum_right) right_q[52:36] <= right_next[52:36];
 
   // sat_32((sum + 2^12) >>> 13), with the clip flag
   function automatic logic [32:0] round_return(input logic signed [52:0] value);
@@ -101,9 +117,26 @@ module out_tx (
   logic        muted;
   logic [71:0] beat;
 
+  // The rounded sums are used only in the push cycle, so they load only
+  // in the cycle before it.
+  logic [32:0] left_round;
+  logic [32:0] right_round;
+  logic [3:0]  round_clk;
+
+  assign left_round  = round_return(left_q);
+  assign right_round = round_return(right_q);
+
+  clk_gate u_cg_round_0 (.clk(clk), .enable(push_in_q), .scan_en(scan_en), .gclk(round_clk[0]));
+  clk_gate u_cg_round_1 (.clk(clk), .enable(push_in_q), .scan_en(scan_en), .gclk(round_clk[1]));
+  clk_gate u_cg_round_2 (.clk(clk), .enable(push_in_q), .scan_en(scan_en), .gclk(round_clk[2]));
+  clk_gate u_cg_round_3 (.clk(clk), .enable(push_in_q), .scan_en(scan_en), .gclk(round_clk[3]));
+
+  always_ff @(posedge round_clk[0]) if (push_in_q) left_round_q[16:0]   <= left_round[16:0];
+  always_ff @(posedge round_clk[1]) if (push_in_q) left_round_q[32:17]  <= left_round[32:17];
+  always_ff @(posedge round_clk[2]) if (push_in_q) right_round_q[16:0]  <= right_round[16:0];
+  always_ff @(posedge round_clk[3]) if (push_in_q) right_round_q[32:17] <= right_round[32:17];
+
   always_ff @(posedge clk) begin
-    left_round_q   <= round_return(left_q);
-    right_round_q  <= round_return(right_q);
     push_slot_q    <= push_slot_in_q;
     push_phase_q   <= push_phase_in_q;
     push_clipped_q <= push_clipped;

@@ -8,6 +8,7 @@ module slot_sched #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Slot-sample starts
   input  logic                  rate,
@@ -54,6 +55,7 @@ module slot_sched #(
 
   // Address unit
   output logic                  pos_valid,
+  output logic [5:0]            pos_step,
   output logic [8:0]            line_t,
   output logic [2:0]            line_slot,
 
@@ -66,6 +68,8 @@ module slot_sched #(
   output logic [LANES-1:0]      acc_last,
   output logic [LANES-1:0]      side_en,
   output logic [LANES-1:0]      pgx_en,
+  output logic                  mul_en,
+  output logic                  sum_en,
   output logic [LANES-1:0]      ld_b1b0,
   output logic [LANES-1:0]      ld_kw,
   output logic [LANES-1:0]      ld_b0p,
@@ -85,6 +89,7 @@ module slot_sched #(
   output logic                  had_last,
 
   // Returns
+  output logic                  sum_load,
   output logic                  sum_left,
   output logic                  sum_right,
   output logic                  sum_first,
@@ -103,7 +108,7 @@ module slot_sched #(
   // stage 0 in the line's first cycle. Stage 8 is the cycle in which the
   // first tap product's operands are in the lane.
   localparam int INTERVAL = (LANES == 3) ? 8 : 9;
-  localparam int STAGES   = 36;
+  localparam int STAGES   = 35;   // 0 to FINISH_STAGE
 
   // The tables below are flat vectors of fixed-width entries, listed from
   // the highest index down to index 0.
@@ -191,12 +196,11 @@ module slot_sched #(
   // Lane staging loads
   localparam int LD_B1B0_STAGE   = 6;
   localparam logic [23:0] LD_KW_STAGE = {6'd28, 6'd21, 6'd17, 6'd11};
-  localparam int LD_B0P_STAGE    = 16;
+  localparam int LD_B0P_STAGE    = 16;   // also z2
   localparam int LD_BPRE_STAGE   = 18;
   localparam int LD_Y2_STAGE     = 9;
   localparam int LD_Y1_STAGE     = 10;
   localparam int LD_PH_STAGE     = 15;
-  localparam int LD_Z2_STAGE     = 16;
   localparam int LD_Z1_STAGE     = 20;
 
   // Hadamard input, passes after the last line, write-back and return
@@ -211,16 +215,16 @@ module slot_sched #(
   // Declarations
   // ====================================================================
 
-  logic [STAGES-1:0]      tok_v;
-  logic [STAGES-1:0][3:0] tok_line;
-  logic [STAGES-1:0][1:0] tok_lane;
-  logic                   tok_ctx [STAGES];
+  logic [STAGES-3:0]      tok_v;
+  logic [STAGES-3:0][3:0] tok_line;
+  logic [STAGES-3:0][1:0] tok_lane;
+  logic [STAGES-3:0]      tok_ctx;
 
   logic [1:0]        ctx_active_q;
   logic [2:0]        ctx_slot_q [2];
   logic [8:0]        ctx_t_q [2];
-  logic [31:0]       ctx_x_q [2];
-  logic              ctx_phase_q [2];
+  logic [1:0][31:0]  ctx_x_q;
+  logic [1:0]        ctx_phase_q;
   logic              ctx_next_q;
 
   logic [8:0]        time_q [8];
@@ -316,24 +320,77 @@ module slot_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Start registers
+  // A start needs a spacing of at least 144 cycles, so since_q[7] is set
+  // in every start cycle and these gates close for the 127 cycles after one.
+  logic       start_window;
+  logic [4:0] start_clk;
+  logic [3:0] x_clk;
+
+  assign start_window = since_q[7] & ~hold_q;
+
+  clk_gate u_cg_start_0 (.clk(clk), .enable(start_window), .scan_en(scan_en), .gclk(start_clk[0]));
+  clk_gate u_cg_start_1 (.clk(clk), .enable(start_window), .scan_en(scan_en), .gclk(start_clk[1]));
+  clk_gate u_cg_start_2 (.clk(clk), .enable(start_window), .scan_en(scan_en), .gclk(start_clk[2]));
+  clk_gate u_cg_start_3 (.clk(clk), .enable(start_window), .scan_en(scan_en), .gclk(start_clk[3]));
+  clk_gate u_cg_start_4 (.clk(clk), .enable(start_window), .scan_en(scan_en), .gclk(start_clk[4]));
+
+  always_ff @(posedge start_clk[0]) begin
     if (start) begin
-      pair_left_q  <= cand_left;
-      pair_right_q <= cand_right;
-      pair_ctx_q   <= ctx_next_q;
-    end
-    if (pair_new_q) begin
-      ctx_x_q[pair_ctx_q] <= pair_sum[32:1];
+      pair_left_q[15:0] <= cand_left[15:0];
+      pair_ctx_q        <= ctx_next_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge start_clk[1]) begin
     if (start) begin
+      pair_left_q[31:16] <= cand_left[31:16];
+    end
+  end
+
+  always_ff @(posedge start_clk[2]) begin
+    if (start) begin
+      pair_right_q[15:0] <= cand_right[15:0];
+    end
+  end
+
+  always_ff @(posedge start_clk[3]) begin
+    if (start) begin
+      pair_right_q[31:16]     <= cand_right[31:16];
       ctx_slot_q[ctx_next_q]  <= cand_slot;
-      ctx_t_q[ctx_next_q]     <= time_q[cand_slot];
       ctx_phase_q[ctx_next_q] <= rate & time_q[cand_slot][0];
     end
   end
+
+  always_ff @(posedge start_clk[4]) begin
+    if (start) begin
+      ctx_t_q[ctx_next_q] <= time_q[cand_slot];
+    end
+  end
+
+  // Input sum x of each context
+  for (genvar c = 0; c < 2; c++) begin : g_x
+    logic x_load;
+
+    assign x_load = pair_new_q & (pair_ctx_q == 1'(c));
+
+    always_ff @(posedge x_clk[2*c]) begin
+      if (x_load) begin
+        ctx_x_q[c][15:0] <= pair_sum[16:1];
+      end
+    end
+
+    always_ff @(posedge x_clk[2*c+1]) begin
+      if (x_load) begin
+        ctx_x_q[c][31:16] <= pair_sum[32:17];
+      end
+    end
+  end
+
+  clk_gate u_cg_x_0 (.clk(clk), .enable(g_x[0].x_load), .scan_en(scan_en), .gclk(x_clk[0]));
+  clk_gate u_cg_x_1 (.clk(clk), .enable(g_x[0].x_load), .scan_en(scan_en), .gclk(x_clk[1]));
+  clk_gate u_cg_x_2 (.clk(clk), .enable(g_x[1].x_load), .scan_en(scan_en), .gclk(x_clk[2]));
+  clk_gate u_cg_x_3 (.clk(clk), .enable(g_x[1].x_load), .scan_en(scan_en), .gclk(x_clk[3]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,22 +406,29 @@ module slot_sched #(
     end
   end
 
-  // Time index per slot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 8; s++) begin
+  // Time index per slot, two slots a gate
+  // The full and slot clears zero these registers, so both open the gates.
+  logic       time_open;
+  logic [3:0] time_clk;
+
+  assign time_open = start_window | full_running_q | clear_running_q;
+
+  clk_gate u_cg_time_0 (.clk(clk), .enable(time_open), .scan_en(scan_en), .gclk(time_clk[0]));
+  clk_gate u_cg_time_1 (.clk(clk), .enable(time_open), .scan_en(scan_en), .gclk(time_clk[1]));
+  clk_gate u_cg_time_2 (.clk(clk), .enable(time_open), .scan_en(scan_en), .gclk(time_clk[2]));
+  clk_gate u_cg_time_3 (.clk(clk), .enable(time_open), .scan_en(scan_en), .gclk(time_clk[3]));
+
+  for (genvar s = 0; s < 8; s++) begin : g_time
+    always_ff @(posedge time_clk[s/2] or negedge rst_n) begin
+      if (!rst_n) begin
         time_q[s] <= 9'd0;
-      end
-    end else begin
-      for (int s = 0; s < 8; s++) begin
-        if (full_running_q) begin
-          time_q[s] <= 9'd0;
-        end else if (start && cand_slot == 3'(s)) begin
-          time_q[s] <= (time_q[s] + 9'd1) & time_mask;
-        end else if (clear_running_q && clear_slot_q == 3'(s)
-                     && clear_bank_done_q && clear_state_done_q) begin
-          time_q[s] <= 9'd0;
-        end
+      end else if (full_running_q) begin
+        time_q[s] <= 9'd0;
+      end else if (start && cand_slot == 3'(s)) begin
+        time_q[s] <= (time_q[s] + 9'd1) & time_mask;
+      end else if (clear_running_q && clear_slot_q == 3'(s)
+                   && clear_bank_done_q && clear_state_done_q) begin
+        time_q[s] <= 9'd0;
       end
     end
   end
@@ -416,7 +480,7 @@ module slot_sched #(
     if (!rst_n) begin
       tok_v <= '0;
     end else begin
-      tok_v <= {tok_v[STAGES-2:0], birth};
+      tok_v <= {tok_v[STAGES-4:0], birth};
     end
   end
 
@@ -424,7 +488,7 @@ module slot_sched #(
     tok_line[0] <= birth_line;
     tok_lane[0] <= birth_lane;
     tok_ctx[0]  <= birth_ctx;
-    for (int k = 1; k < STAGES; k++) begin
+    for (int k = 1; k < STAGES - 2; k++) begin
       tok_line[k] <= tok_line[k-1];
       tok_lane[k] <= tok_lane[k-1];
       tok_ctx[k]  <= tok_ctx[k-1];
@@ -692,7 +756,6 @@ module slot_sched #(
   logic [LANES-1:0]      ld_y1_d;
   logic [LANES-1:0]      ld_y2_d;
   logic [LANES-1:0]      ld_z1_d;
-  logic [LANES-1:0]      ld_z2_d;
   logic [LANES-1:0]      ld_ph_d;
 
   always_comb begin
@@ -745,7 +808,6 @@ module slot_sched #(
       ld_y1_d[l]   = mine(nv[LD_Y1_STAGE], nn[LD_Y1_STAGE], l);
       ld_y2_d[l]   = mine(nv[LD_Y2_STAGE], nn[LD_Y2_STAGE], l);
       ld_z1_d[l]   = mine(nv[LD_Z1_STAGE], nn[LD_Z1_STAGE], l);
-      ld_z2_d[l]   = mine(nv[LD_Z2_STAGE], nn[LD_Z2_STAGE], l);
       ld_ph_d[l]   = mine(nv[LD_PH_STAGE], nn[LD_PH_STAGE], l);
     end
   end
@@ -784,8 +846,9 @@ module slot_sched #(
       coef_clear_en <= 1'b0;
       bank_en     <= 8'd0;
       bank_we     <= 1'b0;
-      pos_valid   <= 1'b0;
       op_load     <= '0;
+      mul_en      <= 1'b0;
+      sum_en      <= 1'b0;
       acc_first   <= '0;
       acc_next    <= '0;
       acc_last    <= '0;
@@ -798,14 +861,9 @@ module slot_sched #(
       ld_y1       <= '0;
       ld_y2       <= '0;
       ld_z1       <= '0;
-      ld_z2       <= '0;
       ld_ph       <= '0;
-      had_load    <= 1'b0;
       had_pass    <= 1'b0;
       had_last    <= 1'b0;
-      sum_left    <= 1'b0;
-      sum_right   <= 1'b0;
-      push        <= 1'b0;
     end else begin
       state_rd_en_q <= state_rd_en_d;
       state_wr_en   <= state_wr_en_d;
@@ -813,8 +871,9 @@ module slot_sched #(
       coef_clear_en <= full_running_q & full_coef_q & ~full_count_q[10];
       bank_en       <= bank_en_d;
       bank_we       <= bank_we_d;
-      pos_valid     <= nv[POS_STAGE];
       op_load       <= op_load_d;
+      mul_en        <= |op_load;
+      sum_en        <= mul_en;
       acc_first     <= acc_first_d;
       acc_next      <= acc_next_d;
       acc_last      <= acc_last_d;
@@ -827,16 +886,24 @@ module slot_sched #(
       ld_y1         <= ld_y1_d;
       ld_y2         <= ld_y2_d;
       ld_z1         <= ld_z1_d;
-      ld_z2         <= ld_z2_d;
       ld_ph         <= ld_ph_d;
-      had_load      <= nv[H_STAGE];
       had_pass      <= had_pass_d;
       had_last      <= nv[LAST_STAGE] & (nl[LAST_STAGE] == 4'd15);
-      sum_left      <= sum_left_d;
-      sum_right     <= sum_right_d;
-      push          <= nv[LAST_STAGE] & (nl[LAST_STAGE] == 4'd15);
     end
   end
+
+  // Strobes that equal a token stage or another strobe are taken from that
+  // register, since synthesis would merge the two.
+  assign pos_valid = tok_v[POS_STAGE - 1];
+  assign pos_step  = tok_v[POS_STAGE + 5:POS_STAGE];
+  assign ld_z2     = ld_b0p;
+  assign had_load  = tok_v[H_STAGE - 1];
+  assign had_index = tok_line[H_STAGE - 1];
+  assign had_lane  = tok_lane[H_STAGE - 1];
+  assign push      = had_last;
+  assign sum_load  = tok_v[OP_STAGE[96 +: 6] + 2] | tok_v[OP_STAGE[102 +: 6] + 2];
+  assign sum_left  = tok_v[OP_STAGE[96 +: 6] + 3];
+  assign sum_right = tok_v[OP_STAGE[102 +: 6] + 3];
 
   always_ff @(posedge clk) begin
     state_rd_addr_q <= state_rd_addr_d;
@@ -855,8 +922,6 @@ module slot_sched #(
     a_sel           <= a_sel_d;
     b_sel           <= b_sel_d;
     line_x          <= ctx_x_q[nc[OP_STAGE[84 +: 6]]];
-    had_index       <= nl[H_STAGE];
-    had_lane        <= nn[H_STAGE];
     sum_first       <= sum_left_d ? (nl[OP_STAGE[96 +: 6] + 3] == 4'd0) : (nl[OP_STAGE[102 +: 6] + 3] == 4'd0);
     sum_lane        <= sum_left_d ? nn[OP_STAGE[96 +: 6] + 3] : nn[OP_STAGE[102 +: 6] + 3];
     push_slot       <= ctx_slot_q[nc[LAST_STAGE]];

@@ -120,6 +120,37 @@ to     = ["u_jtag_tap.dr_shift_q"]
 reason = "the fail flags are stable while done is high and are read through an AND with the synchronised done"
 
 # ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+# A register group behind its own clock gate, whose gate opens exactly with
+# the group's load enable, is clocked only while that enable is high. The
+# hold arm of the enable is then never taken in function mode.
+[[coverage.exclude]]
+module = "mac_lane"
+text   = ["_clk[", "end else if (acc_en) begin"]
+reason = "each gated group's clock opens exactly with its load enable, so its hold arm is never reached"
+
+[[coverage.exclude]]
+module = "addr_unit"
+text   = ["_clk[", "if (pos_valid) begin", "if (step[0]) begin", "end else if (step[1]) begin"]
+reason = "each gated group's clock opens exactly with its step enable, so its hold arm is never reached"
+
+[[coverage.exclude]]
+module = "out_tx"
+text   = ["_clk["]
+reason = "each gated group's clock opens exactly with its sum or push strobe, so its hold arm is never reached"
+
+[[coverage.exclude]]
+module = "slot_sched"
+text   = ["if (x_load) begin"]
+reason = "the clock gates of the input sums open exactly with x_load, so its hold arm is never reached"
+
+[[coverage.exclude]]
+module = "hadamard16"
+text   = ["end else if (write || (pass && !load)) begin"]
+reason = "a sum register's clock is open only for its own load or a pass, and a pass never comes with a load"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 # The grid is fed only at the chip's TopMetal2 taps, three per rail on the
