@@ -6,7 +6,8 @@
 # SDC mode (func), CLOCK_CORNER the corner (slow or fast) and CLOCK_SPEF an
 # optional parasitics file. Without one, a routed database is extracted and a
 # placed one estimated with the tree's branch wire, or from its global-route
-# guides with CLOCK_GLOBAL_ROUTE=1.
+# guides with CLOCK_GLOBAL_ROUTE=1, or from a trial global route with
+# CLOCK_GLOBAL_ROUTE=run.
 # CLOCK_SPEF_OUT keeps an extraction for later runs, CLOCK_SDC names a
 # constraints file in place of the mode's, and CLOCK_TARGETS overrides
 # targets as name value pairs ("max_skew 0.5"). CLOCK_SINKS_OUT names a
@@ -165,6 +166,15 @@ if {$spef ne ""} {
     if {$partial > 0 || $bare > 0} {
         error "clock_report: $spef leaves $partial nets partly and $bare nets wholly without wires"
     }
+} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) eq "run"} {
+    # A trial global route with the flow's layers and adjustments, as the
+    # tree stage measures itself
+    source flow/settings.tcl
+    set_routing_layers -signal $flow_min_signal_layer-$flow_max_signal_layer -clock Metal4-Metal5
+    set_layer_adjustments
+    global_route
+    estimate_parasitics -global_routing
+    set parasitics "trial global route"
 } elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
     # Global-route guides saved in the database give each net its layers
     estimate_parasitics -global_routing

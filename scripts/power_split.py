@@ -93,7 +93,7 @@ def main():
         by_role[role][0] += 1
         by_role[role][1] += entry[4]
     labels = {"upper": "clock buffers above the leaves", "leaf": "leaf clock buffers", "gate": "clock gates",
-              "mux": "group clock muxes", "register": "flip-flops", "logic": "logic and repair buffers",
+              "mux": "group clock muxes", "register": "flip-flops", "logic": "logic, repair buffers, taps and fill",
               "memory": "memories"}
     table(f"The cells are grouped below by their role in the clock network ({1e3 * total:.3f} mW in all).",
           ["Cells", "Count", "mW", "Share"],
