@@ -203,7 +203,7 @@ R17  The planned size was an estimate of       medium    LANES = 2 stays as the 
 4. Review of Release 1.1
 ========================
 
-The plan of release 1.1 (specification, section 11) was reviewed before the
+The plan of release 1.1 (specification, section 12) was reviewed before the
 change was written, for faults between the new function, the frozen
 layout and the clock margins that release 1.0 leaves. Each finding below
 is fixed in the plan. The ECO's results are in runs/tenth_route.rst and

@@ -705,16 +705,186 @@ Static IR drop must stay within 2% per rail at 1.25 times the heavier of
 the full-load power (the testbench's workload run) and the shift-mode
 power.
 
-11. Revisions
+11. Clock Gating and Power
+==========================
+
+11.1 Power of Release 1.1
+-------------------------
+
+Release 1.1 draws 50.53 mW in the workload run (typical corner,
+parasitics from the layout). Its parts are listed below.
+
+=====================================  =========  ======
+Part                                   Power      Share
+=====================================  =========  ======
+Clock buffers above the leaves         9.60 mW    19.0%
+Leaf clock buffers (1,273)             14.73 mW   29.2%
+Flip-flops (6,988)                     17.39 mW   34.4%
+Logic, repair buffers, taps and fill   5.72 mW    11.3%
+Memories                               3.00 mW    5.9%
+Clock gates and group muxes            0.09 mW    0.2%
+=====================================  =========  ======
+
+Almost every flip-flop is clocked on every edge. A flip-flop that holds
+costs about 2.4 uW, and its share of the leaf buffer that clocks it 2.3 to
+3.0 uW more. The bank and coefficient registers that release 1.1 already
+gates cost 1.05 to 1.28 uW each with their leaves.
+
+11.2 Clock Gates
+----------------
+
+A group of registers that share a load enable and hold while it is low is
+clocked through a clock gate (clk_gate, on sg13g2_slgcp_1), which is
+instantiated in the RTL and named u_cg_NAME_K. Each gate clocks 16 to 24
+flip-flops, so a larger group gets several gates on one enable. Groups of
+fewer than 16 flip-flops are not gated, because a gate and its buffer cost
+about as much as such a group saves. Yosys's own clock gating is not used.
+The gates are listed below. The duty is the share of the workload run's
+41,001 cycles in which a gate is open, as the gating check measures it.
+
+===============  ======================  =============================  =====  ==========  =====  =============
+Unit             Gates                   Enable                         Gates  Flip-flops  Group  Duty
+===============  ======================  =============================  =====  ==========  =====  =============
+mac_lane (each)  u_cg_operand            op_load                        4      64          0      56.2%
+                 u_cg_partial            mul_en (slot_sched)            7      112         0      56.8%
+                 u_cg_product            sum_en (slot_sched)            2      48          0      56.8%
+                 u_cg_acc                acc_first, acc_next, acc_last  2      48          0      43.7%
+                 u_cg_kw                 ld_kw                          4      64          0      12.5%
+                 u_cg_result             round_q                        2      32          0      9.4%
+                 u_cg_b1b0               ld_b1b0                        4      64          0      3.1%
+                 b0p, bpre, y1, y2, z1,  their load strobes             18     291         0      3.1%
+                 z2, phase, side, pgx
+hadamard16       u_cg_sum (2 for each    own load or a pass             32     624         0      1.95%
+                 of 16 registers)
+addr_unit        times85, coefficient,   two adjacent pos_step stages   10     188         3      12.5%
+                 halves
+                 factor                  pos_step stages 0 and 1        1      17          3      12.5%
+                 position, square, p1,   one pos_step stage or          15     270         3      6.2%
+                 q0, c1, c2, q3          pos_valid
+ain_rx           u_cg_pending (2 each    left beat of the slot          16     256         3      0.05%
+                 of 8 slots)
+                 u_cg_pair (4 each of    right beat of the slot         32     512         3      0.05 to 2.3%
+                 8 slots)
+                 u_cg_queue (4 entries)  configuration beat or pop      16     296         3      2.5 to 5.0%
+                 u_cg_low                configuration low word         2      32          3      2.5%
+                 u_cg_skid               beat staged, skid empty        2      40          3      9.3%
+slot_sched       u_cg_time               start window, clears           4      72          3      54.8%
+                 u_cg_start              start window                   5      91          3      45.4%
+                 u_cg_x                  new input pair of a context    4      64          3      0.2%
+out_tx           u_cg_product            sum_load                       2      48          3      12.5%
+                 u_cg_left, u_cg_right   sum_left, sum_right            6      106         3      6.2%
+                 u_cg_round              push_in_q                      4      66          3      0.4%
+===============  ======================  =============================  =====  ==========  =====  =============
+
+The 237 gates clock 4,128 of the 6,974 flip-flops. The memory clock gates
+of release 1.1 stay as they are and clock 1,736 more. The 1,110 flip-flops
+left free are slot_sched's token shift registers and per-cycle control,
+which load in every cycle, ain_rx's stage register, whose enable is high
+whenever the stage is empty, groups of fewer than 16 flip-flops, and the
+MBIST controller and TAP.
+
+The partial-product and product registers of both lanes load one and two
+cycles after an operand load. Their enables, mul_en and sum_en, are made
+once in slot_sched from the lanes' operand loads and feed the gates of
+both lanes, because a valid carried in each lane would be one flip-flop
+twice. The registers that the RTL of release 1.1 held twice (had_load and
+tok_v[28], the address unit's step_q and the token stages, sum_left and
+sum_right, mbist_hold and busy_q, and the sign copies of the address
+unit's stage registers) are kept once, so that every register of the
+netlist has a partner of the same name in the RTL.
+
+11.3 Gating Rules
+-----------------
+
+A gate's enable comes from a flip-flop, or from at most two gate levels of
+decode behind one, because the gate is clocked ahead of its registers and
+its enable is timed as a gating check. The functional enable stays in the
+registers' logic as well, so the gate adds no function of its own and the
+netlist compares plainly with the RTL. The rules below hold in every mode.
+
+- While scan_en is high every gate is open (the gate's test enable), so
+  shift is unchanged.
+- In capture a gate follows its functional enable, which comes from
+  scanned flip-flops, so the captured state is known.
+- Registers with an asynchronous clear are cleared whatever their gate
+  does.
+- A group with a synchronous clear has its gate forced open while the
+  clear is asserted. The time registers of slot_sched are such a group,
+  opened by the full and slot clears.
+- A configuration write opens the gates of the registers that it writes
+  in any cycle, idle ones included. The coefficient queue's gates open on
+  every configuration beat.
+
+Each gate lies in its registers' unit, so its registers lie in one shift
+group, and the gate is a sink of that group's tree.
+
+11.4 Clock Tree
+---------------
+
+A gate drives one buffer placed on it, and that buffer drives leaves of at
+most eight flip-flops, because the kit's Liberty limits every net to a
+fanout of eight. A gated leaf is therefore three cells deep, about 0.65 ns
+at the slow corner against about 0.2 ns for a free leaf buffer, and the
+tree taps each gate's clock input about that much earlier. The insertion
+estimate counts a gated leaf as about 0.6 ns. The tree stage must meet the
+skew and register spread of section 7 with at least 0.05 ns to spare at
+both corners on its trial global route, so that the routed tree needs no
+clock pin moves. A trial tree at the slow corner with every gate in it
+comes before the first route.
+
+11.5 Expected Saving and Power Goal
+-----------------------------------
+
+A gate saves, in each cycle that it is closed, the clock energy of its
+flip-flops and of the leaf buffers below it. It costs its own clock pin in
+every cycle and a buffer level in each cycle that it is open. The expected
+saving of gate g is
+
+    S(g) = n(g) (1 - d(g)) (P_ff + P_leaf) - P_gate - d(g) P_open
+
+with n(g) its flip-flops and d(g) its duty from section 11.2, P_ff = 2.4 uW
+(a held flip-flop), P_leaf the unit's leaf buffer power for one flip-flop
+in release 1.1 (2.26 uW in ain_rx to 2.97 uW in the address unit),
+P_gate = 1.4 uW + 3.0 uW d(g) (the memory gates of release 1.1), and
+P_open = 4.0 uW for the gate's buffer. The sums by unit are listed below.
+
+=============  =====  ==========  ===========  ===========
+Unit           Gates  Flip-flops  Mean duty    Saving
+=============  =====  ==========  ===========  ===========
+mac_lane (2)   86     1,446       23.5%        5.28 mW
+ain_rx         68     1,136       1.8%         5.10 mW
+hadamard16     32     624         1.9%         3.04 mW
+addr_unit      26     475         8.9%         2.27 mW
+out_tx         12     220         5.8%         1.01 mW
+slot_sched     13     227         35.6%        0.70 mW
+All            237    4,128                    17.39 mW
+=============  =====  ==========  ===========  ===========
+
+The gates' own cost is 0.53 mW of the 17.92 mW that they remove, so the
+workload power of release 2.0 is expected near 33.1 mW, 34% below
+release 1.1. The estimate leaves out the new tree's other changes (delay
+buffers ahead of the gates, and the upper tree's load), so the goal keeps
+half of the derived saving as margin: the workload power of release 2.0
+must be at most 42.0 mW, 17% below release 1.1 and inside the 46.5 mW
+that the release asks for.
+
+12. Revisions
 =============
 
-This specification describes release 1.1. Its differences from release 1.0
-are listed below.
+This specification describes release 2.0, which has release 1.1's function
+at every port and through the TAP, IDCODE 0x2FDC00A3 included, and adds
+the clock gating of section 11. The changes from release 1.0 are listed
+below.
 
-=======  ===============================  ===================================
-Section  Release 1.1                      Release 1.0
-=======  ===============================  ===================================
-4.3      register 2 is MUTE               writes to register 2 are ignored
-4.4      left and right are 0 while the   left and right always carry the
-         slot is muted                    return samples
-=======  ===============================  ===================================
+=======  =======  ====================================  ====================================
+Section  Release  Change                                Before
+=======  =======  ====================================  ====================================
+4.3      1.1      register 2 is MUTE                    writes to register 2 are ignored
+4.4      1.1      left and right are 0 while the slot   left and right always carry the
+                  is muted                              return samples
+11       2.0      237 register clock gates, stage       every register outside the memory
+                  valids made once in slot_sched, no    wrappers and out_tx's entries
+                  register held twice                   clocked on every edge
+11.5     2.0      workload power at most 42.0 mW        no power goal (50.53 mW measured
+                                                        in release 1.1)
+=======  =======  ====================================  ====================================

@@ -160,3 +160,14 @@ mode     = "func"
 workload = "test=workload"
 sources.VDD = [["TopMetal2", 607.680, 12.000], ["TopMetal2", 1823.040, 12.000], ["TopMetal2", 3038.400, 12.000], ["TopMetal2", 607.680, 2766.760], ["TopMetal2", 1823.040, 2766.760], ["TopMetal2", 3038.400, 2766.760]]
 sources.VSS = [["TopMetal2", 607.680, 38.000], ["TopMetal2", 1823.040, 38.000], ["TopMetal2", 3038.400, 38.000], ["TopMetal2", 607.680, 2792.760], ["TopMetal2", 1823.040, 2792.760], ["TopMetal2", 3038.400, 2792.760]]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+# Workload power of release 2.0: release 1.1's 50.53 mW less half of the
+# saving that the clock gates are expected to give (specification,
+# section 11.5)
+[[goal]]
+figure = "power_mw"
+max    = 42.0
+
