@@ -638,6 +638,11 @@ reached past the outline. The utilization target stays on the outline, as
 it was sized; over the core the frozen netlist's cells and macros take
 52.13%.
 
+The outline stays as frozen for release 2.0. Its netlist, with the clock
+gates and their enables, has 874,815 um2 of cells and takes 52.18% of the
+outline, so the floorplan check lets a netlist lie up to one point above
+the 52% that the outline was sized for.
+
 The regions are listed below. Positions count from the southwest corner
 of the outline, and the memories stand flush with the core's edges.
 

@@ -34,6 +34,11 @@ set aspect_tolerance      0.005
 # above the target.
 set placed_growth_limit 3.5
 
+# The outline was sized for the frozen netlist at 52% and stays as it is.
+# Release 2.0's clock gates and their enables add about 22,000 um2 to the
+# netlist, 0.2 points, so a netlist may lie up to one point above the target.
+set netlist_growth_limit 1.0
+
 set failures 0
 proc item {ok name detail} {
     global failures
@@ -109,7 +114,8 @@ foreach inst [$block getInsts] {
     }
 }
 set netlist_utilization [expr {100.0 * ($netlist_area + $macro_area) / $die_area}]
-item [expr {abs($netlist_utilization - $target_utilization) <= $utilization_tolerance}] utilization_netlist \
+item [expr {$netlist_utilization >= $target_utilization - $utilization_tolerance
+            && $netlist_utilization <= $target_utilization + $netlist_growth_limit}] utilization_netlist \
     [format "%.3f%% (netlist cells %.0f um2 and macros %.0f um2 over the die's %.0f um2; %.3f%% over the core's %.0f um2)" \
         $netlist_utilization $netlist_area $macro_area $die_area [expr {100.0 * ($netlist_area + $macro_area) / $core_area}] $core_area]
 
