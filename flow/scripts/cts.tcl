@@ -524,6 +524,107 @@ if {$undone} {
 }
 
 # ------------------------------------------------------------------------------
+#  Register clock pin slew
+# ------------------------------------------------------------------------------
+# The tree builder hangs a few registers straight on an upper net whose
+# driver stands far away. In run 32, u_slot_sched.tok_v[6] and tok_v[7],
+# u_bank0.addr_q[8] and some slot_sched and bank 6 registers hung 170 to
+# 640 um from their drivers, with 0.17 to 0.36 ns of slew at slow on the
+# routed extraction against the sign-off's 0.150 ns at typical. Run 32's
+# ECO stage moved such pins to a leaf, and stopped on tok_v[7], which had
+# no free leaf of its branch within its reach. They are moved here, on the
+# trial route, with the ECO's rule (flow/scripts/eco.tcl, Clock pin slew)
+# at 0.130 ns, 20 ps under the ECO's limit for the trial route's error:
+# to the nearest net of the pin's own branch that a buffer drives, that
+# drives registers directly with fewer than leaf_fanout loads, within
+# leaf_reach_um, whose registers arrive at least leaf_lead before the
+# branch's latest, one moved pin to a leaf. A pin with no such leaf gets a
+# sg13g2_buf_4 of its own, placed on it, which restores the slew at the cost
+# of one buffer's delay; the leaf corrections below then see its arrival.
+set clock_pin_slew  0.130
+set leaf_fanout     8
+set leaf_reach_um   250
+set leaf_reach      [expr {round($leaf_reach_um * [$block getDbUnitsPerMicron])}]
+set leaf_lead       0.05
+
+# Earliest and latest arrival over the registers below a net, through
+# buffers, inverters, delay cells and clock gates, less the pins in skip
+proc arrivals_below {net skip} {
+    lassign [fanout_walk $net {walk_through {^sg13g2_(buf|inv|dlygate|slgcp)} {A CLK}}] nets loads
+    set earliest 1e9
+    set latest -1e9
+    foreach load $loads {
+        if {![[[$load getInst] getMaster] isSequential]} continue
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        if {[get_full_name $pin] in $skip} continue
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [list $earliest $latest]
+}
+
+set slew_pins {}
+foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e9}]
+    if {$slew > $clock_pin_slew} {
+        lappend slew_pins [list $pin $slew]
+    }
+}
+set slew_names [lmap entry $slew_pins {get_full_name [lindex $entry 0]}]
+set taken [dict create]
+set slew_buffers 0
+foreach entry $slew_pins {
+    lassign $entry pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set root  [branch_root $net]
+    set latest [lindex [arrivals_below $root $slew_names] 1]
+    lassign [fanout_walk $root {walk_through {^sg13g2_buf_} {A}}] branch_nets
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach candidate $branch_nets {
+        if {[$candidate getName] eq [$net getName] || [dict exists $taken [$candidate getName]]} continue
+        set driver [$candidate getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        if {[llength [$candidate getITerms]] - 1 >= $leaf_fanout} continue
+        lassign [[$driver getInst] getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance >= $best_distance || $distance > $leaf_reach} continue
+        set direct 0
+        foreach load [$candidate getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]} {
+                set direct 1
+            }
+        }
+        if {!$direct} continue
+        if {[lindex [arrivals_below $candidate $slew_names] 1] > $latest - $leaf_lead} continue
+        set best $candidate
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        set name clock_pin_buffer_[regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
+        insert_clock_buffer $iterm $name sg13g2_buf_4
+        incr slew_buffers
+        puts [format "cts: clock pin %s slew %.3f ns on %s, no leaf of its branch in reach, buffered" \
+                  [get_full_name $pin] $slew [$net getName]]
+        continue
+    }
+    dict set taken [$best getName] 1
+    puts [format "cts: clock pin %s slew %.3f ns, moved from %s to %s, %.0f um from its driver" \
+              [get_full_name $pin] $slew [$net getName] [$best getName] \
+              [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    $iterm disconnect
+    $iterm connect $best
+}
+puts "cts: [llength $slew_pins] register clock pins over $clock_pin_slew ns, [dict size $taken] moved to a leaf, $slew_buffers buffered"
+puts "cts: [remove_idle_buffers] idle buffers removed"
+route_estimate
+
+# ------------------------------------------------------------------------------
 #  Leaves
 # ------------------------------------------------------------------------------
 # A few registers lie far from the rest of their group, and the tree reaches
@@ -536,20 +637,45 @@ if {$undone} {
 # leaves its registers later than before is undone. A leaf more than
 # late_limit ahead of the group mean gets small buffers ahead of its input,
 # one for each gate_step it is early.
+#
+# A leaf joins an upper net wherever that net's wire passes, not only at its
+# driver, so each candidate net offers its driver and every buffer input on
+# it as a place to join, with that pin's own arrival. Judged by the driver
+# alone, run 32's two latest leaves of group 3 (clkbuf_leaf_82 and
+# clkbuf_leaf_85, 0.30 ns late, among them seven address and enable
+# registers of bank 0 and an MBIST compare register) found no net in reach:
+# their upper net clknet_3_3_0 is driven from 960 um away, but it already
+# reaches clkbuf_leaf_84, 45 um from clkbuf_leaf_85, whose registers
+# arrived on time. Those registers were the block's latest in every mode
+# once routed (3.065 ns at slow in shift mode, where the next latest was
+# 2.893 ns). On run 32's trial route, clkbuf_leaf_84's input arrived 0.015
+# ns after the time that clkbuf_leaf_85 wanted, so a place to join may also
+# arrive up to half of late_limit after that time: the leaf then ends
+# within late_limit of its group's mean, which the pass counts as on time.
+# Run 34's first tree joined clkbuf_leaf_82, clkbuf_leaf_85 and a clock pin
+# buffer (below) to the net of a chain of sg13g2_buf_2 delay buffers ahead
+# of an early leaf, which the later passes shortened: on the trial route
+# their registers arrived 0.34 ns after the group's median, the block's
+# latest. A place to join is therefore a net that a tree buffer drives
+# (sg13g2_buf_8 or sg13g2_buf_16), never a delay buffer's.
 proc branch_candidates {root} {
     set candidates {}
     foreach net [tree_nets $root] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [llength [$net getITerms]] > 7} continue
-        if {![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        if {[[[$driver getInst] getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
         set leaf 0
+        set points [list [list {*}[[$driver getInst] getLocation] [arrival $driver]]]
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] isSequential]} {
                 set leaf 1
             }
+            if {[$iterm isInputSignal]} {
+                lappend points [list {*}[[$iterm getInst] getLocation] [arrival $iterm]]
+            }
         }
         if {!$leaf} {
-            lappend candidates [list $net {*}[[$driver getInst] getLocation] [arrival $driver]]
+            lappend candidates [list $net $points]
         }
     }
     return $candidates
@@ -604,13 +730,16 @@ foreach mux $muxes {
         set best {}
         set best_distance 1e18
         foreach candidate $candidates {
-            lassign $candidate net cx cy time
-            if {$time > $wanted || $time < $wanted - $early_limit} continue
+            lassign $candidate net points
             if {$net eq [$input getNet] || [llength [$net getITerms]] > 7} continue
-            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-            if {$distance < $best_distance && $distance <= $reach_limit} {
-                set best $net
-                set best_distance $distance
+            foreach point $points {
+                lassign $point cx cy time
+                if {$time > $wanted + $late_limit / 2 || $time < $wanted - $early_limit} continue
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$distance < $best_distance && $distance <= $reach_limit} {
+                    set best $net
+                    set best_distance $distance
+                }
             }
         }
         if {$best eq ""} {

@@ -1,0 +1,215 @@
+.. ======================================================================
+.. twelfth_route.rst
+.. Release 2.0: gated RTL, trial trees before the first route
+.. ======================================================================
+
+==============================================
+Release 2.0: Gated RTL and Trial Trees
+==============================================
+
+1. RTL and Function
+===================
+
+Release 2.0 is release 1.1's function with 237 register clock gates
+(specification, section 11). The checks below ran on the gated RTL of
+commit d3b0a53, with signoff 1.6d and Yosys 0.69+post.
+
+=====================================  ==================================================
+Check                                  Result
+=====================================  ==================================================
+``make bench``                         lock, design and bench pass (20 of 20 items, the
+                                       twelve runs of design.json)
+``make mutants``                       coverage and mutants pass; five survivors, none in
+                                       the gating logic (runs/mutants.rst, section 3)
+``make xcheck``                        XCHECK PASS, 2,600 cycles
+``make gating-check``                  GATING CHECK PASS: 264 gates over 5,888
+                                       flip-flops, no load at a closed gate in any run,
+                                       the workload's open edges as committed
+``make gating-cases``                  both spoiled gates fail their own item
+``make synth``                         54,641 logic cells (ceiling 62,000), 6,974
+                                       flip-flops, 275 clock gates; every ``u_cg_*`` gate kept
+CI (.ci/run, clean clone of d8ed577)   passed in 1,088 s
+=====================================  ==================================================
+
+The sign-off's equiv and rtl checks need the final database, and have not
+run on release 2.0 yet. The registers that release 1.1 held twice were
+merged by comparing the RTL's register names with the synthesized
+netlist's, which left no merged pair.
+
+The placed database (run 32, make place at eight threads, 3_place.odb)
+passes the floorplan check (placed utilization 54.146%, netlist 52.179%),
+the chain check (16 chains of 429 to 432, spread 0.70%, groups 2,160, 429,
+429 and 3,882 flip-flops, 6,900 in all) and ``signoff run --early``.
+
+2. Run 32: Trial Tree of the Stock Tree Stage
+=============================================
+
+The tree stage of release 1.0 (flow/scripts/cts.tcl at commit d8ed577) ran
+on run 32's placement in 2,039 s at eight threads. Its database was
+measured by ``scripts/clock_report.tcl`` on a trial global route with the
+flow's layers and adjustments (CLOCK_GLOBAL_ROUTE=run), at the slow
+corner.
+
+=============================  ============  ============  ===============
+Item                           func, slow    shift, slow   Target
+=============================  ============  ============  ===============
+Insertion                      3.077 ns      3.105 ns      at most 3.0 ns
+Skew                           0.634 ns      0.634 ns      at most 0.6 ns
+Register spread                0.633 ns      0.634 ns      at most 0.5 ns
+Register median                2.68 ns       2.68 ns
+Stagger at every pair                        2.275 to      2.0 to 3.0 ns
+                                             2.981 ns
+=============================  ============  ============  ===============
+
+The same measurement of release 1.0's tree (run 27's 4_1_cts.odb) gave a
+shift spread of 0.554 ns and insertion 2.826 ns, and that tree reached
+0.490 ns after the timing repair and the global route stage. Release 2.0's
+registers lie 0.22 ns later at the median, and group 3 spreads from 2.47
+to 3.11 ns (MBIST controller registers at the late end).
+
+The tree builder puts a tree of its own below each register gate, three
+levels deep with four leaves for 16 flip-flops, and then delays the free
+branches at each group's root to match: group 3's root took seven delay
+buffers (delaybuf_58 to delaybuf_64), about 0.7 ns. The gated leaves are
+then five cells below the gate's clock pin, and the free registers wait
+for them. The stage's later corrections cannot take delay out of the
+roots.
+
+Run 33 tried a deeper change on the same placement: the tree below each
+register gate taken out, so that the gate drove two or three leaf buffers
+of at most eight flip-flops directly, every balance chain of the tree
+builder taken out, late leaves with no upper net in their window moved to
+the nearest earlier net of at most 64 registers with delay buffers for
+the difference, and a last pass moving a register more than 0.19 ns from
+the median to a leaf of its own branch within 250 um. It took 3,141 s at
+seven threads, removed 1,324 tree buffers and 112 chain buffers and added
+717 delay buffers. On the same measurement its insertion was 2.929 ns
+(pass), and its register spread 0.944 ns (fail): the registers from the
+5th to the 95th percentile lay between 2.317 and 2.533 ns, but
+u_slot_sched.idle_q[0] arrived at 1.985 ns, some MBIST controller
+registers near 2.22 ns, and bank 0's address and enable registers and an
+MBIST compare register at 2.93 ns with no leaf in reach. The script
+changes of run 33 were not committed, and the run cannot be rebuilt from
+the repository; the tree stage kept its stock structure (section 4).
+
+3. Run 32: Route and ECO Stage of the Stock Tree
+================================================
+
+Run 32's tree went on through the timing repair and both routes (``make
+route`` at eight threads; detailed route 2,493 s). On the routed database,
+extracted by ``scripts/clock_report.tcl`` at the slow corner, the tree
+still missed three of the clock targets:
+
+=============================  ============  ============  ===============
+Item                           func, slow    shift, slow   Target
+=============================  ============  ============  ===============
+Insertion                      3.045 ns      3.066 ns      at most 3.0 ns
+Skew                           0.626 ns      0.607 ns      at most 0.6 ns
+Register spread                0.607 ns      0.607 ns      at most 0.5 ns
+Register percentiles           2.420 (min),  2.458 (min),
+                               2.600 (5%),   2.623 (5%),
+                               2.781 (95%),  2.806 (95%),
+                               2.829 (99%)   2.852 (99%)
+Stagger at every pair                        2.253 to      2.0 to 3.0 ns
+                                             2.946 ns
+=============================  ============  ============  ===============
+
+Eight registers made the late end alone: seven address and enable
+registers of bank 0 and ``u_mbist_ctrl.compare_q2[0]``, at 3.065 ns in
+shift mode, where the next latest register was at 2.893 ns. All eight
+hang on clkbuf_leaf_85 of group 3, which stands beside bank 0 at (974,
+2139) um and is driven from clknet_5_15_0, whose buffer stands 810 um
+away at (753, 1549) um. clkbuf_leaf_84, 45 um from it, hangs on the net
+above (clknet_3_3_0), and its registers arrived on time (2.63 ns on the
+trial route against 2.96 ns for clkbuf_leaf_85's). The tree stage's leaf
+pass had looked for an upper net by its driver's place only, and found
+none within 600 um.
+
+The ECO stage (``make signoff`` of the same commit, in a copy of the build
+folder) then stopped on its clock pin rule: seven register clock pins were
+moved to leaves, and ``u_slot_sched.tok_v[7]``, hanging 640 um from its
+driver on clknet_5_14_0 with 0.228 ns of slew at slow, had no free leaf of
+its branch within 250 um (``eco: clock pin ... no leaf net of its branch
+within 250 um``). The tree builder had hung it, tok_v[6] and
+``u_bank0.addr_q[8]`` straight on upper nets 170 to 640 um from their
+drivers.
+
+4. Run 34: Leaf Moves by the Nearest Pin, Register Pins on Leaves
+=================================================================
+
+Two changes to the tree stage follow from section 3
+(flow/scripts/cts.tcl):
+
+- **Leaves.** A late leaf may join an upper net of its branch wherever
+  that net's wire passes: each candidate net offers its driver and every
+  buffer input on it, with that pin's arrival, and the reach of 600 um is
+  measured to the nearest of them. The leaf may land up to half of the
+  late limit (0.06 ns) after the time that it wants, which still leaves it
+  within the late limit of its group's mean. On run 32's trial route,
+  clkbuf_leaf_84's input arrived 0.015 ns after the time that
+  clkbuf_leaf_85 wanted.
+- **Register clock pin slew.** Before the leaf pass, every register clock
+  pin over 0.130 ns of slew on the trial route (the ECO's 0.150 ns less 20
+  ps) moves to the nearest leaf of its own branch by the ECO's rule, and
+  gets a sg13g2_buf_4 of its own where there is none.
+
+The tree stage ran on run 32's placement in 1,888 s at eight threads. It
+moved 12 of 14 register clock pins over 0.130 ns to a leaf and buffered
+two (``u_slot_sched.tok_v[6]``, and tok_v[7] then joined that buffer), and
+moved 70 late leaves up their tree (5 undone), against 19 in run 32. Its
+trial tree, measured as in section 2 at both corners:
+
+=============================  ==========  ==========  ==========  ==========  ===============
+Item                           func slow   shift slow  func fast   shift fast  Target
+=============================  ==========  ==========  ==========  ==========  ===============
+Insertion                      3.041 ns    3.068 ns    1.342 ns    1.350 ns    at most 3.0 ns
+Skew                           0.597 ns    0.571 ns    0.236 ns    0.224 ns    at most 0.6 ns
+Register spread                0.571 ns    0.571 ns    0.225 ns    0.224 ns    at most 0.5 ns
+Stagger at every pair                      2.308 to                2.393 to    2.0 to 3.0 ns
+                                           2.946 ns                2.673 ns
+=============================  ==========  ==========  ==========  ==========  ===============
+
+At slow in shift mode, 6,889 of the 6,900 registers lay between 2.498
+and 2.829 ns (median 2.688 ns). The eleven others were late: the eight of
+clkbuf_leaf_85 and ``u_bank0.addr_q[8]`` at 3.025 to 3.028 ns, and
+tok_v[6] and tok_v[7] at 3.068 ns. The leaf pass had joined
+clkbuf_leaf_82, clkbuf_leaf_85 and the clock pin buffer of tok_v[6] to the
+net of a chain of six sg13g2_buf_2 delay buffers ahead of the early leaf
+clkbuf_leaf_26, which ``u_bank0.addr_q[8]`` had joined; that net then
+drove four buffers and 210 um of wire from a sg13g2_buf_2, and the later
+passes took buffers back from the chain. A place to join is now a net that
+a tree buffer (sg13g2_buf_8 or sg13g2_buf_16) drives (run 35). Run 34's
+tree went on to routing beside run 35, so that its later stages show any
+fault ahead of run 35's.
+
+5. Run 35: Trial Tree with Tree Buffers as Join Points
+======================================================
+
+Run 35 is run 34 with the leaf pass's places to join limited to nets that
+a tree buffer drives (flow/scripts/cts.tcl as committed with this record),
+on the same placement. The tree stage took 2,423 s at seven threads. It
+moved the same 12 register clock pins and buffered the same two, moved 66
+late leaves up their tree (2 undone), and its later passes took back 64
+delay buffers from late leaves, moved 10 late gates up their path and put
+58 delay buffers ahead of early gates. Its trial tree, measured as in
+section 2:
+
+=============================  ==========  ==========  ==========  ==========  ===============
+Item                           func slow   shift slow  func fast   shift fast  Target
+=============================  ==========  ==========  ==========  ==========  ===============
+Insertion                      2.842 ns    2.867 ns    1.289 ns    1.298 ns    at most 3.0 ns
+Skew                           0.399 ns    0.371 ns    0.183 ns    0.170 ns    at most 0.6 ns
+Register spread                0.374 ns    0.371 ns    0.172 ns    0.170 ns    at most 0.5 ns
+Stagger at every pair                      2.297 to                2.396 to    2.0 to 3.0 ns
+                                           2.745 ns                2.621 ns
+Memory clock lead              0.057 to                0.031 to                0 to 0.6 ns
+                               0.214 ns                0.097 ns
+=============================  ==========  ==========  ==========  ==========  ===============
+
+Every clock target holds at the tree stage with at least 0.05 ns to
+spare at both corners, as section 11.4 of the specification asks: the
+narrowest margins are the slow insertion in shift mode (0.133 ns) and the
+slow register spread in shift mode (0.129 ns). At slow in shift mode the
+registers lie between 2.496 ns (``u_bank0.rd_q[6]``) and 2.867 ns
+(``u_bank0.addr_q[8]``), median 2.687 ns; the bank 0 registers of
+clkbuf_leaf_85 now arrive at 2.858 ns.
