@@ -68,6 +68,16 @@ gating-cases:
 	tests/cases/gating_late_enable/run.sh || status=1; \
 	exit $$status
 
+# The lane accumulator's sums and saturation against the reference model,
+# and the same test on a copy of rtl/ whose overflow test is stuck at 0,
+# which it must fail
+.PHONY: lane-saturation lane-saturation-cases
+lane-saturation:
+	tests/lane_saturation/run.sh
+
+lane-saturation-cases:
+	tests/cases/lane_saturation_bad/run.sh
+
 # ----------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------
@@ -106,7 +116,7 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases place early floorplan-check floorplan-cases chains-check scan-shift
+ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -71,7 +71,7 @@ run in CI on commit d8ed577) passed, and no mutant in the gating logic
 survived: those drawn there were caught or proved equal by the command.
 Five mutants survived, listed below. Survivors 14, 18, 92 and 97 match the
 former 12, 17, 93 and 96 by their location and fault, and were not applied
-by hand again. Survivor 31 is new to the draws and has no test yet.
+by hand again. Survivor 31 is new to the draws.
 
 =====  ======================================  ===============================================
 No.    Mutant                                  Reason it survives
@@ -79,10 +79,13 @@ No.    Mutant                                  Reason it survives
 14     clk_mux scan clock input stuck at 0     As 12 above: acts only in scan modes.
 18     ~tap_read stuck at 1 in wb_issue        As 17 above.
 31     the lane accumulator's overflow test    No bench run drives a lane accumulator past
-       (value[48] != value[47]) stuck at 0     48 bits, so saturation of the accumulator is
-                                               never exercised. The locked bench cannot gain
-                                               such a run, and no test beside it covers the
-                                               accumulator yet. Open.
+       (value[48] != value[47]) stuck at 0     48 bits, and the locked bench cannot gain such
+                                               a run. The survivor now has a test beside the
+                                               locked bench (make lane-saturation), which
+                                               fails on the planted mutant
+                                               (tests/cases/lane_saturation_bad). The draw
+                                               runs only the bench, so the mutant still
+                                               survives it.
 92     ready_q stuck at 1 in the transfer      As 93 above.
 97     state_ram read_q stuck at 1             As 96 above.
 =====  ======================================  ===============================================
