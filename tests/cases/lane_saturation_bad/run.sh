@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../../.."
 
 fail() {
     echo "lane_saturation_bad: $*"
-    echo "LANE SATURATION FAIL"
+    echo "LANE SATURATION CASES FAIL"
     exit 1
 }
 
@@ -48,10 +48,10 @@ if [ "$status" -eq 1 ] && [ "$(tail -1 "$work/check.log")" = "LANE SATURATION FA
         && [ -n "$summary" ] && [ "$high" -gt 0 ] && [ "$low" -gt 0 ] && [ -z "$others" ]; then
     echo "lane_saturation_bad: failed as expected, $high checks in sums over the positive limit and $low over the negative"
     grep "^lane_saturation: \|^LANE SATURATION " "$work/check.log" | sed 's/^/  /'
-    echo "LANE SATURATION PASS"
+    echo "LANE SATURATION CASES PASS"
     exit 0
 fi
 echo "lane_saturation_bad: expected failures of saturating sums alone, exit $status, log $work/check.log"
 grep "^FAIL \|^lane_saturation: \|^LANE SATURATION " "$work/check.log" | head -20 | sed 's/^/  /'
-echo "LANE SATURATION FAIL"
+echo "LANE SATURATION CASES FAIL"
 exit 1
