@@ -141,6 +141,20 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      (clock-modes at its end);
                      DEF equal to run 30's,
                      CLOCK MODES PASS
+32   release 2.0     place, stock tree stage,   -0.235    -1.7      -0.051                                     twelfth_route.rst
+                     route; routed tree misses
+                     insertion, skew and
+                     spread; ECO stopped on a
+                     clock pin (slew)
+33   release 2.0     tree without gate                                                                         twelfth_route.rst
+                     subtrees, trial tree
+                     only; spread 0.944 ns
+                     (script not kept)
+34   release 2.0     tree with leaf moves by    -0.454    -1.7      -0.061     0                               twelfth_route.rst
+                     nearest pin; trial tree
+                     misses insertion and
+                     spread; ECO stopped in
+                     setup repair (RSZ-0074)
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and

@@ -182,6 +182,25 @@ a tree buffer (sg13g2_buf_8 or sg13g2_buf_16) drives (run 35). Run 34's
 tree went on to routing beside run 35, so that its later stages show any
 fault ahead of run 35's.
 
+Run 34 routed with no overflow (detailed route 1,972 s at eight threads).
+Its ECO stage read setup at -0.454 ns (slow) and hold at -0.061 ns (fast)
+on the extraction, the worst setup on ``u_addr_unit.half_high_q[31]``, and
+moved 28 early register clock pins to later leaves. The setup repair then
+stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'place24576/X' and net 'net24576' at grid (1285200, 1962000): found
+    route to 1 pins, expected 4
+    Error: eco.tcl, 322 RSZ-0074
+
+net24576 joins a sg13g2_buf_8 to four gates within 12 um, inside one
+routing cell. Repeated without rebuffering (-skip_buffering), the repair
+stopped on the same net at its first iteration, so the fault lies in the
+net's global route as the first repair left it, not in the rebuffering
+move. Routing the changed nets again (``global_route -end_incremental``
+and ``-start_incremental``) and repeating the repair did not clear it
+either (section 6). Run 34 was not taken further.
+
 5. Run 35: Trial Tree with Tree Buffers as Join Points
 ======================================================
 
@@ -213,3 +232,59 @@ slow register spread in shift mode (0.129 ns). At slow in shift mode the
 registers lie between 2.496 ns (``u_bank0.rd_q[6]``) and 2.867 ns
 (``u_bank0.addr_q[8]``), median 2.687 ns; the bank 0 registers of
 clkbuf_leaf_85 now arrive at 2.858 ns.
+
+Run 35 went on with ``make final`` at eight threads (timing repair 430 s,
+global route 636 s with no overflow, detailed route 1,706 s, ECO stage and
+final). The ECO stage read setup at -0.298 ns on the extraction, moved no
+clock pin (32 early registers had no later leaf in reach), and ended at
+-0.123 ns on the extraction again. On the final database a partial
+sign-off (``signoff run --only slack,clocks,electrical,power``) gave:
+
+::
+
+    PASS  power        4 of 4 items passed, 293 s
+    PASS  electrical   37 of 37 items passed, 324 s
+    FAIL  slack        82 of 84 items passed, 324 s
+            fail setup/func/slow_1p08V_125C: -0.097913 ns (at least 0),
+            u_addr_unit.half_low_q[8]$_DFFE_PP_/Q to
+            u_addr_unit.q_neg0_q[48]$_DFFE_PP_/D; 12 of 15649 endpoints
+            miss, by 0.3523 ns in all
+    PASS  clocks       41 of 41 items passed, 590 s
+    figures: power_mw=30.908 period_ns=11.625 setup_slack_ns=-0.097913
+             hold_slack_ns=0.054991
+
+The workload power is 30.91 mW, against the goal of 42.0 mW and release
+1.1's 50.53 mW. ``make clock-modes`` passed seven of its eight runs and
+failed shift mode at slow on insertion, 3.007 ns at ``u_bank0.ren_q``
+(skew 0.449 ns, register spread 0.449 ns, stagger 2.194 to 2.822 ns). The
+routed tree at slow is thus about 0.14 ns later at its late end than the
+trial tree, more than the 0.05 ns that the tree stage keeps in hand.
+
+The twelve setup misses lie on two families of paths: the address unit's
+Lagrange half products (``u_addr_unit.half_low_q`` to ``q_neg0_q[48..50]``
+and ``half_b_q`` to ``half_high_q[31..33]``) and lane 1's side result
+(``product`` to ``pos_next``). On the latter, the capture registers behind
+``g_lane[1].u_lane.u_cg_side_1`` were clocked 0.29 ns before the product
+registers that feed them, while every path out of them had 8.5 ns to
+spare.
+
+6. Run 36: ECO Stage with Late Registers and Gated Capture Skew
+===============================================================
+
+Two steps join the ECO stage (flow/scripts/eco.tcl):
+
+- **Late registers.** A register later than 2.90 ns at slow on the
+  extraction moves to a leaf of its own branch whose registers arrive at
+  least 0.05 ns before that ceiling, as early registers already move to
+  later leaves.
+- **Gated capture skew.** The clock gate of a capture register within 0.10
+  ns of a setup miss, clocked before its launch register, gets sg13g2_buf_2
+  delay cells ahead of its clock pin, one for each 0.08 ns up to the lag.
+  A gate is delayed only by what its registers can give as launch
+  registers with 0.10 ns to spare, and never past the block's latest
+  register. Hold is repaired after it, as before.
+
+A first form of the repair step repeated a setup repair that stopped with
+RSZ-0074 after routing the changed nets again; on run 34's database all
+four attempts stopped on the same net, so that form was dropped. Run 35's
+ECO stage had not met RSZ-0074.

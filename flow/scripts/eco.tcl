@@ -146,6 +146,21 @@ for {set group 0} {$group < 4} {incr group} {
         }
     }
 }
+
+# Late registers
+# On run 35's first final database the shift tree's insertion read 3.007 ns
+# at slow against the specification's 3.0 ns, at u_bank0.ren_q, while the
+# ECO stage had read the block's latest register at 2.984 ns in func mode.
+# Every register later than late_ceiling is moved to a leaf of its branch
+# whose registers arrive at least leaf_lead before that ceiling, as the
+# early registers below are moved to later ones.
+set late_ceiling 2.90
+foreach pin $group_pins {
+    if {[get_property $pin arrival_max_rise] > $late_ceiling && [get_full_name $pin] ni $moved_names} {
+        lappend clock_pin_moves [list $pin [get_property $pin arrival_max_rise] late]
+        lappend moved_names [get_full_name $pin]
+    }
+}
 foreach pin $group_pins {
     if {[get_full_name $pin] in $moved_names} continue
     set block_latest [expr {max($block_latest, [get_property $pin arrival_max_rise])}]
@@ -189,12 +204,18 @@ foreach move $clock_pin_moves {
         set arrival [lindex [arrivals_below $candidate $moved_names] 1]
         if {$arrival > $latest - $leaf_lead} continue
         if {$reason eq "early" && [tcl::mathfunc::min {*}$direct] < $early_floor + $early_gap} continue
+        if {$reason eq "late" && $arrival > $late_ceiling - $leaf_lead} continue
         set best $candidate
         set best_distance $distance
         set best_arrival $arrival
     }
     if {$best eq "" && $reason eq "early"} {
         puts [format "eco: clock pin %s arrives at %.3f ns, no later leaf net of its branch within %d um" \
+                  [get_full_name $pin] $value $leaf_reach_um]
+        continue
+    }
+    if {$best eq "" && $reason eq "late"} {
+        puts [format "eco: clock pin %s arrives at %.3f ns, no earlier leaf net of its branch within %d um" \
                   [get_full_name $pin] $value $leaf_reach_um]
         continue
     }
@@ -312,6 +333,113 @@ set_max_transition 0.8 [current_design]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_case_analysis 0 $bist_enable_pin
 
+# ------------------------------------------------------------------------------
+#  Gated capture skew
+# ------------------------------------------------------------------------------
+# Register gates put some capture registers well ahead of their launch
+# registers. On run 35's final database the lane side results
+# (g_lane[1].u_lane.pos_next, gate u_cg_side_1) were clocked 0.29 ns before
+# the products that feed them and missed setup by up to 0.028 ns, while
+# every path out of them had 8.5 ns to spare. The worst misses were in the
+# address unit (q_neg0_q[48] at -0.098 ns, half_high_q[31] at -0.074 ns).
+# The gate of such a capture register gets sg13g2_buf_2 delay cells ahead of
+# its clock pin, one for each skew_step, up to the lag behind the launch
+# clock, so that the capture comes later. A gate is delayed only by what its
+# own registers can give as launch registers with skew_margin to spare, and
+# no register below it may then arrive after the latest register of the
+# block, so the register spread and insertion do not grow. Hold is repaired
+# after.
+set skew_margin 0.10
+set skew_step   0.08
+
+proc register_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1"} {
+            return [expr {[string match *u_cg_* [$cell getName]] ? $cell : ""}]
+        }
+        if {![regexp {^sg13g2_buf_} $master]} {
+            return ""
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+set gate_steps [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+                  -endpoint_path_count 1 -slack_max $skew_margin] {
+    set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
+    set launch  [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {![llength $capture] || ![llength $launch]} continue
+    set capture [sta::sta_to_db_inst $capture]
+    set launch  [sta::sta_to_db_inst $launch]
+    if {[$capture findITerm CLK] eq "NULL" || [$launch findITerm CLK] eq "NULL"} continue
+    set capture_clock [get_pins [$capture getName]/CLK]
+    set launch_clock  [get_pins [$launch getName]/CLK]
+    set gate [register_gate $capture]
+    if {$gate eq ""} continue
+    set lag [expr {[get_property $launch_clock arrival_max_rise] - [get_property $capture_clock arrival_max_rise]}]
+    set wanted [expr {min($lag, $skew_margin - [get_property $path slack])}]
+    set steps [expr {int(ceil($wanted / $skew_step))}]
+    if {$steps * $skew_step > $lag} {
+        set steps [expr {int(floor($lag / $skew_step))}]
+    }
+    if {$steps < 1} continue
+    set name [$gate getName]
+    if {![dict exists $gate_steps $name] || [dict get $gate_steps $name] < $steps} {
+        dict set gate_steps $name $steps
+    }
+}
+
+set skew_cells 0
+dict for {name steps} $gate_steps {
+    set gate [$block findInst $name]
+    lassign [fanout_walk [[$gate findITerm GCLK] getNet] {walk_through {^sg13g2_buf_} {A}}] nets loads
+    set registers {}
+    set latest -1e9
+    foreach load $loads {
+        if {![[[$load getInst] getMaster] isSequential]} continue
+        lappend registers [get_cells [[$load getInst] getName]]
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    if {![llength $registers]} continue
+    set out_slack 1e9
+    foreach path [find_timing_paths -path_delay max -corner slow -from $registers -group_path_count 1] {
+        set out_slack [expr {min($out_slack, [get_property $path slack])}]
+    }
+    set room [expr {min($out_slack - $skew_margin, $block_latest - $latest)}]
+    set steps [expr {min($steps, int(floor($room / $skew_step)))}]
+    puts [format "eco: gate %s, %d delay cells (launch slack %.3f ns, latest register %.3f ns)" \
+              $name [expr {max($steps, 0)}] $out_slack $latest]
+    for {set k 0} {$k < $steps} {incr k} {
+        set cell_name eco_gate_delay_[regsub -all {[^A-Za-z0-9]+} $name _]_$k
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $cell_name]
+        set output [odb::dbNet_create $block ${cell_name}_clk]
+        $output setSigType CLOCK
+        set clock [$gate findITerm CLK]
+        [$buffer findITerm A] connect [$clock getNet]
+        [$buffer findITerm X] connect $output
+        $clock disconnect
+        $clock connect $output
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        incr skew_cells
+    }
+}
+puts "eco: [dict size $gate_steps] register gates before late capture, $skew_cells delay cells"
+report_stage_timing 5_2_eco_skewed
+
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
 # Setup missed by 0.117 ns on two endpoints and hold by 0.010 ns on two in
 # run 16; the margins cover the spread of the reroute. In run 22, with 0.05
 # and 0.03 ns, the repair's own view read setup +0.051 and fast hold +0.031
