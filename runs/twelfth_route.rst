@@ -274,9 +274,16 @@ spare.
 Two steps join the ECO stage (flow/scripts/eco.tcl):
 
 - **Late registers.** A register later than 2.90 ns at slow on the
-  extraction moves to a leaf of its own branch whose registers arrive at
-  least 0.05 ns before that ceiling, as early registers already move to
-  later leaves.
+  extraction moves to a leaf of its own branch whose registers, all of
+  them, arrive at least 0.05 ns before that ceiling, as early registers
+  already move to later leaves. A late register with no such leaf in reach
+  has its branch lifted: the buffer two levels above its leaf takes its
+  input one level higher, past one buffer, where every register below that
+  buffer is within 0.10 ns of the ceiling and the net above, driven by a
+  buffer, has fanout room. A first form judged a leaf by its registers
+  less those being moved, and so moved ``u_bank0.ren_q`` from
+  clkbuf_leaf_82 to clkbuf_leaf_85, both late; that attempt was stopped
+  before its repair.
 - **Gated capture skew.** The clock gate of a capture register within 0.10
   ns of a setup miss, clocked before its launch register, gets sg13g2_buf_2
   delay cells ahead of its clock pin, one for each 0.08 ns up to the lag.
@@ -288,3 +295,37 @@ A first form of the repair step repeated a setup repair that stopped with
 RSZ-0074 after routing the changed nets again; on run 34's database all
 four attempts stopped on the same net, so that form was dropped. Run 35's
 ECO stage had not met RSZ-0074.
+
+The first run of the skew step stopped with signal 11 in
+``sta::Properties::getProperty(sta::PathEnd*)``: the path ends of
+``find_timing_paths`` were read after arrival queries had freed them. The
+step now reads every path end out first. Run on run 35's final database
+with its own extraction, the step then delayed three gates by one cell
+each (``u_addr_unit.u_cg_q0_2``, ``u_cg_c1`` and a Hadamard sum gate) and
+took the worst setup from -0.098 to -0.074 ns. On that view the lane side
+results lag their launch by only 0.031 ns, against 0.29 ns on the ECO
+stage's extraction, so the ECO stage's clock view and the final one
+differ by up to a quarter of a nanosecond on some gated branches.
+
+The ECO stage was then run three ways on run 35's routing, each in a build
+folder of its own at seven or eight threads:
+
+======  ===============================================  ================  ===============  ==============
+Run     ECO stage                                        Repair's view     Extraction read  Final database
+                                                         (each round)      again            (flow report)
+======  ===============================================  ================  ===============  ==============
+36      late moves, 16 branches lifted, 3 gates          +0.035 ns         -0.109 ns        not built
+        delayed, one repair round
+37      as run 36, and a second repair round on the      +0.035 ns,        -0.074 ns        -0.036 ns
+        extraction read again                            -0.018 ns
+38      as run 37, with last gasp and 200 iterations     +0.052 ns,        -0.074 ns        -0.080 ns
+                                                         +0.101 ns
+======  ===============================================  ================  ===============  ==============
+
+Setup at slow in func mode is given in each column. Hold stayed above
++0.050 ns at fast in all three. Run 38's repair reached its margin in its
+own view and ended no better than run 37's, so the repair's view is
+optimistic by 0.1 to 0.2 ns on these paths and more effort does not
+help. The second round (run 37) is kept and the harder settings are not.
+The misses lie on the address unit's half products and lane 1's side
+result.

@@ -174,6 +174,7 @@ foreach pin $group_pins {
 }
 puts [format "eco: %d registers below the group muxes, latest %.3f ns, early floor %.3f ns" [llength $group_pins] $block_latest $early_floor]
 set taken [dict create]
+set late_left {}
 foreach move $clock_pin_moves {
     lassign $move pin value reason
     set iterm [sta::sta_to_db_pin $pin]
@@ -204,7 +205,7 @@ foreach move $clock_pin_moves {
         set arrival [lindex [arrivals_below $candidate $moved_names] 1]
         if {$arrival > $latest - $leaf_lead} continue
         if {$reason eq "early" && [tcl::mathfunc::min {*}$direct] < $early_floor + $early_gap} continue
-        if {$reason eq "late" && $arrival > $late_ceiling - $leaf_lead} continue
+        if {$reason eq "late" && [lindex [arrivals_below $candidate {}] 1] > $late_ceiling - $leaf_lead} continue
         set best $candidate
         set best_distance $distance
         set best_arrival $arrival
@@ -217,6 +218,7 @@ foreach move $clock_pin_moves {
     if {$best eq "" && $reason eq "late"} {
         puts [format "eco: clock pin %s arrives at %.3f ns, no earlier leaf net of its branch within %d um" \
                   [get_full_name $pin] $value $leaf_reach_um]
+        lappend late_left $iterm
         continue
     }
     if {$best eq ""} {
@@ -230,7 +232,39 @@ foreach move $clock_pin_moves {
     $iterm disconnect
     $iterm connect $best
 }
-puts "eco: [llength $clock_pin_moves] clock pins over $clock_pin_slew ns or early, [dict size $taken] moved to a leaf net"
+puts "eco: [llength $clock_pin_moves] clock pins over $clock_pin_slew ns, early or late, [dict size $taken] moved to a leaf net"
+
+# Late branches
+# A late register with no earlier leaf in reach is lifted with its branch.
+# The buffer two levels above its leaf takes its input one level higher,
+# past one buffer, where every register below that buffer is late and the
+# net above has fanout room. On run 35 the leaves clkbuf_leaf_82 and
+# clkbuf_leaf_85 hung 810 um from clkbuf_5_15_0, the latest registers of
+# the block, and their neighbours' leaves had no room.
+set lifted [dict create]
+foreach iterm $late_left {
+    set leaf_driver [[$iterm getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL"} continue
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    set branch_driver [$parent getFirstOutput]
+    if {$branch_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$branch_driver getInst] getMaster] getName]]} continue
+    set branch_buffer [$branch_driver getInst]
+    if {[dict exists $lifted [$branch_buffer getName]]} continue
+    set input [$branch_buffer findITerm A]
+    set above_driver [[$input getNet] getFirstOutput]
+    if {$above_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$above_driver getInst] getMaster] getName]]} continue
+    set target [[[$above_driver getInst] findITerm A] getNet]
+    if {$target eq "NULL" || [llength [$target getITerms]] - 1 >= $leaf_fanout} continue
+    set target_driver [$target getFirstOutput]
+    if {$target_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$target_driver getInst] getMaster] getName]]} continue
+    if {[lindex [arrivals_below $parent {}] 0] < $late_ceiling - 0.10} continue
+    puts [format "eco: branch %s lifted from %s to %s" [$branch_buffer getName] [[$input getNet] getName] [$target getName]]
+    $input disconnect
+    $input connect $target
+    dict set lifted [$branch_buffer getName] 1
+}
+puts "eco: [llength $late_left] late clock pins without a leaf, [dict size $lifted] branches lifted"
 
 # ------------------------------------------------------------------------------
 #  Repair
@@ -337,11 +371,11 @@ set_case_analysis 0 $bist_enable_pin
 #  Gated capture skew
 # ------------------------------------------------------------------------------
 # Register gates put some capture registers well ahead of their launch
-# registers. On run 35's final database the lane side results
+# registers. On run 35's ECO extraction the lane side results
 # (g_lane[1].u_lane.pos_next, gate u_cg_side_1) were clocked 0.29 ns before
-# the products that feed them and missed setup by up to 0.028 ns, while
-# every path out of them had 8.5 ns to spare. The worst misses were in the
-# address unit (q_neg0_q[48] at -0.098 ns, half_high_q[31] at -0.074 ns).
+# the products that feed them, and every path out of them had 8.5 ns to
+# spare. On its final database the worst miss, u_addr_unit.q_neg0_q[48] at
+# -0.098 ns, was clocked 0.133 ns before its launch register.
 # The gate of such a capture register gets sg13g2_buf_2 delay cells ahead of
 # its clock pin, one for each skew_step, up to the lag behind the launch
 # clock, so that the capture comes later. A gate is delayed only by what its
@@ -372,11 +406,19 @@ proc register_gate {inst} {
     return ""
 }
 
-set gate_steps [dict create]
+# The path ends are read out before any arrival is asked for: a later query
+# frees them, and reading one afterwards crashed OpenSTA (signal 11).
+set near_misses {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
                   -endpoint_path_count 1 -slack_max $skew_margin] {
-    set capture [get_cells -quiet -of_objects [get_property $path endpoint]]
-    set launch  [get_cells -quiet -of_objects [get_property $path startpoint]]
+    lappend near_misses [list [get_property $path endpoint] [get_property $path startpoint] \
+                             [get_property $path slack]]
+}
+set gate_steps [dict create]
+foreach miss $near_misses {
+    lassign $miss end_pin start_pin slack
+    set capture [get_cells -quiet -of_objects $end_pin]
+    set launch  [get_cells -quiet -of_objects $start_pin]
     if {![llength $capture] || ![llength $launch]} continue
     set capture [sta::sta_to_db_inst $capture]
     set launch  [sta::sta_to_db_inst $launch]
@@ -386,7 +428,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     set gate [register_gate $capture]
     if {$gate eq ""} continue
     set lag [expr {[get_property $launch_clock arrival_max_rise] - [get_property $capture_clock arrival_max_rise]}]
-    set wanted [expr {min($lag, $skew_margin - [get_property $path slack])}]
+    set wanted [expr {min($lag, $skew_margin - $slack)}]
     set steps [expr {int(ceil($wanted / $skew_step))}]
     if {$steps * $skew_step > $lag} {
         set steps [expr {int(floor($lag / $skew_step))}]
@@ -412,8 +454,11 @@ dict for {name steps} $gate_steps {
     }
     if {![llength $registers]} continue
     set out_slack 1e9
-    foreach path [find_timing_paths -path_delay max -corner slow -from $registers -group_path_count 1] {
-        set out_slack [expr {min($out_slack, [get_property $path slack])}]
+    set out_slacks [lmap path [find_timing_paths -path_delay max -corner slow -from $registers -group_path_count 1] {
+        get_property $path slack
+    }]
+    foreach value $out_slacks {
+        set out_slack [expr {min($out_slack, $value)}]
     }
     set room [expr {min($out_slack - $skew_margin, $block_latest - $latest)}]
     set steps [expr {min($steps, int(floor($room / $skew_step)))}]
@@ -461,6 +506,19 @@ report_stage_timing 5_2_eco_repaired
 # pins changed on their old routes.
 read_corner_parasitics $build_dir/5_route.spef
 report_stage_timing 5_2_eco_extracted
+
+# Second round
+# On run 35 the repair's own view read setup at +0.016 ns, the extraction
+# read again -0.123 ns, and the final database -0.098 ns. The repair runs
+# once more on the extraction read again, on which the first round's
+# resized cells keep their routed nets, and hold is repaired after it.
+repair_timing -setup -setup_margin 0.10 -skip_last_gasp -max_iterations 50
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.06
+set_case_analysis 0 [get_ports scan_en]
+report_stage_timing 5_2_eco_second
+read_corner_parasitics $build_dir/5_route.spef
+report_stage_timing 5_2_eco_second_extracted
 
 # ------------------------------------------------------------------------------
 #  Legalisation
