@@ -153,7 +153,10 @@ for {set group 0} {$group < 4} {incr group} {
 # ECO stage had read the block's latest register at 2.984 ns in func mode.
 # Every register later than late_ceiling is moved to a leaf of its branch
 # whose registers arrive at least leaf_lead before that ceiling, as the
-# early registers below are moved to later ones.
+# early registers below are moved to later ones. The leaf's own registers
+# are judged, not those behind gates on it: in run 37 such a net of the
+# gate tree took u_ain_rx.packet_state_q[1], whose clock then came at
+# 2.106 ns, and the skew rose to 0.849 ns.
 set late_ceiling 2.90
 foreach pin $group_pins {
     if {[get_property $pin arrival_max_rise] > $late_ceiling && [get_full_name $pin] ni $moved_names} {
@@ -204,8 +207,8 @@ foreach move $clock_pin_moves {
         if {![llength $direct]} continue
         set arrival [lindex [arrivals_below $candidate $moved_names] 1]
         if {$arrival > $latest - $leaf_lead} continue
-        if {$reason eq "early" && [tcl::mathfunc::min {*}$direct] < $early_floor + $early_gap} continue
-        if {$reason eq "late" && [lindex [arrivals_below $candidate {}] 1] > $late_ceiling - $leaf_lead} continue
+        if {$reason ne "slew" && [tcl::mathfunc::min {*}$direct] < $early_floor + $early_gap} continue
+        if {$reason eq "late" && [tcl::mathfunc::max {*}$direct] > $late_ceiling - $leaf_lead} continue
         set best $candidate
         set best_distance $distance
         set best_arrival $arrival
