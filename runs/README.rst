@@ -155,6 +155,26 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      misses insertion and
                      spread; ECO stopped in
                      setup repair (RSZ-0074)
+35   release 2.0     tree with register pins    -0.098    -0.35     +0.055     0                               twelfth_route.rst
+                     on leaves and tree-buffer
+                     joins; trial tree meets
+                     every clock target; final
+                     30.91 mW, setup and shift
+                     insertion (3.007 ns) miss
+36   release 2.0     ECO with late moves,                                                                      twelfth_route.rst
+                     branch lifts and gate
+                     delays, one repair round;
+                     stopped before routing
+37   release 2.0     ECO with a second repair   -0.036    -0.15     +0.050     0                               twelfth_route.rst
+                     round; signoff FAIL
+                     (setup), own checks FAIL
+                     (clock-modes)
+38   release 2.0     ECO with harder repair     -0.080                                                         twelfth_route.rst
+                     settings; final only
+39   release 2.0     ECO with late leaves       -0.080                          0                              twelfth_route.rst
+                     judged by their own
+                     registers; CLOCK MODES
+                     PASS
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and

@@ -329,3 +329,74 @@ optimistic by 0.1 to 0.2 ns on these paths and more effort does not
 help. The second round (run 37) is kept and the harder settings are not.
 The misses lie on the address unit's half products and lane 1's side
 result.
+
+7. Run 37: Sign-off and Own Checks
+==================================
+
+Run 37's final database went through ``signoff run signoff/fdn_core.toml``
+at eight cores and ``make own-checks`` beside it, in the run's own build
+folder. The sign-off failed on setup alone:
+
+::
+
+    FAIL  slack        82 of 84 items passed, 436 s
+            fail setup/func/slow_1p08V_125C: -0.035998 ns (at least 0),
+            g_lane[1].u_lane.product[13]$_DFFE_PP_/Q to
+            g_lane[1].u_lane.pos_next[18]$_DFFE_PP_/D; 9 of 15649
+            endpoints miss, by 0.1535 ns in all
+            fail setup/bist/slow_1p08V_125C: (the same path)
+
+Every other check that had ended when this record was written passed,
+among them bench (20 of 20), coverage, mutants, equiv (6 of 6), rtl (7 of
+7), gatesim (24 of 24, the return_mute run included), lvs (12 of 12),
+clocks (41 of 41), electrical (37 of 37), power, ir and routing. Of the
+own checks, every one passed except clock-modes:
+
+=========================  ===================================================
+Check                      Result on run 37
+=========================  ===================================================
+xcheck                     XCHECK PASS, 2,600 cycles
+floorplan                  all items passed
+chains                     16 chains, 429 to 432, groups 2,160, 429, 429 and
+                           3,882, all items passed
+scan shift, zero delay     SCAN SHIFT PASS, 16 chains, 1,296 shift cycles
+clock-modes                FAIL in four of eight runs: skew 0.849 ns and
+                           shift spread 0.854 ns at slow, stagger down to
+                           1.806 ns
+hold area                  1.32% of the standard-cell area (1,046 hold cells)
+IR drop                    0.544% VDD, 0.715% VSS at 1.25 times the workload
+                           (63.1 mW own annotation; shift 47.3 mW)
+TopMetal2 spacing          pass
+reset drivers              RESET MACRO DRIVERS PASS
+timed reset                TIMED RESET PASS
+scan shift, timed          SCAN SHIFT TIMED PASS, clocks 2.5 ns apart
+MBIST, final netlist       BIST FINAL PASS, 3 runs
+scan capture               SCAN CAPTURE PASS, 6 patterns, 41,400 bits
+=========================  ===================================================
+
+The clock-modes miss came from the ECO stage's late moves, which put
+``u_ain_rx.packet_state_q[1]`` on a net of the gate tree whose own
+registers arrive at about 2.1 ns, because the candidate leaf was judged by
+the registers behind its gates. The leaf is now judged by its own
+registers (run 39).
+
+8. Run 39: ECO Stage with Leaves Judged by Their Own Registers
+==============================================================
+
+Run 39 is run 37's ECO stage with that fix, on run 35's routing at seven
+threads. Its ECO stage moved 15 clock pins to a leaf and lifted 16
+branches; the flow's final report read setup -0.080 ns at slow and hold
++0.055 ns at fast. ``make clock-modes`` passed every run:
+
+=====  ======  =========  ======  ==========  ===============  ==========
+Mode   Corner  Insertion  Skew    Reg spread  Stagger pairs    Macro lead
+=====  ======  =========  ======  ==========  ===============  ==========
+func   slow    2.930      0.441   0.397                        0.036 to
+                                                               0.264
+shift  slow    2.959      0.402   0.402       2.199 to 2.748
+func   fast    1.380      0.252   0.219                        0.028 to
+                                                               0.126
+shift  fast    1.385      0.219   0.219       2.370 to 2.667
+=====  ======  =========  ======  ==========  ===============  ==========
+
+Capture and bist read as func. Figures are in ns.
