@@ -346,11 +346,16 @@ folder. The sign-off failed on setup alone:
             endpoints miss, by 0.1535 ns in all
             fail setup/bist/slow_1p08V_125C: (the same path)
 
-Every other check that had ended when this record was written passed,
-among them bench (20 of 20), coverage, mutants, equiv (6 of 6), rtl (7 of
-7), gatesim (24 of 24, the return_mute run included), lvs (12 of 12),
-clocks (41 of 41), electrical (37 of 37), power, ir and routing. Of the
-own checks, every one passed except clock-modes:
+The run took 4,591 s and ended ``SIGNOFF FAIL fdn_core (not signed off):
+28 passed; failed: slack, record``. The record check compares the figures
+with runs/signoff.csv, which holds release 1.0's rows, and release 2.0's
+power and cells lie far outside 2% of them; the file is renewed only by a
+passing run with --record. Every other check passed, among them bench (20
+of 20), coverage, mutants, equiv (6 of 6), rtl (7 of 7), gatesim (24 of
+24, the return_mute run included), drc (0 violations), lvs (12 of 12),
+clocks (41 of 41), electrical (37 of 37), power, ir, routing and goals
+(power 30.98 mW against the goal of 42.0 mW). Of the own checks, every
+one passed except clock-modes:
 
 =========================  ===================================================
 Check                      Result on run 37
@@ -400,3 +405,49 @@ shift  fast    1.385      0.219   0.219       2.370 to 2.667
 =====  ======  =========  ======  ==========  ===============  ==========
 
 Capture and bist read as func. Figures are in ns.
+
+The sign-off checks that depend on the layout (all but lock, design,
+bench, coverage, mutants, drc, frozen, record and the others that the RTL
+alone decides) were run on run 39's final database with ``--only``. All
+passed but slack, which read -0.080 ns at slow in func and bist mode, on
+the same lane 1 path, with 12 of 15,649 endpoints missing by 0.509 ns in
+all. Its own checks passed up to the timed reset when this record was
+written; the rest had not ended.
+
+9. Release 1.1 and Release 2.0
+==============================
+
+The figures of release 1.1 (run 30) and release 2.0 (run 37, clock figures
+from run 39) are compared below. Power is the sign-off's workload figure
+at the typical corner.
+
+============================  ====================  ====================
+Figure                        Release 1.1           Release 2.0
+============================  ====================  ====================
+Workload power                50.53 mW              30.98 mW
+Clock network                 24.42 mW              14.30 mW
+Sequential                    17.39 mW              7.69 mW
+Combinational                 5.72 mW               5.98 mW
+Macros                        3.00 mW               3.00 mW
+Internal, switching           37.82, 12.67 mW       21.67, 9.27 mW
+Leakage                       0.032 mW              0.033 mW
+Logic cells                   53,445                54,592
+Placed cells                  76,295                78,549
+Standard-cell area            1.2416 mm2            1.2936 mm2
+Flip-flops (sign-off count)   6,988                 6,974
+Register clock gates          none                  237
+Insertion, slow, shift        2.843 ns              2.959 ns (run 39)
+Skew, slow, func              0.575 ns              0.441 ns (run 39)
+Shift register spread, slow   0.469 ns              0.402 ns (run 39)
+Stagger, slow                 2.248 to 2.969 ns     2.199 to 2.748 ns
+                                                    (run 39)
+Setup, func, slow             +0.110 ns             -0.036 ns (run 37),
+                                                    -0.080 ns (run 39)
+Hold, fast                    +0.032 ns             +0.050 ns (run 37)
+IR drop, sign-off item        0.38%                 0.18%
+============================  ====================  ====================
+
+The power goal is met with 11 mW to spare, 38.7% below release 1.1,
+against the 17.4 mW (34%) that section 11.5 of the specification
+expected. Release 2.0 is not signed off: setup at slow misses on lane 1's
+side result in both runs, and run 37 misses the clock targets.
