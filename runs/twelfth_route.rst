@@ -404,7 +404,9 @@ func   fast    1.380      0.252   0.219                        0.028 to
 shift  fast    1.385      0.219   0.219       2.370 to 2.667
 =====  ======  =========  ======  ==========  ===============  ==========
 
-Capture and bist read as func. Figures are in ns.
+Capture and bist read as func. Figures are in ns. runs/routed_2_0.png is
+run 39's final database drawn by ``make layout-picture``
+(scripts/layout_picture.py).
 
 The sign-off checks that depend on the layout (all but lock, design,
 bench, coverage, mutants, drc, frozen, record and the others that the RTL
