@@ -389,24 +389,17 @@ set_case_analysis 0 $bist_enable_pin
 set skew_margin 0.10
 set skew_step   0.08
 
+# The register gate above a register, through buffers only, or ""
 proc register_gate {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {$master eq "sg13g2_slgcp_1"} {
-            return [expr {[string match *u_cg_* [$cell getName]] ? $cell : ""}]
-        }
-        if {![regexp {^sg13g2_buf_} $master]} {
-            return ""
-        }
-        set net [[$cell findITerm A] getNet]
+    set driver [[branch_root [[$inst findITerm CLK] getNet]] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
     }
-    return ""
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *u_cg_* [$cell getName]]} {
+        return ""
+    }
+    return $cell
 }
 
 # The path ends are read out before any arrival is asked for: a later query
@@ -456,13 +449,10 @@ dict for {name steps} $gate_steps {
         set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     if {![llength $registers]} continue
-    set out_slack 1e9
     set out_slacks [lmap path [find_timing_paths -path_delay max -corner slow -from $registers -group_path_count 1] {
         get_property $path slack
     }]
-    foreach value $out_slacks {
-        set out_slack [expr {min($out_slack, $value)}]
-    }
+    set out_slack [tcl::mathfunc::min 1e9 {*}$out_slacks]
     set room [expr {min($out_slack - $skew_margin, $block_latest - $latest)}]
     set steps [expr {min($steps, int(floor($room / $skew_step)))}]
     puts [format "eco: gate %s, %d delay cells (launch slack %.3f ns, latest register %.3f ns)" \
