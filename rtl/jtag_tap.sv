@@ -134,6 +134,10 @@ module jtag_tap (
 
   logic        busy_sync;
   logic        done_sync;
+  logic        busy_q;
+  logic        done_q;
+  logic        fail_q;
+  logic [9:0]  fail_mem_q;
   logic [12:0] status;
 
   sync_2ff u_sync_busy (
@@ -150,8 +154,39 @@ module jtag_tap (
     .q     (done_sync)
   );
 
-  // Fail flags are stable while done is high
-  assign status = {mbist_fail_mem & {10{done_sync}}, mbist_fail & done_sync, done_sync, busy_sync};
+  // The fail flags are taken one edge after the synchronised done rises and
+  // held while it stays high; done reads 1 from that edge. rst_n leaves
+  // them as they are in the core clock, and they change there only at the
+  // next run's first read element, 2,055 clk cycles or more after its
+  // start, so they are stable when taken while a jtag_tck period is under
+  // 7.9 us. Flags and done clear when the synchronised done
+  // falls, so the status never pairs done with flags of another moment.
+  // busy takes the same extra edge, so that it falls as done rises.
+  always_ff @(posedge jtag_tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy_sync;
+    end
+  end
+
+  always_ff @(posedge jtag_tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
+      done_q     <= 1'b0;
+      fail_q     <= 1'b0;
+      fail_mem_q <= 10'd0;
+    end else if (!done_sync) begin
+      done_q     <= 1'b0;
+      fail_q     <= 1'b0;
+      fail_mem_q <= 10'd0;
+    end else if (!done_q) begin
+      done_q     <= 1'b1;
+      fail_q     <= mbist_fail;
+      fail_mem_q <= mbist_fail_mem;
+    end
+  end
+
+  assign status = {fail_mem_q, fail_q, done_q, busy_q};
 
   // ====================================================================
   // Data registers

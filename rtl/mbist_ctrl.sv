@@ -16,6 +16,7 @@ module mbist_ctrl (
 
   input  logic             core_idle,
   output logic             mbist_hold,
+  output logic             memory_clock_on,
   output logic             mbist_clear_req,
   output logic             disable_all,
 
@@ -61,6 +62,7 @@ module mbist_ctrl (
   logic        clear_req_q;
 
   logic        bist_en_q;
+  logic        bist_en_last_q;
   logic [9:0]  bist_men_q;
   logic        bist_wen_q;
   logic        bist_ren_q;
@@ -69,6 +71,7 @@ module mbist_ctrl (
   logic [2:0]  element_q;
   logic        phase_q;
   logic        clear_fails;
+  logic        set_fail;
 
   // ====================================================================
   // Run request crossing
@@ -158,7 +161,6 @@ module mbist_ctrl (
       select_q    <= 10'd0;
       busy_q      <= 1'b0;
       done_q      <= 1'b0;
-      fail_q      <= 1'b0;
       clear_req_q <= 1'b0;
       element_q   <= 3'd0;
       phase_q     <= 1'b0;
@@ -190,9 +192,6 @@ module mbist_ctrl (
           state_q   <= MARCH;
         end
         MARCH: begin
-          if (clear_fails) begin
-            fail_q <= 1'b0;
-          end
           if (last_op) begin
             state_q <= GUARD_OUT;
           end else begin
@@ -212,7 +211,6 @@ module mbist_ctrl (
           if (settle_q != 2'd3) begin
             settle_q <= settle_q + 2'd1;
           end else begin
-            fail_q      <= |fail_mem_q;
             clear_req_q <= 1'b1;
             state_q     <= CLEAR_START;
           end
@@ -241,8 +239,10 @@ module mbist_ctrl (
   // ====================================================================
 
   // Enables clear synchronously and bist_en_q only once they are low, so a
-  // reset never moves A_BIST_EN during an access.
+  // reset never moves A_BIST_EN during an access. bist_en_last_q keeps the
+  // memory clocks running for one edge after bist_en_q falls.
   always_ff @(posedge clk) begin
+    bist_en_last_q <= bist_en_q;
     if (!rst_n) begin
       bist_men_q <= 10'd0;
       bist_wen_q <= 1'b0;
@@ -309,9 +309,10 @@ module mbist_ctrl (
     mismatch[9] = state_rd_q != {32{expect_q2}};
   end
 
-  // Flags from the last run stay until its first read element, long after
-  // done has fallen in the TAP.
+  // Flags from the last run stay until the next run's first read element,
+  // long after done has fallen in the TAP.
   assign clear_fails = (state_q == MARCH) & (element_q == 3'd0) & (next_element == 3'd1);
+  assign set_fail    = (state_q == CLEAR) & (settle_q == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,18 +321,28 @@ module mbist_ctrl (
       expect_q1  <= 1'b0;
       expect_q2  <= 1'b0;
       mismatch_q <= 10'd0;
-      fail_mem_q <= 10'd0;
     end else begin
       compare_q1 <= bist_men_q & {10{bist_ren_q}};
       compare_q2 <= compare_q1;
       expect_q1  <= bist_din_ones_q;
       expect_q2  <= expect_q1;
       mismatch_q <= compare_q2 & mismatch;
-      if (clear_fails) begin
-        fail_mem_q <= 10'd0;
-      end else begin
-        fail_mem_q <= fail_mem_q | mismatch_q;
+    end
+  end
+
+  // The fail flags take no reset, so that rst_n never changes them: the TAP
+  // holds the flags that it took while done is high, and done, which rst_n
+  // clears, masks them there. They change only between the next run's
+  // first read element and its end.
+  always_ff @(posedge clk) begin
+    if (clear_fails) begin
+      fail_q     <= 1'b0;
+      fail_mem_q <= 10'd0;
+    end else begin
+      if (set_fail) begin
+        fail_q <= |fail_mem_q;
       end
+      fail_mem_q <= fail_mem_q | mismatch_q;
     end
   end
 
@@ -345,6 +356,12 @@ module mbist_ctrl (
   assign fail_mem        = fail_mem_q;
   // The core is held for exactly the busy time of a run
   assign mbist_hold      = busy_q;
+  // The memory clocks run through a run, while A_BIST_EN is high and for
+  // one edge after it falls. rst_n clears busy_q at once but bist_men_q only
+  // at its first clk edge and bist_en_q at its second, so each memory sees
+  // an edge with both enables low before and after every change of
+  // A_BIST_EN, also when rst_n cuts a run.
+  assign memory_clock_on = busy_q | bist_en_q | bist_en_last_q;
   assign mbist_clear_req = clear_req_q;
   assign disable_all     = clear_req_q;
 

@@ -116,8 +116,8 @@ reason = "busy and done return to jtag_tck through two-stage synchronisers"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist_ctrl.fail", "u_mbist_ctrl.fail_mem"]
-to     = ["u_jtag_tap.dr_shift_q"]
-reason = "the fail flags are stable while done is high and are read through an AND with the synchronised done"
+to     = ["u_jtag_tap.fail_q", "u_jtag_tap.fail_mem_q"]
+reason = "the TAP takes the fail flags once, one jtag_tck edge after the synchronised done rises, and holds them until it falls; the flags take no reset, so rst_n never moves them, and they change only at the next run's first read element, 2,055 clk cycles or more after it starts, which is later than that edge while a jtag_tck period is under 7.9 us"
 
 # ----------------------------------------------------------------------
 # Coverage
