@@ -54,7 +54,8 @@ $(FLOW_TIMED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 
 # Scripts that a stage sources besides the common ones
 FLOW_SOURCED_detail_route = flow/scripts/diodes.tcl
-FLOW_SOURCED_eco          = flow/scripts/diodes.tcl flow/scripts/clock_walk.tcl
+FLOW_SOURCED_eco          = flow/scripts/diodes.tcl flow/scripts/clock_walk.tcl flow/scripts/eco_route.tcl
+FLOW_SOURCED_close        = flow/scripts/diodes.tcl flow/scripts/eco_route.tcl
 FLOW_SOURCED_scan         = flow/scripts/clock_walk.tcl
 FLOW_SOURCED_scan_stitch  = flow/scripts/clock_walk.tcl
 FLOW_SOURCED_cts          = flow/scripts/clock_walk.tcl
@@ -63,13 +64,15 @@ $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_SOURCED_$*) $(FLOW_COMMON),)
 
 # Each stage reads the database of the one before and writes its own, with
-# its log beside it.
+# its log beside it. A second argument names the database that a stage run
+# twice reads (FLOW_STAGE_INPUT), and its log.
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	/usr/bin/time -f "$(1): %e s" -o $(FLOW_BUILD)/logs/$(1).time \
-	    $(FLOW_OPENROAD) flow/scripts/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
-	    || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
-	@cat $(FLOW_BUILD)/logs/$(1).time
+	/usr/bin/time -f "$(1)$(if $(2),_$(2)): %e s" -o $(FLOW_BUILD)/logs/$(1)$(if $(2),_$(2)).time \
+	    env FLOW_STAGE_INPUT=$(2) $(FLOW_OPENROAD) flow/scripts/$(1).tcl \
+	    > $(FLOW_BUILD)/logs/$(1)$(if $(2),_$(2)).log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/logs/$(1)$(if $(2),_$(2)).log; exit 1)
+	@cat $(FLOW_BUILD)/logs/$(1)$(if $(2),_$(2)).time
 endef
 
 # ------------------------------------------------------------------------------
@@ -142,7 +145,7 @@ $(FLOW_CLOCKED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_SOURCED_$*) $(FLOW_COMMON) $(FLOW_SDC_FILES),)
 
 # Stages that read the extraction at the corners' spread
-FLOW_EXTRACTED_STAMPS = $(addprefix $(FLOW_STAMPS)/,eco.sha final.sha)
+FLOW_EXTRACTED_STAMPS = $(addprefix $(FLOW_STAMPS)/,eco.sha close.sha final.sha)
 
 $(FLOW_EXTRACTED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_SOURCED_$*) flow/scripts/corner_parasitics.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
@@ -184,6 +187,16 @@ $(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb $(FLOW_STAMPS)/extract.sha
 $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef $(FLOW_STAMPS)/eco.sha
 	$(call flow_stage,eco)
 
+# Setup repair on the ECO database's own extraction, then the same reroute
+.PHONY: close
+close: $(FLOW_BUILD)/5_3_close.odb
+
+$(FLOW_BUILD)/5_2_eco.spef: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_STAMPS)/extract.sha
+	$(call flow_stage,extract,5_2_eco)
+
+$(FLOW_BUILD)/5_3_close.odb: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_BUILD)/5_2_eco.spef $(FLOW_STAMPS)/close.sha
+	$(call flow_stage,close)
+
 # ------------------------------------------------------------------------------
 #  Final database and GDS
 # ------------------------------------------------------------------------------
@@ -199,7 +212,7 @@ FLOW_GDS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 .PHONY: final
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_close.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,final)
 
 # The technology file names its LEFs relative to the DEF's folder, so it is

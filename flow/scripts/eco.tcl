@@ -9,6 +9,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corner_parasitics.tcl
 source flow/scripts/diodes.tcl
+source flow/scripts/eco_route.tcl
 
 read_stage $build_dir/5_route.odb
 set_layer_parasitics
@@ -24,30 +25,7 @@ read_constraints
 report_stage_timing 5_2_eco_before
 
 set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Pins of a net, with the master and place of each cell
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            {*}[$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set old_pins [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set old_pins [$net getName] [net_pins $net]
-}
+eco_snapshot
 
 # Global routing resources as in the global-route stage, so that the nets
 # that the repair changes get guides against the same capacity.
@@ -485,10 +463,7 @@ report_stage_timing 5_2_eco_skewed
 # +0.017 and +0.011: 0.034 ns of setup and 0.020 ns of hold lost after the
 # repair. The margins are raised by that much and more, so that the final
 # slack is a margin rather than a few picoseconds.
-repair_timing -setup -setup_margin 0.10 -skip_last_gasp -max_iterations 50
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.06
-set_case_analysis 0 [get_ports scan_en]
+eco_repair -setup_margin 0.10 -skip_last_gasp -max_iterations 50
 report_stage_timing 5_2_eco_repaired
 
 # The repair times each net it changes on its own global-route estimate in
@@ -505,91 +480,15 @@ report_stage_timing 5_2_eco_extracted
 # read again -0.123 ns, and the final database -0.098 ns. The repair runs
 # once more on the extraction read again, on which the first round's
 # resized cells keep their routed nets, and hold is repaired after it.
-repair_timing -setup -setup_margin 0.10 -skip_last_gasp -max_iterations 50
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.06
-set_case_analysis 0 [get_ports scan_en]
+eco_repair -setup_margin 0.10 -skip_last_gasp -max_iterations 50
 report_stage_timing 5_2_eco_second
 read_corner_parasitics $build_dir/5_route.spef
 report_stage_timing 5_2_eco_second_extracted
 
 # ------------------------------------------------------------------------------
-#  Legalisation
+#  Legalisation and route
 # ------------------------------------------------------------------------------
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-        incr added
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-}
-puts "eco: $added cells added, $resized resized"
-
-# ------------------------------------------------------------------------------
-#  Route
-# ------------------------------------------------------------------------------
-# A net is touched when it is new, or when its pins, or the master or place
-# of a cell on it, have changed. On run 19's database the repair itself had
-# taken out the wire of every such net, and any wire left is taken out here.
-#
-# The clock trunks lose their wires too. The router leaves some pin stubs of
-# a trunk at the default width, but when it reads a routed trunk back from
-# the database it widens every segment to the clock_trunk rule. On run 19's
-# final database, a detailed_route with nothing changed widened 178 stubs on
-# 106 trunks, found 255 spacing faults, and left 79 trunks open while it
-# cleared them. Routed afresh from their guides, the trunks stay whole.
-set touched 0
-set trunks  0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        incr trunks
-    } elseif {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
-        incr touched
-    } else {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-puts "eco: $touched nets touched, $trunks clock trunks, $unrouted nets to route"
-
-global_route -end_incremental -congestion_report_file $build_dir/5_2_eco_congestion.rpt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-set route_args [list -output_drc $build_dir/5_2_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna diodes
-route_diode_rounds eco $route_args
-check_antennas -report_file $build_dir/5_2_eco_antennas.rpt
+eco_legalise eco
+eco_route 5_2_eco
 
 write_db $build_dir/5_2_eco.odb
