@@ -547,23 +547,6 @@ set leaf_reach_um   250
 set leaf_reach      [expr {round($leaf_reach_um * [$block getDbUnitsPerMicron])}]
 set leaf_lead       0.05
 
-# Earliest and latest arrival over the registers below a net, through
-# buffers, inverters, delay cells and clock gates, less the pins in skip
-proc arrivals_below {net skip} {
-    lassign [fanout_walk $net {walk_through {^sg13g2_(buf|inv|dlygate|slgcp)} {A CLK}}] nets loads
-    set earliest 1e9
-    set latest -1e9
-    foreach load $loads {
-        if {![[[$load getInst] getMaster] isSequential]} continue
-        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-        if {[get_full_name $pin] in $skip} continue
-        set arrival [get_property $pin arrival_max_rise]
-        set earliest [expr {min($earliest, $arrival)}]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    return [list $earliest $latest]
-}
-
 set slew_pins {}
 foreach pin [all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]

@@ -82,23 +82,6 @@ set leaf_lead       0.05
 set spread_aim      0.42
 set early_gap       0.03
 
-# Latest arrival over the registers below a net, through buffers, inverters,
-# delay cells and clock gates
-proc arrivals_below {net skip} {
-    lassign [fanout_walk $net {walk_through {^sg13g2_(buf|inv|dlygate|slgcp)} {A CLK}}] nets loads
-    set earliest 1e9
-    set latest -1e9
-    foreach load $loads {
-        if {![[[$load getInst] getMaster] isSequential]} continue
-        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-        if {[get_full_name $pin] in $skip} continue
-        set arrival [get_property $pin arrival_max_rise]
-        set earliest [expr {min($earliest, $arrival)}]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    return [list $earliest $latest]
-}
-
 set clock_pin_moves {}
 set block_latest -1e9
 set register_pins [all_registers -clock_pins]
