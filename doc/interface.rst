@@ -60,6 +60,9 @@ CFG_ADDR, CFG_LO, CFG_HI    the coefficient queue is full (four entries)
 any                         never otherwise
 ==========================  =================================================
 
+A RIGHT held for a full slot passes on in the cycle after the start that
+takes the slot's pair.
+
 ain_ready is also low while rst_n is asserted, during the two clk cycles of
 its synchronizer, during every full clear and during an MBIST run. The
 router may therefore send a beat in every cycle in which ain_ready is high.
@@ -151,10 +154,11 @@ is c + 1 unless it waited in the input stage behind a held beat (section
 
 MUTE does not enter the coefficient queue, so a MUTE write overtakes
 coefficient writes that are still queued. An unmute whose CFG_HI beat is
-passed on at least 1,568 cycles after that of the last coefficient packet
-acts after every queued write has been made, and after the return of every
-slot-sample that used a replaced coefficient has entered the FIFO. The wait
-holds with aout_ready high and no clear or MBIST run in progress.
+passed on at least 1,568 cycles (2,030 with three lanes) after that of the
+last coefficient packet acts after every queued write has been made, and
+after the return of every slot-sample that used a replaced coefficient has
+entered the FIFO. The wait holds with aout_ready high and no clear or MBIST
+run in progress.
 
 The wait is derived as follows. A queued write waits for the writes ahead of
 it, for the end of at most one slot-sample of its own slot, and then for a
@@ -164,11 +168,16 @@ that a write waits for, at most nine slot-samples start, at most 151 cycles
 apart (144 cycles, or 151 when the spacing rule of section 2.3 delays a
 start). They are the pairs complete when the beat is passed on, at most one
 per slot, and at most one younger pair, which can start while the older
-pairs wait for queued writes to their own slots. A slot-sample ends at most
-172 cycles after its start, so every queued write is made within
-9 x 151 + 172 + 4 x 9 = 1,567 cycles. The return of a slot-sample enters the
-FIFO 170 cycles after its start, which can be one cycle after a write that
-waited for it, and the extra cycle of the wait covers that return.
+pairs wait for queued writes to their own slots. A return enters the FIFO
+171 cycles after its start, and a slot-sample ends at most 173 cycles after
+its start, so every queued write is made, and every return that the unmute
+waits for has entered the FIFO, within 9 x 151 + 173 + 4 x 9 = 1,568 cycles.
+
+With three lanes starts are at most 144 cycles apart, a return enters the
+FIFO 156 cycles after its start and a slot-sample ends at most 158 cycles
+after it (specification, section 6). The coefficient RAM has a free cycle
+between any two slot-samples, so one comes at least once in every 144
+cycles, and the wait is 9 x 144 + 158 + 4 x 144 = 2,030 cycles.
 
 4. Order of Requests
 ====================
@@ -239,15 +248,20 @@ jtag_trst_n    3 jtag_tck        the TAP, its instruction and data registers,
 rst_n is asserted asynchronously and released two clk edges after the pin
 rises. After release the core clears all ten memories in 2,048 cycles, with
 ain_ready low, and then starts with every slot disabled and unmuted at
-48 kHz. rst_n alone leaves the TAP as it is, and the TAP then reads MBIST
-status as idle.
+48 kHz. ain_ready rises at the 2,053rd rising edge of clk after rst_n
+rises, and at the 2,051st in test_mode. rst_n alone leaves the TAP as it
+is, and the TAP then reads MBIST status as idle.
 
-jtag_trst_n alone puts the TAP into Test-Logic-Reset with IDCODE selected and
-clears MBIST_CTRL. The TAP controller takes jtag_trst_n directly, as IEEE
-1149.1 expects, and follows jtag_tms from the first rising edge of jtag_tck
-after release. Its other registers leave reset two jtag_tck edges later,
-before any capture or update can reach them. An MBIST run already started
+jtag_trst_n alone puts the TAP into Test-Logic-Reset with IDCODE selected.
+Test-Logic-Reset clears MBIST_CTRL whether jtag_trst_n or jtag_tms brings
+the TAP there, so the next write of run = 1 is a rising edge. The TAP
+controller takes jtag_trst_n directly, as IEEE 1149.1 expects, and follows
+jtag_tms from the first rising edge of jtag_tck after release. Its other
+registers leave reset two jtag_tck edges later, before any capture or
+update can reach them. An MBIST run already started
 goes on to its end, and the next capture of MBIST_STATUS reads its result.
+A run request that jtag_trst_n cuts before it reaches clk either runs or
+is dropped.
 
 In test_mode the reset synchronizer is bypassed, so that rst_n acts directly
 as the scan reset.
@@ -286,7 +300,7 @@ Bit    Field     Meaning
 8:1    banks     1 selects bank k at bit k + 1
 9      coef      1 selects the coefficient RAM
 10     state     1 selects the state RAM
-11     zero
+11     zero      reads 0, and a written 1 is ignored
 =====  ========  ===========================================================
 
 The MBIST_STATUS fields are listed below.
@@ -294,7 +308,8 @@ The MBIST_STATUS fields are listed below.
 =====  ========  ===========================================================
 Bit    Field     Meaning
 =====  ========  ===========================================================
-0      busy      a run is in progress
+0      busy      a run is in progress. busy stays 1 through the clear at the
+                 end of the run, and done rises when that clear ends.
 1      done      the last run has ended
 2      fail      a selected memory failed in the last run
 10:3   banks     bank k failed, at bit k + 3

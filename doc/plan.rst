@@ -257,15 +257,20 @@ Number  Name         Reset        Meaning
 
 Enabling a disabled slot clears its delay line words and state words and
 sets its time index to 0. Its coefficients are kept. A slot-sample of the
-slot starts only after that clear. Disabling a slot empties its input pair
-and pending left word, and a slot-sample of it already started still runs to
-its return. In 96 kHz mode slots 4 to 7 do not exist, and an enable of one of
-them is ignored.
+slot starts only after that clear. On an idle core the slot's first
+slot-sample can start N + 4 cycles after the enable acts. Clears run one
+slot at a time, after the slot's running slot-sample, in cycles that
+slot-samples leave free, so under load they take longer. Disabling a slot
+empties its input pair and pending left word, and a slot-sample of it
+already started still runs to its return. In 96 kHz mode slots 4 to 7 do
+not exist, and an enable of one of them is ignored. Coefficient writes to
+them are still made, and are used after a change to 48 kHz.
 
 Writing SLOT_EN with the value it already holds has no effect, so an
 enabled slot is not cleared again. RATE changes only while every slot is
 disabled, and a write at any other time, or of the value it holds, is
 ignored. A change starts a full clear of the eight banks and the state RAM.
+ain_ready is low for 2,051 cycles from the cycle after the change acts.
 
 A muted slot returns zero in the left and right fields of its return beats,
 while slot, phase and overflow are sent as computed. The slot keeps running,
@@ -415,13 +420,13 @@ Cycle      Action
 160 - 163  four butterfly passes; from cycle 164, w is their result scaled by
            1/4 and saturated on the way out of the registers
 161, 162   the last gl and gr products join the return sums
-163        the returns are rounded and registered with the overflow flag of
+164        the returns are rounded and registered with the overflow flag of
            the last pass
-164        the return beat is written into the FIFO
-165        aout_valid is high, and the beat leaves at the end of the cycle
-           when aout_ready is high
+165        the return beat is written into the FIFO
 165        all eight banks write w at index t, or up to three cycles later
            while the next slot-sample reads a bank (cycle 168 at the latest)
+166        aout_valid is high, and the beat leaves at the end of the cycle
+           when aout_ready is high
 =========  ===================================================================
 
 The cycle budget follows from the line interval. Sixteen lines I cycles
@@ -444,11 +449,11 @@ any bank is read, and reads never run for more than three cycles in a row.
 
 The position of line 0 is addressed in the cycle in which the slot-sample
 starts and read at cycle -4, so cycle 0 is the fifth cycle after the start.
-A RIGHT beat accepted at a clock edge completes its pair in the next cycle,
-and the slot-sample can start in that cycle, so a return leaves at the
-latest 172 cycles after its RIGHT beat when the start does not wait, and
-178 cycles after it when it waits for an allowed spacing, within the bound
-of interface section 3.
+A RIGHT beat accepted in cycle r completes its pair in the next cycle, and
+the slot-sample can start in the cycle after the pair completes. Its return
+is then valid from cycle r + 173 (r + 158 with three lanes) when the start
+does not wait, and from cycle r + 179 at the latest when it waits for an
+allowed spacing, within the bound of interface section 3.
 
 The cycle budget of one slot-sample is listed below for LANES = 2.
 
