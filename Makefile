@@ -78,6 +78,16 @@ lane-saturation:
 lane-saturation-cases:
 	tests/cases/lane_saturation_bad/run.sh
 
+# MBIST runs of all ten memories cut by rst_n over the March elements and
+# the clear, with LANES = 2 and 3, and the same test on a copy of rtl/
+# whose memory clocks stop with busy, which it must fail
+.PHONY: mbist-reset mbist-reset-cases
+mbist-reset:
+	tests/mbist_reset/run.sh
+
+mbist-reset-cases:
+	tests/cases/mbist_reset_bad/run.sh
+
 # ----------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------
@@ -116,7 +126,8 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases place early floorplan-check floorplan-cases chains-check scan-shift
+ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases \
+    mbist-reset mbist-reset-cases place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off
