@@ -88,6 +88,16 @@ mbist-reset:
 mbist-reset-cases:
 	tests/cases/mbist_reset_bad/run.sh
 
+# MBIST_STATUS captured around rst_n after a failed run of bank 3, with
+# jtag_tck at 20 MHz, and the same test on a copy of rtl/ whose fail flags
+# clear on rst_n, which it must fail
+.PHONY: mbist-status-reset mbist-status-reset-cases
+mbist-status-reset:
+	tests/mbist_status_reset/run.sh
+
+mbist-status-reset-cases:
+	tests/cases/mbist_status_reset_bad/run.sh
+
 # ----------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------
@@ -127,7 +137,7 @@ scan-shift: place
 # Continuous integration
 # ----------------------------------------------------------------------
 ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases \
-    mbist-reset mbist-reset-cases place early floorplan-check floorplan-cases chains-check scan-shift
+    mbist-reset mbist-reset-cases mbist-status-reset mbist-status-reset-cases place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off
