@@ -183,7 +183,7 @@ module mbist_status_reset_tb;
   // Capture around rst_n
   // ====================================================================
 
-  // lead is the time from the fall of rst_n to the Capture-DR edge; a
+  // lead is the time from the fall of rst_n to the Capture-DR edge, and a
   // negative lead puts the fall after it.
   int release_cycle;
 
