@@ -78,6 +78,26 @@ lane-saturation:
 lane-saturation-cases:
 	tests/cases/lane_saturation_bad/run.sh
 
+# MBIST runs of all ten memories cut by rst_n over the March elements and
+# the clear, with LANES = 2 and 3, and the same test on a copy of rtl/
+# whose memory clocks stop with busy, which it must fail
+.PHONY: mbist-reset mbist-reset-cases
+mbist-reset:
+	tests/mbist_reset/run.sh
+
+mbist-reset-cases:
+	tests/cases/mbist_reset_bad/run.sh
+
+# MBIST_STATUS captured around rst_n after a failed run of bank 3, with
+# jtag_tck at 20 MHz, and the same test on a copy of rtl/ whose fail flags
+# clear on rst_n, which it must fail
+.PHONY: mbist-status-reset mbist-status-reset-cases
+mbist-status-reset:
+	tests/mbist_status_reset/run.sh
+
+mbist-status-reset-cases:
+	tests/cases/mbist_status_reset_bad/run.sh
+
 # ----------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------
@@ -116,7 +136,8 @@ scan-shift: place
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
-ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases place early floorplan-check floorplan-cases chains-check scan-shift
+ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases \
+    mbist-reset mbist-reset-cases mbist-status-reset mbist-status-reset-cases place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off
