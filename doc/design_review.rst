@@ -68,8 +68,11 @@ R8   An asynchronous clear 0.3 ns after a      medium    Registers driving macro
      write edge moves address and data inside            data pins have no reset. Enable         the final database (passes,
      the macro hold window and corrupts a                registers clear synchronously. Enables  755 registers, none with a
      word.                                               are low one cycle either side of a      live reset); timed_reset.sh
-                                                         BIST_EN change.                         across a write cycle on the
-                                                                                                 final netlist (passes)
+                                                         BIST_EN change, and the memory clocks   across a write cycle on the
+                                                         run until BIST_EN has fallen, also      final netlist (passes); make
+                                                         when rst_n cuts a run.                  mbist-reset, rst_n at 13
+                                                                                                 points of a run, both lane
+                                                                                                 counts (passes)
 R9   One staging register per slot tears       medium    A pending left word and a complete      bench:frame_offset
      stereo pairs when a slot starts between             pair per slot. Only complete pairs
      L(n) and R(n).                                      start a slot-sample.

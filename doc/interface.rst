@@ -238,9 +238,10 @@ covers its own synchronizer and the crossings that it clears.
 Reset          Minimum low time  Clears
 =============  ================  ============================================
 rst_n          4 clk cycles      every clk-domain register: streams, pairs,
-                                 queues, scheduler, lanes, MBIST controller,
-                                 control registers (SLOT_EN, RATE, MUTE), the
-                                 clk side of the MBIST crossings
+                                 queues, scheduler, lanes, MBIST controller
+                                 except its fail flags, control registers
+                                 (SLOT_EN, RATE, MUTE), the clk side of the
+                                 MBIST crossings
 jtag_trst_n    3 jtag_tck        the TAP, its instruction and data registers,
                cycles            the jtag_tck side of the MBIST crossings
 =============  ================  ============================================
@@ -250,7 +251,8 @@ rises. After release the core clears all ten memories in 2,048 cycles, with
 ain_ready low, and then starts with every slot disabled and unmuted at
 48 kHz. ain_ready rises at the 2,053rd rising edge of clk after rst_n
 rises, and at the 2,051st in test_mode. rst_n alone leaves the TAP as it
-is, and the TAP then reads MBIST status as idle.
+is. A capture of MBIST_STATUS reads idle from the fourth rising edge of
+jtag_tck after rst_n falls, and the last run's status before it.
 
 jtag_trst_n alone puts the TAP into Test-Logic-Reset with IDCODE selected.
 Test-Logic-Reset clears MBIST_CTRL whether jtag_trst_n or jtag_tms brings
@@ -324,8 +326,9 @@ A run tests every selected memory at once with March C- on all-zero and
 all-one words: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1,
 w0); up (r0). It takes about 10 x 2,048 clk cycles. The run waits for the
 running slot-sample to end, and ain_ready is low from its start. The memory
-enables are low for one cycle before and after each change of A_BIST_EN.
-At its end the core clears all ten memories, disables and unmutes every
+enables are low for one cycle before and after each change of A_BIST_EN,
+also when rst_n cuts the run, because the memory clocks run until
+A_BIST_EN has fallen. At its end the core clears all ten memories, disables and unmutes every
 slot, sets RATE to 0 and empties the coefficient queue and any unfinished
 configuration packet, so functional use resumes from the state after
 reset. A beat accepted before the run that is still in the input stage acts
@@ -334,22 +337,39 @@ after the run.
 A run needs a rising edge of run after the previous run has ended, so a run
 bit left at 1 across rst_n starts no run. done is cleared when a run starts
 and by rst_n. fail and the per-memory flags refer to the last run and read 0
-while done is 0. An MBIST request cut by rst_n
-either runs or is dropped, and in both cases use resumes from the state
-after reset.
+while done is 0. The TAP takes them when done reaches it and holds them
+while done is 1, and rst_n leaves them as they are in the core, so a
+capture never pairs done with flags of another run. An MBIST request cut
+by rst_n either runs or is dropped, and in both cases use resumes from the
+state after reset.
 
 7. Revisions
 ============
 
-This document describes release 1.1. Its differences from release 1.0 are
-listed below.
+This document describes release 2.0, whose ports act as those of release
+1.1 except under rst_n during or after an MBIST run. The differences from
+the earlier releases are listed below.
 
 ==========  ===============================  ================================
-Section     Release 1.1                      Release 1.0
+Section     Release 1.1 and later            Release 1.0
 ==========  ===============================  ================================
 3.2, 4, 5,  register 2 is MUTE, cleared by   writes to register 2 are ignored
 6.3         rst_n and at the end of an
             MBIST run
 6.1         IDCODE reads 0x2FDC00A3,         IDCODE reads 0x1FDC00A3,
             version 2                        version 1
+==========  ===============================  ================================
+
+The differences of release 2.0 from release 1.1 are listed below.
+
+==========  ===============================  ================================
+Section     Release 2.0                      Release 1.1
+==========  ===============================  ================================
+5, 6.3      rst_n in a run moves A_BIST_EN   rst_n in a run stops the memory
+            only with both enables low at    clocks before A_BIST_EN falls,
+            an edge on each side             between two accesses
+5, 6.2,     MBIST_STATUS reads the last      a capture within two jtag_tck
+6.3         run's status or idle around      edges of rst_n can read done
+            rst_n; done and busy reach the   with cleared fail flags; done
+            TAP after three jtag_tck edges   and busy after two edges
 ==========  ===============================  ================================

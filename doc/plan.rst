@@ -527,9 +527,11 @@ rst_n resets the clk domain through a reset synchronizer, asserted
 asynchronously and released after two clk edges. In test_mode the
 synchronizer is bypassed so that scan controls the reset. jtag_trst_n resets
 the TAP alone. MBIST start and memory select cross from jtag_tck to clk as a
-synchronized request with qualified data, and the done and fail flags cross
-back the same way. Minimum reset lengths are given in the interface
-specification, section 5.
+synchronized request with qualified data. busy and done cross back through
+synchronizers, and the TAP takes the fail flags one jtag_tck edge after the
+synchronized done rises and holds them while it stays high. The fail flags
+take no reset, so rst_n never moves them while the TAP reads them. Minimum
+reset lengths are given in the interface specification, section 5.
 
 8. Modes and Scan
 =================
