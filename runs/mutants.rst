@@ -89,3 +89,20 @@ No.    Mutant                                  Reason it survives
 92     ready_q stuck at 1 in the transfer      As 93 above.
 97     state_ram read_q stuck at 1             As 96 above.
 =====  ======================================  ===============================================
+
+The draw on the RTL of commit d695ead (the memory clocks under rst_n and
+the MBIST status hold), run with ``make mutants`` on commit 04aada6,
+passed with six survivors: 14, 18, 31, 92 and 97 as above, and 3 below,
+which is new to the draws.
+
+=====  ======================================  ===============================================
+No.    Mutant                                  Reason it survives
+=====  ======================================  ===============================================
+3      the first stage of the TAP's reset      jtag_trst_n still clears the second stage at
+       synchronizer never reset                once, so the TAP's registers enter reset as
+                                               before and leave it one jtag_tck edge after
+                                               release instead of two. The controller needs
+                                               three edges from Test-Logic-Reset to its first
+                                               capture or update, so no port sees the
+                                               difference. Not applied by hand.
+=====  ======================================  ===============================================
