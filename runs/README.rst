@@ -175,10 +175,27 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      judged by their own
                      registers; CLOCK MODES
                      PASS
+40   release 2.0,    make final from an empty   -0.136    -0.2      +0.062     0                               thirteenth_route.rst
+     d695ead         folder at 04aada6, with
+                     the closing stage; clock
+                     targets missed; sign-off
+                     cut by a machine change
+40a  release 2.0     closing stage without pin  -0.051                                                         thirteenth_route.rst
+                     swaps, its own view;
+                     buffering stopped on
+                     RSZ-0074 (script not
+                     kept)
+41   release 2.0,    make final of bffd9de,     -0.136    -0.2      +0.062     0         0                     thirteenth_route.rst
+     d695ead         equal to run 40; SIGNOFF
+                     FAIL (clocks; slack and
+                     record open), 30.75 mW;
+                     own checks FAIL
+                     (clock-modes); hand-off
+                     views read back
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 31 used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 41 used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 

@@ -404,9 +404,10 @@ func   fast    1.380      0.252   0.219                        0.028 to
 shift  fast    1.385      0.219   0.219       2.370 to 2.667
 =====  ======  =========  ======  ==========  ===============  ==========
 
-Capture and bist read as func. Figures are in ns. runs/routed_2_0.png is
-run 39's final database drawn by ``make layout-picture``
-(scripts/layout_picture.py).
+Capture and bist read as func. Figures are in ns. Run 39's database
+was drawn by ``make layout-picture`` (scripts/layout_picture.py) into
+runs/routed_2_0.png, which now holds run 41's picture
+(runs/thirteenth_route.rst).
 
 The sign-off checks that depend on the layout (all but lock, design,
 bench, coverage, mutants, drc, frozen, record and the others that the RTL
