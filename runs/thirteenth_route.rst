@@ -68,9 +68,10 @@ figure that both runs' stage logs give is the same (the timing lines of
 section 4, the tree stage's delay buffers and the ECO stage's moves and
 lifts), ``make clock-modes`` gave the same table on both final databases,
 and ``make layout-picture`` drew the same PNG file from both, byte for
-byte (runs/routed_2_0.png). The trial tree's figures in section 3 were measured on run 40's
-4_cts.odb alone. Sections 3 and 4 therefore hold for both runs, and
-section 5 gives run 41's sign-off, own checks and hand-off views. The stage times are listed below.
+byte (runs/routed_2_0.png). Sections 3 and 4 hold for both runs, but for
+the trial tree's figures in section 3, which were measured on run 40's
+4_cts.odb alone. Section 5 gives run 41's sign-off, own checks and
+hand-off views. The stage times are listed below.
 
 ====================  ==========  ==========
 Stage                 Run 40 (s)  Run 41 (s)
@@ -186,7 +187,8 @@ of _030362_ that reached one of its three pins). Its script was not kept.
 Run 41's sign-off (``signoff run -j 8 signoff/fdn_core.toml``, signoff
 1.6d) ended SIGNOFF FAIL in 4,751 s of wall time: 27 checks passed, clocks
 failed, slack and record stayed open under the locked pending rows, and
-frozen, rebuilt, levels and faults did not apply. Its checks are listed below.
+frozen, rebuilt, levels and faults did not apply. Its checks are listed
+below.
 
 ==============  =======  =====================================================
 Check           Result   Figures and notes
