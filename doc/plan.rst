@@ -389,15 +389,15 @@ Cycles of a line        Action
 24, 25                  lane multiplies gl and gr by f
 25                      h is in Hadamard register i
 26                      port B writes Z1 = f
-26, 27                  the gl and gr products join the return sums
+27, 28                  the gl and gr products join the return sums
 ======================  ================================================
 
 Each line makes 8 coefficient reads, 8 port A reads, 8 port B writes and 4
 bank reads, at cycles that differ modulo 9 and modulo 8, so the lines of one
 slot-sample never meet on a port. With I = 9 one coefficient cycle in nine
 is free, 16 per slot-sample, and queued configuration writes take it. With
-I = 8 the coefficient RAM is busy every cycle from cycle -1 to cycle 141, and
-configuration writes take the cycles between slot-samples. A bank holds two
+I = 8 the coefficient RAM reads in every cycle from cycle 14 to cycle 126, and
+queued configuration writes take the other cycles. A bank holds two
 lines that start I cycles apart, so its eight reads fall at cycles
 0, 1, 2, 5, I, I + 1, I + 2 and I + 5 of its first line.
 
@@ -419,7 +419,7 @@ Cycle      Action
 160        h of line 15 is in the Hadamard registers
 160 - 163  four butterfly passes; from cycle 164, w is their result scaled by
            1/4 and saturated on the way out of the registers
-161, 162   the last gl and gr products join the return sums
+162, 163   the last gl and gr products join the return sums
 164        the returns are rounded and registered with the overflow flag of
            the last pass
 165        the return beat is written into the FIFO
