@@ -537,15 +537,20 @@ if {$undone} {
 # at 0.130 ns, 20 ps under the ECO's limit for the trial route's error:
 # to the nearest net of the pin's own branch that a buffer drives, that
 # drives registers directly with fewer than leaf_fanout loads, within
-# leaf_reach_um, whose registers arrive at least leaf_lead before the
-# branch's latest, one moved pin to a leaf. A pin with no such leaf gets a
-# sg13g2_buf_4 of its own, placed on it, which restores the slew at the cost
-# of one buffer's delay; the leaf corrections below then see its arrival.
+# leaf_reach_um, whose registers arrive at least leaf_lead and at most
+# leaf_window before the branch's latest, one moved pin to a leaf. A net
+# with a clock gate or memory clock below it takes no moved pin: the tree
+# builder brings such a net early for the gate's own branch, so a register
+# on it would arrive that much ahead of its group. A pin with no such leaf
+# gets a sg13g2_buf_4 of its own, placed on it, which restores the slew at
+# the cost of one buffer's delay; the leaf corrections below then see its
+# arrival.
 set clock_pin_slew  0.130
 set leaf_fanout     8
 set leaf_reach_um   250
 set leaf_reach      [expr {round($leaf_reach_um * [$block getDbUnitsPerMicron])}]
 set leaf_lead       0.05
+set leaf_window     0.30
 
 set slew_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -584,7 +589,10 @@ foreach entry $slew_pins {
             }
         }
         if {!$direct} continue
-        if {[lindex [arrivals_below $candidate $slew_names] 1] > $latest - $leaf_lead} continue
+        lassign [clock_sinks $candidate] below_registers below_memories below_gates
+        if {[llength $below_memories] || [llength $below_gates]} continue
+        lassign [arrivals_below $candidate $slew_names] leaf_earliest leaf_latest
+        if {$leaf_latest > $latest - $leaf_lead || $leaf_earliest < $latest - $leaf_window} continue
         set best $candidate
         set best_distance $distance
     }
@@ -620,6 +628,11 @@ route_estimate
 # leaves its registers later than before is undone. A leaf more than
 # late_limit ahead of the group mean gets small buffers ahead of its input,
 # one for each gate_step it is early.
+#
+# A leaf is judged by every register below it, through clock gates, and
+# every leaf is measured before any is changed. A leaf with a clock gate or
+# memory clock below it gets no delay buffers: they would delay the gate's
+# whole branch, which the gate and memory passes below balance on their own.
 #
 # A leaf joins an upper net wherever that net's wire passes, not only at its
 # driver, so each candidate net offers its driver and every buffer input on
@@ -680,16 +693,27 @@ foreach mux $muxes {
     foreach iterm $registers {
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
-        dict lappend leaves [[$driver getInst] getName] $iterm
+        dict set leaves [[$driver getInst] getName] 1
+    }
+    set judged {}
+    foreach name [dict keys $leaves] {
+        set output [[[$block findInst $name] findITerm X] getNet]
+        lassign [clock_sinks $output] sinks below_memories below_gates
+        set gated [expr {[llength $below_memories] + [llength $below_gates] > 0}]
+        lappend judged [list $name $sinks $gated [expr {[mean_arrival $sinks] - $group_mean}]]
     }
 
     # A leaf moves only within the branch below its own gate or mux, so
     # that no register loses its clock gate.
     set branches [dict create]
-    dict for {name sinks} $leaves {
-        set late [expr {[mean_arrival $sinks] - $group_mean}]
+    foreach entry $judged {
+        lassign $entry name sinks gated late
         set buffer [$block findInst $name]
         set input  [$buffer findITerm A]
+        if {$late < -$late_limit && $gated} {
+            puts [format "cts: leaf %s %.3f ns early, with clock gates or memory clocks below, not delayed" $name [expr {-$late}]]
+            continue
+        }
         if {$late < -$late_limit} {
             set label [regsub -all {[^A-Za-z0-9]+} $name _]
             set added {}
