@@ -112,13 +112,16 @@ for {set group 0} {$group < 4} {incr group} {
 # On run 35's first final database the shift tree's insertion read 3.007 ns
 # at slow against the specification's 3.0 ns, at u_bank0.ren_q, while the
 # ECO stage had read the block's latest register at 2.984 ns in func mode.
+# The ceiling is that target less the 0.05 ns that the tree stage keeps in
+# hand (specification, section 11.4), so that the step takes the routed
+# tree's late tail and leaves its bulk where the tree stage balanced it.
 # Every register later than late_ceiling is moved to a leaf of its branch
 # whose registers arrive at least leaf_lead before that ceiling, as the
 # early registers below are moved to later ones. The leaf's own registers
 # are judged, not those behind gates on it: in run 37 such a net of the
 # gate tree took u_ain_rx.packet_state_q[1], whose clock then came at
 # 2.106 ns, and the skew rose to 0.849 ns.
-set late_ceiling 2.90
+set late_ceiling 2.95
 foreach pin $group_pins {
     if {[get_property $pin arrival_max_rise] > $late_ceiling && [get_full_name $pin] ni $moved_names} {
         lappend clock_pin_moves [list $pin [get_property $pin arrival_max_rise] late]
@@ -205,6 +208,14 @@ puts "eco: [llength $clock_pin_moves] clock pins over $clock_pin_slew ns, early 
 # net above has fanout room. On run 35 the leaves clkbuf_leaf_82 and
 # clkbuf_leaf_85 hung 810 um from clkbuf_5_15_0, the latest registers of
 # the block, and their neighbours' leaves had no room.
+#
+# The lifted buffer's input loads the net above, and every register already
+# below that net, other than those below the buffer that the lift passes,
+# arrives later with it. A net above takes one lifted branch at most, and
+# only when each of those registers arrives at least lift_room before the
+# ceiling.
+set lift_room 0.10
+set lift_targets [dict create]
 set lifted [dict create]
 foreach iterm $late_left {
     set leaf_driver [[$iterm getNet] getFirstOutput]
@@ -223,10 +234,18 @@ foreach iterm $late_left {
     set target_driver [$target getFirstOutput]
     if {$target_driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$target_driver getInst] getMaster] getName]]} continue
     if {[lindex [arrivals_below $parent {}] 0] < $late_ceiling - 0.10} continue
+    if {[dict exists $lift_targets [$target getName]]} continue
+    set bypassed {}
+    foreach load [lindex [fanout_walk [$input getNet] {walk_through {^sg13g2_(buf|inv|dlygate|slgcp)} {A CLK}}] 1] {
+        if {![[[$load getInst] getMaster] isSequential]} continue
+        lappend bypassed [get_full_name [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+    }
+    if {[lindex [arrivals_below $target $bypassed] 1] > $late_ceiling - $lift_room} continue
     puts [format "eco: branch %s lifted from %s to %s" [$branch_buffer getName] [[$input getNet] getName] [$target getName]]
     $input disconnect
     $input connect $target
     dict set lifted [$branch_buffer getName] 1
+    dict set lift_targets [$target getName] 1
 }
 puts "eco: [llength $late_left] late clock pins without a leaf, [dict size $lifted] branches lifted"
 
