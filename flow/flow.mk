@@ -189,13 +189,20 @@ $(FLOW_BUILD)/5_2_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef 
 
 # Setup repair on the ECO database's own extraction, then the same reroute
 .PHONY: close
-close: $(FLOW_BUILD)/5_3_close.odb
+close: $(FLOW_BUILD)/5_4_close.odb
 
 $(FLOW_BUILD)/5_2_eco.spef: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_STAMPS)/extract.sha
 	$(call flow_stage,extract,5_2_eco)
 
 $(FLOW_BUILD)/5_3_close.odb: $(FLOW_BUILD)/5_2_eco.odb $(FLOW_BUILD)/5_2_eco.spef $(FLOW_STAMPS)/close.sha
 	$(call flow_stage,close)
+
+# The closing stage again, on the first run's own extraction
+$(FLOW_BUILD)/5_3_close.spef: $(FLOW_BUILD)/5_3_close.odb $(FLOW_STAMPS)/extract.sha
+	$(call flow_stage,extract,5_3_close)
+
+$(FLOW_BUILD)/5_4_close.odb: $(FLOW_BUILD)/5_3_close.odb $(FLOW_BUILD)/5_3_close.spef $(FLOW_STAMPS)/close.sha
+	$(call flow_stage,close,5_3_close)
 
 # ------------------------------------------------------------------------------
 #  Final database and GDS
@@ -212,7 +219,7 @@ FLOW_GDS      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 .PHONY: final
 final: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_close.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_close.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,final)
 
 # The technology file names its LEFs relative to the DEF's folder, so it is

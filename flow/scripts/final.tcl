@@ -4,7 +4,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corner_parasitics.tcl
 
-read_stage $build_dir/5_3_close.odb
+read_stage $build_dir/5_4_close.odb
 global_connect
 
 write_db  $build_dir/6_final.odb
