@@ -62,12 +62,14 @@ global_route -start_incremental
 # same way, onto a leaf whose own registers arrive at least early_gap after
 # that floor; where its branch has none in reach, it stays and is listed.
 #
-# A leaf qualifies when its driver is a buffer within leaf_reach_um of the
-# register, it drives registers directly and fewer than leaf_fanout loads,
-# it has taken no other moved pin, and every register below it (through
-# buffers, delay cells and clock gates) arrives at least leaf_lead before
-# the latest other register of the branch. The pin then arrives with the
-# leaf's own registers, and those, one load later, stay inside the branch.
+# A leaf qualifies when its driver is a tree buffer (sg13g2_buf_4, _8 or
+# _16, never a sg13g2_buf_2 delay buffer, whose drive is sized for the one
+# load beside it) within leaf_reach_um of the register, it drives registers
+# directly and fewer than leaf_fanout loads, it has taken no other moved
+# pin, and every register below it (through buffers, delay cells and clock
+# gates) arrives at least leaf_lead before the latest other register of the
+# branch. The pin then arrives with the leaf's own registers, and those,
+# one load later, stay inside the branch.
 #
 # Run 23e's second ECO judged a leaf by its driver's arrival and allowed up
 # to 32 loads: two pins joined clknet_leaf_457 of group 3, which then drove
@@ -156,7 +158,7 @@ foreach move $clock_pin_moves {
     foreach candidate $branch_nets {
         if {[$candidate getName] eq [$net getName] || [dict exists $taken [$candidate getName]]} continue
         set driver [$candidate getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_(4|8|16)$} [[[$driver getInst] getMaster] getName]]} continue
         if {[llength [$candidate getITerms]] - 1 >= $leaf_fanout} continue
         lassign [[$driver getInst] getLocation] cx cy
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
