@@ -630,9 +630,12 @@ route_estimate
 # one for each gate_step it is early.
 #
 # A leaf is judged by every register below it, through clock gates, and
-# every leaf is measured before any is changed. A leaf with a clock gate or
-# memory clock below it gets no delay buffers: they would delay the gate's
-# whole branch, which the gate and memory passes below balance on their own.
+# the leaves of a group are all measured before any is changed. The late
+# leaves are moved first, and the early ones are then measured again, so
+# that a moved leaf that lands early is delayed like any other. A leaf with
+# a clock gate or memory clock below it gets no delay buffers: they would
+# delay the gate's whole branch, which the gate and memory passes below
+# balance on their own.
 #
 # A leaf joins an upper net wherever that net's wire passes, not only at its
 # driver, so each candidate net offers its driver and every buffer input on
@@ -681,14 +684,14 @@ set late_limit  0.12
 set early_limit 0.10
 set reach_limit [expr {round(600 * [$block getDbUnitsPerMicron])}]
 set gate_step   0.08
-set moves {}
-set delayed 0
-set delayed_leaves {}
-foreach mux $muxes {
-    set root [[$mux findITerm X] getNet]
-    set registers [lindex [clock_sinks $root] 0]
-    set group_mean [mean_arrival $registers]
 
+# The leaves of a group, each with every register below it, whether a clock
+# gate or memory clock hangs below it, and its lateness against the group
+# mean, all measured before any is changed
+proc group_leaves {mux} {
+    set block [ord::get_db_block]
+    set registers [lindex [clock_sinks [[$mux findITerm X] getNet]] 0]
+    set group_mean [mean_arrival $registers]
     set leaves [dict create]
     foreach iterm $registers {
         set driver [[$iterm getNet] getFirstOutput]
@@ -702,30 +705,19 @@ foreach mux $muxes {
         set gated [expr {[llength $below_memories] + [llength $below_gates] > 0}]
         lappend judged [list $name $sinks $gated [expr {[mean_arrival $sinks] - $group_mean}]]
     }
+    return $judged
+}
 
-    # A leaf moves only within the branch below its own gate or mux, so
-    # that no register loses its clock gate.
+# Late leaves first. A leaf moves only within the branch below its own gate
+# or mux, so that no register loses its clock gate.
+set moves {}
+foreach mux $muxes {
     set branches [dict create]
-    foreach entry $judged {
+    foreach entry [group_leaves $mux] {
         lassign $entry name sinks gated late
+        if {$late <= $late_limit} continue
         set buffer [$block findInst $name]
         set input  [$buffer findITerm A]
-        if {$late < -$late_limit && $gated} {
-            puts [format "cts: leaf %s %.3f ns early, with clock gates or memory clocks below, not delayed" $name [expr {-$late}]]
-            continue
-        }
-        if {$late < -$late_limit} {
-            set label [regsub -all {[^A-Za-z0-9]+} $name _]
-            set added {}
-            for {set k 0} {$k < round(-$late / $gate_step)} {incr k} {
-                insert_clock_buffer $input leaf_clock_delay_${label}_$k sg13g2_buf_2
-                lappend added leaf_clock_delay_${label}_$k
-                incr delayed
-            }
-            lappend delayed_leaves [list $mux $name $sinks $added]
-            continue
-        }
-        if {$late <= $late_limit} continue
         set wanted [expr {[arrival $input] - $late}]
 
         set branch [branch_root [$input getNet]]
@@ -768,6 +760,33 @@ foreach move $moves {
     incr undone
 }
 puts "cts: [expr {[llength $moves] - $undone}] late leaf buffers moved up their tree, $undone moves undone"
+if {$undone} {
+    route_estimate
+}
+
+# Then early leaves, measured again, so that a moved leaf that lands early
+# is delayed like any other.
+set delayed 0
+set delayed_leaves {}
+foreach mux $muxes {
+    foreach entry [group_leaves $mux] {
+        lassign $entry name sinks gated late
+        if {$late >= -$late_limit} continue
+        if {$gated} {
+            puts [format "cts: leaf %s %.3f ns early, with clock gates or memory clocks below, not delayed" $name [expr {-$late}]]
+            continue
+        }
+        set input [[$block findInst $name] findITerm A]
+        set label [regsub -all {[^A-Za-z0-9]+} $name _]
+        set added {}
+        for {set k 0} {$k < round(-$late / $gate_step)} {incr k} {
+            insert_clock_buffer $input leaf_clock_delay_${label}_$k sg13g2_buf_2
+            lappend added leaf_clock_delay_${label}_$k
+            incr delayed
+        }
+        lappend delayed_leaves [list $mux $name $sinks $added]
+    }
+}
 puts "cts: $delayed delay buffers ahead of early leaves"
 puts "cts: [remove_idle_buffers] idle buffers removed"
 route_estimate
