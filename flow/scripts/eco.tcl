@@ -35,6 +35,63 @@ remove_fillers
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+#  Shift clock inputs
+# ------------------------------------------------------------------------------
+# The tree stage matches each group's scan clock path (its scan clock port
+# to the group mux's A1) to its func path (A0) on the trial route, in steps
+# of one sg13g2_buf_16, which take 0.10 to 0.19 ns at a mux; a group can
+# keep a lag of up to half such a step, and its registers then arrive that
+# much earlier in shift mode than in func mode, against the register spread
+# and stagger of shift mode. Here the mux output is timed again on the
+# extraction, through A0 and through A1 with the select held each way by
+# case analysis, on a probe clock at the scan clock port. Where the shift
+# path is earlier by more than half of shift_step, sg13g2_buf_2 delay
+# buffers go ahead of A1, one for each shift_step of the lag.
+set shift_step 0.08
+proc mux_output_arrival {mux select} {
+    set select_pin [get_pins [$mux getName]/S]
+    set_case_analysis $select $select_pin
+    set value [get_property [get_pins [$mux getName]/X] arrival_max_rise]
+    unset_case_analysis $select_pin
+    return $value
+}
+set shift_buffers 0
+for {set group 0} {$group < 4} {incr group} {
+    create_clock -name shift_probe_$group -period 40.0 [get_ports scan_clk$group]
+}
+for {set group 0} {$group < 4} {incr group} {
+    set mux [$block findInst "g_clk\\\[$group\\\].u_clk_mux.u_mux"]
+    if {$mux eq "NULL"} {
+        error "eco: group mux $group not found"
+    }
+    set lag [expr {[mux_output_arrival $mux 0] - [mux_output_arrival $mux 1]}]
+    set count [expr {$lag > $shift_step / 2 ? round($lag / $shift_step) : 0}]
+    for {set k 0} {$k < $count} {incr k} {
+        set cell_name eco_shift_delay_${group}_$k
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $cell_name]
+        set output [odb::dbNet_create $block ${cell_name}_clk]
+        $output setSigType CLOCK
+        set input [$mux findITerm A1]
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm X] connect $output
+        $input disconnect
+        $input connect $output
+        $buffer setLocation {*}[$mux getLocation]
+        $buffer setPlacementStatus PLACED
+        incr shift_buffers
+    }
+    puts [format "eco: group %d shift output %+.3f ns after func, %d delay buffers ahead of A1" \
+              $group [expr {-$lag}] $count]
+}
+for {set group 0} {$group < 4} {incr group} {
+    puts [format "eco: group %d shift output %+.3f ns after func" $group \
+              [expr {[mux_output_arrival [$block findInst "g_clk\\\[$group\\\].u_clk_mux.u_mux"] 1] \
+                     - [mux_output_arrival [$block findInst "g_clk\\\[$group\\\].u_clk_mux.u_mux"] 0]}]]
+    delete_clock [get_clocks shift_probe_$group]
+}
+puts "eco: $shift_buffers delay buffers ahead of the shift clock inputs"
+
+# ------------------------------------------------------------------------------
 #  Clock pin slew
 # ------------------------------------------------------------------------------
 # The sign-off holds every register clock pin to 150 ps of slew at the
