@@ -38,8 +38,38 @@ proc eco_snapshot {} {
 # ------------------------------------------------------------------------------
 # Setup with the given options, then hold with a margin of 0.06 ns. Hold is
 # repaired with scan_en released, so that shift paths count too.
+#
+# The setup repair builds a changed net's tree from its global route, and
+# stops with RSZ-0074 on a net whose incremental global route reaches only
+# some of its pins (run 43: _098774_, 1 of 5 pins, at the ECO stage's first
+# repair). Such a net and its driver are then kept out of the repair
+# (set_dont_touch), listed, and the repair is run again, at most
+# repair_attempts times in all.
+set repair_attempts 6
 proc eco_repair {args} {
-    repair_timing -setup {*}$args
+    global repair_attempts
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {repair_timing -setup {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt >= $repair_attempts
+            || ![regexp {RSZ-0074\] Failed to build tree from global routes for pin '([^']+)' and net '([^']+)'} \
+                     $text -> pin net]} {
+            error $message
+        }
+        set db_net [$block findNet $net]
+        if {$db_net eq "NULL"} {
+            error "eco_repair: RSZ-0074 names net $net, which is not in the design"
+        }
+        set_dont_touch [get_nets [$db_net getName]]
+        set driver [$db_net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set_dont_touch [get_cells [[$driver getInst] getName]]
+        }
+        puts "eco_repair: attempt $attempt stopped with RSZ-0074 on net $net (pin $pin), kept out of the repair"
+    }
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 0.06
     set_case_analysis 0 [get_ports scan_en]
