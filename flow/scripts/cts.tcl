@@ -1013,7 +1013,21 @@ for {set round 0} {$round < 3} {incr round} {
 #  Group balance
 # ------------------------------------------------------------------------------
 # The tree builder balances each group on its own. Groups that arrive early
-# get buffers between the clk pin and their mux, two rounds of measurement.
+# get buffers between their mux and its first trunk buffer, two rounds of
+# measurement, so that they delay the func and shift paths alike. They
+# stood ahead of the mux's A0 on the clk pin's net until run 44, where the
+# first buffer of each of three groups loaded that net, which the SDC drives
+# from a sg13g2_buf_4: with no buffer added to group 3, its mean rose from
+# 2.610 to 2.710 ns between the two rounds on the trial route, and every
+# group with it.
+proc group_delay_load {mux} {
+    foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: [$mux getName] drives no trunk"
+}
 for {set round 0} {$round < 2} {incr round} {
     set means {}
     foreach mux $muxes {
@@ -1023,7 +1037,7 @@ for {set round 0} {$round < 2} {incr round} {
     foreach mux $muxes mean $means {
         set count [expr {round(($latest - $mean) / $buffer_step)}]
         for {set k 0} {$k < $count} {incr k} {
-            insert_clock_buffer [$mux findITerm A0] group_clock_delay_[llength [$block getInsts]]
+            insert_clock_buffer [group_delay_load $mux] group_clock_delay_[llength [$block getInsts]]
         }
         puts [format "cts: round %d, %s mean %.3f, %d buffers" $round [$mux getName] $mean $count]
     }
