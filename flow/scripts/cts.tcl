@@ -542,9 +542,15 @@ if {$undone} {
 # with a clock gate or memory clock below it takes no moved pin: the tree
 # builder brings such a net early for the gate's own branch, so a register
 # on it would arrive that much ahead of its group. A pin with no such leaf
-# gets a sg13g2_buf_4 of its own, placed on it, which restores the slew at
-# the cost of one buffer's delay; the leaf corrections below then see its
-# arrival.
+# gets a sg13g2_buf_4 of its own, placed on it, which restores the slew.
+# The buffer takes its input from the net one level up, the input net of
+# the tree buffer that drove the pin, so that its own delay replaces that
+# buffer's. On run 44's trial route, five of the nine buffers fed from the
+# pin's own net came out 0.13 to 0.38 ns after their group's mean with no
+# upper net in reach, the latest u_bank4.wen_q's on clknet_5_4_0, 669 um
+# from its driver, and u_bank4.wen_q was the block's latest register once
+# routed (3.113 ns at slow in shift mode on run 43). A buffer that lands
+# early is delayed by the leaf corrections below, like any early leaf.
 set clock_pin_slew  0.130
 set leaf_fanout     8
 set leaf_reach_um   250
@@ -600,8 +606,16 @@ foreach entry $slew_pins {
         set name clock_pin_buffer_[regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
         insert_clock_buffer $iterm $name sg13g2_buf_4
         incr slew_buffers
-        puts [format "cts: clock pin %s slew %.3f ns on %s, no leaf of its branch in reach, buffered" \
-                  [get_full_name $pin] $slew [$net getName]]
+        set upper $net
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^sg13g2_buf_(4|8|16)$} [[[$driver getInst] getMaster] getName]]} {
+            set upper [[[$driver getInst] findITerm A] getNet]
+            set input [[$block findInst $name] findITerm A]
+            $input disconnect
+            $input connect $upper
+        }
+        puts [format "cts: clock pin %s slew %.3f ns on %s, no leaf of its branch in reach, buffered from %s" \
+                  [get_full_name $pin] $slew [$net getName] [$upper getName]]
         continue
     }
     dict set taken [$best getName] 1
