@@ -187,6 +187,10 @@ foreach pin $group_pins {
         lappend moved_names [get_full_name $pin]
     }
 }
+set pin_arrivals [dict create]
+foreach pin $group_pins {
+    dict set pin_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
 foreach pin $group_pins {
     if {[get_full_name $pin] in $moved_names} continue
     set block_latest [expr {max($block_latest, [get_property $pin arrival_max_rise])}]
@@ -201,6 +205,8 @@ foreach pin $group_pins {
 puts [format "eco: %d registers below the group muxes, latest %.3f ns, early floor %.3f ns" [llength $group_pins] $block_latest $early_floor]
 set taken [dict create]
 set late_left {}
+set late_left_arrivals {}
+set moved_pins [dict create]
 foreach move $clock_pin_moves {
     lassign $move pin value reason
     set iterm [sta::sta_to_db_pin $pin]
@@ -245,12 +251,14 @@ foreach move $clock_pin_moves {
         puts [format "eco: clock pin %s arrives at %.3f ns, no earlier leaf net of its branch within %d um" \
                   [get_full_name $pin] $value $leaf_reach_um]
         lappend late_left $iterm
+        lappend late_left_arrivals $value
         continue
     }
     if {$best eq ""} {
         error "eco: clock pin [get_full_name $pin] [format %.3f $value] ns at slow, no leaf net of its branch within $leaf_reach_um um"
     }
     dict set taken [$best getName] 1
+    dict set moved_pins [get_full_name $pin] 1
     puts [format "eco: clock pin %s %s %.3f ns, moved from %s to %s (%d loads before, latest %.3f ns, branch latest %.3f ns), %.0f um from its driver" \
               [get_full_name $pin] [expr {$reason eq "slew" ? "slew" : "arrival"}] $value [$net getName] [$best getName] \
               [expr {[llength [$best getITerms]] - 1}] $best_arrival $latest \
@@ -307,6 +315,53 @@ foreach iterm $late_left {
     dict set lift_targets [$target getName] 1
 }
 puts "eco: [llength $late_left] late clock pins without a leaf, [dict size $lifted] branches lifted"
+
+# Early registers
+# A late register that finds no earlier leaf and no lift stays late, and
+# the register spread counts from it. On run 43's ECO stage 49 such
+# registers stayed, u_bank4.wen_q at 3.089 ns in func mode at slow among
+# them, while the early floor came from the latest of the others (2.945
+# ns), so no register was early against it; on the final database group
+# 3's earliest register (u_slot_sched.sum_en, 2.587 ns) stood 0.526 ns
+# before its latest (u_bank4.wen_q, 3.113 ns) in shift mode, against the
+# test note's 0.5 ns. Leaves with room for one more load are few, since the
+# tree builder fills its clusters to the fanout limit of 8. Every register
+# below the group muxes that was not moved and arrives more than spread_aim
+# before the latest register of all, the late ones left included, gets
+# sg13g2_buf_2 delay cells of its own ahead of its clock pin, placed on it,
+# one for each register_step by which it is early, at most register_delays.
+# Hold is repaired after.
+set register_step   0.08
+set register_delays 3
+set spread_latest [tcl::mathfunc::max $block_latest {*}$late_left_arrivals]
+set spread_floor  [expr {$spread_latest - $spread_aim}]
+set delayed_registers 0
+set register_cells    0
+foreach pin $group_pins {
+    set name [get_full_name $pin]
+    if {[dict exists $moved_pins $name]} continue
+    set value [dict get $pin_arrivals $name]
+    if {$value >= $spread_floor} continue
+    set count [expr {min($register_delays, int(ceil(($spread_floor - $value) / $register_step)))}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set label [regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+    for {set k 0} {$k < $count} {incr k} {
+        set cell_name eco_register_delay_${label}_$k
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $cell_name]
+        set output [odb::dbNet_create $block ${cell_name}_clk]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm X] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr register_cells
+    }
+    incr delayed_registers
+}
+puts [format "eco: latest register %.3f ns, spread floor %.3f ns, %d registers delayed by %d cells" \
+          $spread_latest $spread_floor $delayed_registers $register_cells]
 
 # ------------------------------------------------------------------------------
 #  Repair
@@ -423,10 +478,16 @@ set_case_analysis 0 $bist_enable_pin
 # clock, so that the capture comes later. A gate is delayed only by what its
 # own registers can give as launch registers with skew_margin to spare, and
 # no register below it may then arrive after the latest register of the
-# block, so the register spread and insertion do not grow. Hold is repaired
-# after.
-set skew_margin 0.10
-set skew_step   0.08
+# block, so the register spread and insertion do not grow. Paths from the
+# gate's registers to registers below the same gate are not counted, since
+# both ends move together: the gates of u_out_tx's accumulators take each
+# a third of the 53-bit sum, whose carry runs from one to the next, and on
+# run 43's final database the worst miss was u_out_tx.left_q[0] to
+# left_q[50] (-0.135 ns), from the first gate's registers to the third's.
+# Hold is repaired after.
+set skew_margin    0.10
+set skew_step      0.08
+set own_path_limit 500
 
 # The register gate above a register, through buffers only, or ""
 proc register_gate {inst} {
@@ -488,10 +549,27 @@ dict for {name steps} $gate_steps {
         set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
     if {![llength $registers]} continue
-    set out_slacks [lmap path [find_timing_paths -path_delay max -corner slow -from $registers -group_path_count 1] {
-        get_property $path slack
-    }]
-    set out_slack [tcl::mathfunc::min 1e9 {*}$out_slacks]
+    # Paths that end below the same gate keep their slack when it is
+    # delayed, and do not limit it.
+    set own [dict create]
+    foreach register $registers {
+        dict set own [get_full_name $register] 1
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -corner slow -from $registers \
+                      -group_path_count $own_path_limit -endpoint_path_count 1] {
+        lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set out_slack 1e9
+    foreach end $ends {
+        lassign $end end_pin slack
+        set end_cell [get_cells -quiet -of_objects $end_pin]
+        if {[llength $end_cell] && [dict exists $own [get_full_name $end_cell]]} continue
+        set out_slack [expr {min($out_slack, $slack)}]
+    }
+    if {$out_slack == 1e9 && [llength $ends] >= $own_path_limit} {
+        set out_slack [lindex $ends end 1]
+    }
     set room [expr {min($out_slack - $skew_margin, $block_latest - $latest)}]
     set steps [expr {min($steps, int(floor($room / $skew_step)))}]
     puts [format "eco: gate %s, %d delay cells (launch slack %.3f ns, latest register %.3f ns)" \
@@ -524,24 +602,31 @@ report_stage_timing 5_2_eco_skewed
 # +0.017 and +0.011: 0.034 ns of setup and 0.020 ns of hold lost after the
 # repair. The margins are raised by that much and more, so that the final
 # slack is a margin rather than a few picoseconds.
-eco_repair -setup_margin 0.10 -skip_last_gasp -max_iterations 50
+#
+# Setup is repaired by sizing alone, as in the closing stage, so that every
+# net keeps its extraction and the repair's view is the one that the
+# extraction then gives. With buffering, pin swaps and gate cloning the
+# repair timed each net that it changed on its own global-route estimate,
+# and that view was contradicted every time: on run 43 the first round read
+# setup at +0.068 ns and the extraction read again -0.153 ns, the second
+# round +0.085 and -0.256 ns, and the routed ECO database's own extraction
+# -0.313 ns, against -0.241 ns on the first route before the repair.
+set eco_setup_options {-setup_margin 0.10 -skip_pin_swap -skip_buffering -skip_gate_cloning
+                       -skip_buffer_removal -skip_last_gasp -max_iterations 50}
+eco_repair {*}$eco_setup_options
 report_stage_timing 5_2_eco_repaired
 
-# The repair times each net it changes on its own global-route estimate in
-# place of the extraction, and that view is optimistic. In run 19's chain it
-# read setup at +0.046 ns, while the same netlist read -0.095 ns once the
-# extraction was read again, and -0.071 ns after routing. The extraction is
-# therefore read again and the timing reported on it, with the nets whose
-# pins changed on their old routes.
+# Hold repair adds buffers, whose nets have no extraction yet, and resized
+# cells change pin loads, so the extraction is read again and the timing
+# reported on it, with the nets whose pins changed on their old routes.
 read_corner_parasitics $build_dir/5_route.spef
 report_stage_timing 5_2_eco_extracted
 
 # Second round
-# On run 35 the repair's own view read setup at +0.016 ns, the extraction
-# read again -0.123 ns, and the final database -0.098 ns. The repair runs
-# once more on the extraction read again, on which the first round's
-# resized cells keep their routed nets, and hold is repaired after it.
-eco_repair -setup_margin 0.10 -skip_last_gasp -max_iterations 50
+# The repair runs once more on the extraction read again, on which the
+# first round's resized cells keep their routed nets, and hold is repaired
+# after it.
+eco_repair {*}$eco_setup_options
 report_stage_timing 5_2_eco_second
 read_corner_parasitics $build_dir/5_route.spef
 report_stage_timing 5_2_eco_second_extracted
