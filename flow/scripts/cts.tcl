@@ -543,13 +543,19 @@ if {$undone} {
 # builder brings such a net early for the gate's own branch, so a register
 # on it would arrive that much ahead of its group. A pin with no such leaf
 # gets a sg13g2_buf_4 of its own, placed on it, which restores the slew.
-# The buffer takes its input from the net one level up, the input net of
-# the tree buffer that drove the pin, so that its own delay replaces that
-# buffer's. On run 44's trial route, five of the nine buffers fed from the
-# pin's own net came out 0.13 to 0.38 ns after their group's mean with no
-# upper net in reach, the latest u_bank4.wen_q's on clknet_5_4_0, 669 um
+# Where the net one level up, the input net of the tree buffer that drove
+# the pin, has its driver or a load within leaf_reach_um of the register,
+# the buffer takes its input from that net, so that its own delay replaces
+# that buffer's. On run 44's trial route, five of the nine buffers fed from
+# the pin's own net came out 0.13 to 0.38 ns after their group's mean with
+# no upper net in reach, the latest u_bank4.wen_q's on clknet_5_4_0, 669 um
 # from its driver, and u_bank4.wen_q was the block's latest register once
-# routed (3.113 ns at slow in shift mode on run 43). A buffer that lands
+# routed (3.113 ns at slow in shift mode on run 43). Elsewhere the buffer
+# takes its input from the pin's own net: in a trial on run 44's tree
+# without that limit, u_mbist_ctrl.bist_en_last_q's buffer was fed from
+# group 3's root net, 490 um from its nearest pin, and two u_bank6
+# registers' from their tree's root net, and the leaf pass after it undid
+# 26 of its 31 late-leaf moves, against none on run 44. A buffer that lands
 # early is delayed by the leaf corrections below, like any early leaf.
 set clock_pin_slew  0.130
 set leaf_fanout     8
@@ -609,10 +615,18 @@ foreach entry $slew_pins {
         set upper $net
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [regexp {^sg13g2_buf_(4|8|16)$} [[[$driver getInst] getMaster] getName]]} {
-            set upper [[[$driver getInst] findITerm A] getNet]
-            set input [[$block findInst $name] findITerm A]
-            $input disconnect
-            $input connect $upper
+            set candidate [[[$driver getInst] findITerm A] getNet]
+            set nearest 1e18
+            foreach point [$candidate getITerms] {
+                lassign [[$point getInst] getLocation] cx cy
+                set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+            }
+            if {$nearest <= $leaf_reach} {
+                set upper $candidate
+                set input [[$block findInst $name] findITerm A]
+                $input disconnect
+                $input connect $upper
+            }
         }
         puts [format "cts: clock pin %s slew %.3f ns on %s, no leaf of its branch in reach, buffered from %s" \
                   [get_full_name $pin] $slew [$net getName] [$upper getName]]
