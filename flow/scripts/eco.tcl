@@ -473,20 +473,27 @@ set_case_analysis 0 $bist_enable_pin
 # the products that feed them, and every path out of them had 8.5 ns to
 # spare. On its final database the worst miss, u_addr_unit.q_neg0_q[48] at
 # -0.098 ns, was clocked 0.133 ns before its launch register.
-# The gate of such a capture register gets sg13g2_buf_2 delay cells ahead of
-# its clock pin, one for each skew_step, up to the lag behind the launch
-# clock, so that the capture comes later. A gate is delayed only by what its
-# own registers can give as launch registers with skew_margin to spare, and
-# no register below it may then arrive after the latest register of the
-# block, so the register spread and insertion do not grow. Paths from the
-# gate's registers to registers below the same gate are not counted, since
-# both ends move together: the gates of u_out_tx's accumulators take each
-# a third of the 53-bit sum, whose carry runs from one to the next, and on
-# run 43's final database the worst miss was u_out_tx.left_q[0] to
-# left_q[50] (-0.135 ns), from the first gate's registers to the third's.
+# The gate of a capture register on a path with less than skew_margin of
+# slack gets sg13g2_buf_2 delay cells ahead of its clock pin, one for each
+# skew_step that the path lacks, at most gate_delays, so that the capture
+# comes later. The lag of the capture clock behind the launch clock, to
+# which the cells were held until run 43, does not bound them: on run 43's
+# first route the worst path, u_out_tx.left_q[0] to left_q[50] (-0.241 ns),
+# had its capture clock 0.039 ns behind its launch clock at their latest
+# arrivals, but the check compares the launch clock's late arrival with the
+# capture clock's early one, 0.168 ns apart after the common path's credit,
+# and no cell was added. A gate is delayed only by what its own registers
+# can give as launch registers with skew_margin to spare, and no register
+# below it may then arrive after the latest register of the block, so the
+# register spread and insertion do not grow. Paths from the gate's
+# registers to registers below the same gate are not counted, since both
+# ends move together: the gates of u_out_tx's accumulators each take a
+# third of the 53-bit sum, whose carry runs from one to the next, and the
+# path above runs from the first gate's registers to the third's.
 # Hold is repaired after.
 set skew_margin    0.10
 set skew_step      0.08
+set gate_delays    4
 set own_path_limit 500
 
 # The register gate above a register, through buffers only, or ""
@@ -519,16 +526,9 @@ foreach miss $near_misses {
     set capture [sta::sta_to_db_inst $capture]
     set launch  [sta::sta_to_db_inst $launch]
     if {[$capture findITerm CLK] eq "NULL" || [$launch findITerm CLK] eq "NULL"} continue
-    set capture_clock [get_pins [$capture getName]/CLK]
-    set launch_clock  [get_pins [$launch getName]/CLK]
     set gate [register_gate $capture]
     if {$gate eq ""} continue
-    set lag [expr {[get_property $launch_clock arrival_max_rise] - [get_property $capture_clock arrival_max_rise]}]
-    set wanted [expr {min($lag, $skew_margin - $slack)}]
-    set steps [expr {int(ceil($wanted / $skew_step))}]
-    if {$steps * $skew_step > $lag} {
-        set steps [expr {int(floor($lag / $skew_step))}]
-    }
+    set steps [expr {min($gate_delays, int(ceil(($skew_margin - $slack) / $skew_step)))}]
     if {$steps < 1} continue
     set name [$gate getName]
     if {![dict exists $gate_steps $name] || [dict get $gate_steps $name] < $steps} {
