@@ -44,10 +44,14 @@ global_route -start_incremental
 # much earlier in shift mode than in func mode, against the register spread
 # and stagger of shift mode. Here the mux output is timed again on the
 # extraction, through A0 and through A1 with the select held each way by
-# case analysis, on a probe clock at the scan clock port. Where the shift
-# path is earlier by more than half of shift_step, sg13g2_buf_2 delay
-# buffers go ahead of A1, one for each shift_step of the lag.
+# case analysis, on a probe clock at the scan clock port. While the shift
+# path is earlier by more than half of shift_step, a sg13g2_buf_2 delay
+# buffer goes ahead of A1 and the output is timed again, at most
+# shift_buffer_limit. Counted in steps of shift_step from the first
+# reading, group 2 took three buffers for 0.207 ns on run 44's route and
+# came out 0.088 ns late.
 set shift_step 0.08
+set shift_buffer_limit 8
 proc mux_output_arrival {mux select} {
     set select_pin [get_pins [$mux getName]/S]
     set_case_analysis $select $select_pin
@@ -55,6 +59,33 @@ proc mux_output_arrival {mux select} {
     unset_case_analysis $select_pin
     return $value
 }
+
+# The flow's input buffer on each scan clock port, a sg13g2_buf_1, drives
+# the group's shift path, while the clk port drives the muxes' A0 directly.
+# Once the tree stage had taken the group delay buffers off the clk port's
+# net (run 45), each group's shift output came 0.08 to 0.13 ns after its
+# func output on the trial route, and no buffer can take that back. The
+# port's input buffer goes, and its load hangs on the port's net.
+set input_buffers 0
+for {set group 0} {$group < 4} {incr group} {
+    set port_net [[$block findBTerm scan_clk$group] getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} continue
+    set output [[$buffer findITerm X] getNet]
+    set moved [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength [$output getBTerms]]} continue
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    puts "eco: scan_clk$group input buffer [$buffer getName] removed, [llength $moved] loads on the port's net"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr input_buffers
+}
+
 set shift_buffers 0
 for {set group 0} {$group < 4} {incr group} {
     create_clock -name shift_probe_$group -period 40.0 [get_ports scan_clk$group]
@@ -64,10 +95,10 @@ for {set group 0} {$group < 4} {incr group} {
     if {$mux eq "NULL"} {
         error "eco: group mux $group not found"
     }
-    set lag [expr {[mux_output_arrival $mux 0] - [mux_output_arrival $mux 1]}]
-    set count [expr {$lag > $shift_step / 2 ? round($lag / $shift_step) : 0}]
-    for {set k 0} {$k < $count} {incr k} {
-        set cell_name eco_shift_delay_${group}_$k
+    set first_lag [expr {[mux_output_arrival $mux 0] - [mux_output_arrival $mux 1]}]
+    set lag $first_lag
+    for {set count 0} {$count < $shift_buffer_limit && $lag > $shift_step / 2} {incr count} {
+        set cell_name eco_shift_delay_${group}_$count
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $cell_name]
         set output [odb::dbNet_create $block ${cell_name}_clk]
         $output setSigType CLOCK
@@ -79,9 +110,10 @@ for {set group 0} {$group < 4} {incr group} {
         $buffer setLocation {*}[$mux getLocation]
         $buffer setPlacementStatus PLACED
         incr shift_buffers
+        set lag [expr {[mux_output_arrival $mux 0] - [mux_output_arrival $mux 1]}]
     }
     puts [format "eco: group %d shift output %+.3f ns after func, %d delay buffers ahead of A1" \
-              $group [expr {-$lag}] $count]
+              $group [expr {-$first_lag}] $count]
 }
 for {set group 0} {$group < 4} {incr group} {
     puts [format "eco: group %d shift output %+.3f ns after func" $group \
