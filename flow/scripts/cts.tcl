@@ -544,19 +544,23 @@ if {$undone} {
 # on it would arrive that much ahead of its group. A pin with no such leaf
 # gets a sg13g2_buf_4 of its own, placed on it, which restores the slew.
 # Where the net one level up, the input net of the tree buffer that drove
-# the pin, has its driver or a load within leaf_reach_um of the register,
-# the buffer takes its input from that net, so that its own delay replaces
-# that buffer's. On run 44's trial route, five of the nine buffers fed from
-# the pin's own net came out 0.13 to 0.38 ns after their group's mean with
-# no upper net in reach, the latest u_bank4.wen_q's on clknet_5_4_0, 669 um
-# from its driver, and u_bank4.wen_q was the block's latest register once
-# routed (3.113 ns at slow in shift mode on run 43). Elsewhere the buffer
-# takes its input from the pin's own net: in a trial on run 44's tree
-# without that limit, u_mbist_ctrl.bist_en_last_q's buffer was fed from
-# group 3's root net, 490 um from its nearest pin, and two u_bank6
-# registers' from their tree's root net, and the leaf pass after it undid
-# 26 of its 31 late-leaf moves, against none on run 44. A buffer that lands
-# early is delayed by the leaf corrections below, like any early leaf.
+# the pin, has its driver or a load within leaf_reach_um of the register
+# and fewer than leaf_fanout loads, the buffer takes its input from that
+# net, so that its own delay replaces that buffer's. On run 44's trial
+# route, five of the nine buffers fed from the pin's own net came out 0.13
+# to 0.38 ns after their group's mean with no upper net in reach, the
+# latest u_bank4.wen_q's on clknet_5_4_0, 669 um from its driver, and
+# u_bank4.wen_q was the block's latest register once routed (3.113 ns at
+# slow in shift mode on run 43). Elsewhere the buffer takes its input from
+# the pin's own net. In a trial on run 44's tree without the reach limit,
+# u_mbist_ctrl.bist_en_last_q's buffer was fed from group 3's root net,
+# 490 um from its nearest pin, and the leaf pass after it undid 26 of its
+# 31 late-leaf moves, against none on run 44. Run 45's tree, built without
+# the load limit, fed two u_bank6 registers' buffers from group 2's
+# register tree root net, which then drove 10 loads against the kit's
+# fanout limit of 8, and the sign-off's electrical check failed on it. A
+# buffer that lands early is delayed by the leaf corrections below, like
+# any early leaf.
 set clock_pin_slew  0.130
 set leaf_fanout     8
 set leaf_reach_um   250
@@ -621,7 +625,7 @@ foreach entry $slew_pins {
                 lassign [[$point getInst] getLocation] cx cy
                 set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
             }
-            if {$nearest <= $leaf_reach} {
+            if {$nearest <= $leaf_reach && [llength [$candidate getITerms]] - 1 < $leaf_fanout} {
                 set upper $candidate
                 set input [[$block findInst $name] findITerm A]
                 $input disconnect
