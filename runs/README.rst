@@ -192,19 +192,63 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      own checks FAIL
                      (clock-modes); hand-off
                      views read back
+41a  release 2.0     ECO and closing stages     -0.069              +0.062                                     fourteenth_route.rst
+                     of the mends on run 41's
+                     route, outside the build
+42   release 2.0,    tree stage of a5d1126;                                                                    fourteenth_route.rst
+     d695ead         trial skew 0.727 ns,
+                     stopped in tree repair
+43   release 2.0,    make final of 3476ca6,     -0.135    -0.2      +0.066     0                               fourteenth_route.rst
+     d695ead         ECO stage on at 81cb0ba;
+                     insertion 3.072 ns at
+                     slow (script not kept);
+                     sign-off cut by a
+                     machine change
+44   release 2.0,    make final of 81cb0ba,                                        0                               fourteenth_route.rst
+     d695ead         equal to run 43 up to
+                     the ECO stage's entry;
+                     trial tree read
+44a  release 2.0     ECO and later stages of    -0.084    -0.1      +0.064                                     fourteenth_route.rst
+                     d0bcff8 on run 44's
+                     route; spread 0.441 ns,
+                     insertion 3.111 ns
+44b  release 2.0     ECO and later stages of    +0.076    0.0       +0.064                                     fourteenth_route.rst
+                     c58761a on a copy of run
+                     44's route; insertion
+                     3.114 ns
+45   release 2.0,    make final from an empty   +0.055    0.0       +0.050     0         0                     fourteenth_route.rst
+     d695ead         folder, c00b5f3 with the
+                     ECO stage of 5b4362c;
+                     CLOCK MODES PASS, own
+                     checks PASS; SIGNOFF
+                     FAIL (clock fanout 10
+                     at one pin, clk port
+                     unbuffered; slack and
+                     record under stale
+                     pending rows)
+46   release 2.0,    make final of 063d865      -0.009    0.0       +0.061     0         0                     fourteenth_route.rst
+     d695ead         from an empty folder;
+                     CLOCK MODES PASS, own
+                     checks PASS; SIGNOFF
+                     OPEN (setup 0.0088 ns,
+                     clk port buffer), 30.56
+                     mW; hand-off views
+                     read back
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 41 used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 46 used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 
-signoff.csv holds the main figures of run 24f's full sign-off (SIGNOFF
-PASS, commit 12c291d) under fdn_core, and those of release 1.1's
-sign-off in run 30 (SIGNOFF PASS, commit e988f78) under fdn_core_eco1. The
-sign-off command wrote them (``signoff run signoff/fdn_core.toml
---record``, and ``--record`` through ECO_SIGNOFF_FLAGS in run 30's ``make
-signoff``), and they are not edited by hand. The command's record check
+signoff.csv holds the main figures of release 2.0's run 46 (SIGNOFF
+OPEN, commit 063d865) under fdn_core, and those of release 1.1's
+sign-off in run 30 (SIGNOFF PASS, commit e988f78) under fdn_core_eco1;
+release 1.0's figures of run 24f (SIGNOFF PASS, commit 12c291d) stood
+under fdn_core until run 46's record replaced them. The sign-off command
+wrote them (``signoff run signoff/fdn_core.toml --record``, and
+``--record`` through ECO_SIGNOFF_FLAGS in run 30's ``make signoff``), and
+they are not edited by hand. The command's record check
 compares each later run of a configuration with that configuration's
 rows.
 

@@ -68,7 +68,7 @@ figure that both runs' stage logs give is the same (the timing lines of
 section 4, the tree stage's delay buffers and the ECO stage's moves and
 lifts), ``make clock-modes`` gave the same table on both final databases,
 and ``make layout-picture`` drew the same PNG file from both, byte for
-byte (runs/routed_2_0.png). Sections 3 and 4 hold for both runs, but for
+byte (committed as runs/routed_2_0.png at commit b5d5288). Sections 3 and 4 hold for both runs, but for
 the trial tree's figures in section 3, which were measured on run 40's
 4_cts.odb alone. Section 5 gives run 41's sign-off, own checks and
 hand-off views. The stage times are listed below.
