@@ -53,6 +53,7 @@ $(FLOW_TIMED_STAMPS): $(FLOW_STAMPS)/%.sha: flow-always
 	$(call flow_stamp,flow/scripts/$*.tcl $(FLOW_COMMON) $(FLOW_SDC_FILES),)
 
 # Scripts that a stage sources besides the common ones
+FLOW_SOURCED_global_route = flow/scripts/diodes.tcl
 FLOW_SOURCED_detail_route = flow/scripts/diodes.tcl
 FLOW_SOURCED_eco          = flow/scripts/diodes.tcl flow/scripts/clock_walk.tcl flow/scripts/eco_route.tcl
 FLOW_SOURCED_close        = flow/scripts/diodes.tcl flow/scripts/eco_route.tcl

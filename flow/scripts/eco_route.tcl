@@ -78,10 +78,12 @@ proc eco_repair {args} {
 # ------------------------------------------------------------------------------
 #  Legalisation
 # ------------------------------------------------------------------------------
-# Only new and resized cells move.
+# Only new and resized cells move. A memory pin whose net the repair split
+# gets its diode first.
 proc eco_legalise {stage} {
     global eco_masters
     set block [ord::get_db_block]
+    memory_diodes $stage
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -2,6 +2,7 @@
 #  global_route.tcl  global routing, antenna diodes and filler
 # ==============================================================================
 source flow/scripts/load.tcl
+source flow/scripts/diodes.tcl
 
 read_stage $build_dir/4_cts.odb
 set_layer_parasitics
@@ -59,6 +60,13 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 # ------------------------------------------------------------------------------
 #  Antennas
 # ------------------------------------------------------------------------------
+# The memory diodes follow the repairs, whose hold buffers split memory input
+# nets.
+global_route -start_incremental
+memory_diodes 5_1_grt
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_diodes.rpt
+
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $build_dir/5_1_antennas.rpt
 
