@@ -98,6 +98,16 @@ mbist-status-reset:
 mbist-status-reset-cases:
 	tests/cases/mbist_status_reset_bad/run.sh
 
+# SLOT_EN, RATE and MUTE after a run of all ten memories started at 96 kHz,
+# read from the returns, and the same test on a copy of rtl/ whose run
+# ends with RATE at 1, which it must fail
+.PHONY: mbist-clear mbist-clear-cases
+mbist-clear:
+	tests/mbist_clear/run.sh
+
+mbist-clear-cases:
+	tests/cases/mbist_clear_bad/run.sh
+
 # ----------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------
@@ -137,7 +147,8 @@ scan-shift: place
 # Continuous integration
 # ----------------------------------------------------------------------
 ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases \
-    mbist-reset mbist-reset-cases mbist-status-reset mbist-status-reset-cases place early floorplan-check floorplan-cases chains-check scan-shift
+    mbist-reset mbist-reset-cases mbist-status-reset mbist-status-reset-cases mbist-clear mbist-clear-cases \
+    place early floorplan-check floorplan-cases chains-check scan-shift
 
 # ----------------------------------------------------------------------
 # Sign-off
