@@ -148,7 +148,8 @@ scan-shift: place
 # ----------------------------------------------------------------------
 ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-cases lane-saturation lane-saturation-cases \
     mbist-reset mbist-reset-cases mbist-status-reset mbist-status-reset-cases mbist-clear mbist-clear-cases \
-    place early floorplan-check floorplan-cases chains-check scan-shift
+    place early floorplan-check floorplan-cases chains-check scan-shift \
+    antenna-strict-cases
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -158,11 +159,24 @@ ci: model-test vectors-check spacing-check mutants xcheck gating-check gating-ca
 # any of them fails.
 OWN_CHECKS = xcheck floorplan-check chains-check scan-shift-final clock-modes hold-area \
              ir-drop tm2-spacing reset-drivers timed-reset scan-shift-timed bist-final \
-             scan-capture
+             scan-capture antenna-strict
 
-.PHONY: scan-shift-final own-checks clock-cases
+.PHONY: scan-shift-final own-checks clock-cases antenna-strict antenna-strict-cases
 scan-shift-final: final
 	SCAN_SHIFT_WORK=build/scan_shift_final scripts/scan_shift.sh $(FLOW_BUILD)/6_final.odb
+
+# Antenna ratios of the final GDS with a stricter copy of the kit's deck,
+# which sees the gates and wire inside the memory macros and gives a net
+# its diode only from the metal that joins it (it can take over half an
+# hour)
+antenna-strict: final
+	ANTENNA_WORK=$(FLOW_BUILD)/antenna_strict scripts/antenna_strict.sh $(FLOW_BUILD)/6_final.gds fdn_core
+
+# The strict antenna check on small layouts that the case writes. A gate
+# with a long wire and no diode must fail, as must one whose diode joins
+# it only above the wire, and one whose diode joins on Metal1 must pass.
+antenna-strict-cases:
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/antenna_strict_bad/run.sh
 
 # The clock report on bad inputs over the current final database, each of
 # which must fail exactly its own item. It builds nothing.
