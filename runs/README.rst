@@ -234,10 +234,23 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      clk port buffer), 30.56
                      mW; hand-off views
                      read back
+47   release 2.0,    make final of c1056da      +0.098    0.0       +0.048     0         0                     fifteenth_route.rst
+     d695ead         from an empty folder,
+                     diodes at the memory
+                     pins; CLOCK MODES PASS,
+                     sign-off electrical
+                     FAIL (slew at 3 memory
+                     pins, clk port buffer),
+                     drc not ended;
+                     strict antenna check
+                     FAIL (212.5 at one
+                     memory gate); 30.62
+                     mW; hand-off views
+                     read back
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 46 used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 47 used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 
