@@ -7,9 +7,11 @@
 # +0.10 ns and the final database -0.036 ns, and on run 38 +0.101 and
 # -0.080 ns. This stage times the routed ECO database on its own
 # extraction and repairs setup there by sizing, which keeps every net and
-# its extraction, then hold. It runs twice: the second run reads the first
-# one's database on its own extraction, on which the nets that the first
-# run routed again are timed as routed.
+# its extraction, then hold, after sizing up the drivers of memory inputs
+# whose slew is over the ECO stage's fraction of their limit. It runs
+# twice: the second run reads the first one's database on its own
+# extraction, on which the nets that the first run routed again are timed
+# as routed.
 #
 # Pin swaps are left out: a swapped net keeps the extraction of its old pin
 # until it is routed again, so the repair cannot see what a swap gives.
@@ -52,9 +54,13 @@ proc hold_slack {} {
 }
 
 # The aim leaves room for the clock trunks, which are routed again below.
+# The memory inputs' slew is read on the routed diodes and repairs of the
+# stage before (eco_route.tcl).
 set setup_aim 0.04
-if {[setup_slack] >= $setup_aim && [hold_slack] >= 0.02} {
-    puts [format "close: setup %.3f ns and hold %.3f ns, nothing to repair" [setup_slack] [hold_slack]]
+set slew_over [memory_slew_repair $stage_out 0]
+if {[setup_slack] >= $setup_aim && [hold_slack] >= 0.02 && !$slew_over} {
+    puts [format "close: setup %.3f ns and hold %.3f ns, no memory input over the slew fraction, nothing to repair" \
+              [setup_slack] [hold_slack]]
     write_db $build_dir/$stage_out.odb
     exit
 }
@@ -68,6 +74,7 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 #  Repair
 # ------------------------------------------------------------------------------
+memory_slew_repair $stage_out
 eco_repair -setup_margin $setup_aim -skip_pin_swap -skip_buffering -skip_gate_cloning \
     -skip_buffer_removal -skip_last_gasp -max_iterations 50
 report_stage_timing ${stage_out}_sized

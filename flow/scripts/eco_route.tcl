@@ -76,15 +76,122 @@ proc eco_repair {args} {
 }
 
 # ------------------------------------------------------------------------------
+#  Slew at the memory inputs
+# ------------------------------------------------------------------------------
+# Slew into the memories' inputs was over their Liberty limit of 0.5952 ns
+# at slow on six pins in run 16. Each memory input over memory_slew of that
+# limit has the cell that drives it sized up one step at a time, three
+# rounds at most. The design limit is set to that fraction while the pins
+# are listed, and only memory pins are taken from the list; a memory pin's
+# own Liberty limit at fast (0.38 ns) is lower and counts where it binds.
+# The scan, test and MBIST enables are released, as in the earlier repairs,
+# so that the MBIST inputs count. Sizing keeps each net and its extraction.
+# The ECO stage runs the repair before its diodes, and the closing stage
+# runs it again on the routed diodes of the stage before it.
+set memory_slew_limit 0.5952
+set memory_slew       0.9
+
+# Every line marked VIOLATED must be read. In run 23 one pin stood at the
+# limit with a slack of 0.0000, which the pattern had taken for no
+# violation, and the stage stopped on the count.
+proc memory_slew_violators {stage} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -digits 4
+    set text [utl::redirectStringEnd]
+    set block [ord::get_db_block]
+    set over {}
+    set parsed 0
+    set unread {}
+    foreach line [split $text "\n"] {
+        if {![regexp {VIOLATED} $line]} continue
+        # A port has no instance part; it is counted and is no memory pin.
+        if {[regexp {^[^/\s]+\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $line]} {
+            incr parsed
+            continue
+        }
+        if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name pin limit slew]} {
+            lappend unread $line
+            continue
+        }
+        incr parsed
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend over [list $name/$pin $slew]
+        }
+    }
+    if {$parsed < [regexp -all -line {VIOLATED} $text]} {
+        error "$stage: [regexp -all -line {VIOLATED} $text] slew violations reported, $parsed read;\
+               first unread: [lindex $unread 0]"
+    }
+    return [lsort -unique -index 0 $over]
+}
+
+# The next drive strength of a cell, or "" when there is none to use.
+proc next_drive {master} {
+    if {![regexp {^(sg13g2_\w+?_)([0-9]+)$} $master -> stem drive]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells */${stem}*] {
+        set name [get_name $cell]
+        if {![regexp "^${stem}(\[0-9\]+)\$" $name -> other] || $other <= $drive
+            || [get_property $cell dont_use]} continue
+        if {$best eq "" || $other < [lindex $best 1]} {
+            set best [list $name $other]
+        }
+    }
+    return [lindex $best 0]
+}
+
+# Memory inputs over the fraction, with the enables released; with resize
+# set, their drivers are sized up, three rounds at most. Returns the number
+# of pins over the fraction at the end.
+proc memory_slew_repair {stage {resize 1}} {
+    global memory_slew_limit memory_slew
+    source constraints/fdn_core_bist_enable.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_case_analysis $bist_enable_pin
+    set_max_transition [expr {$memory_slew_limit * $memory_slew}] [current_design]
+    for {set round 0} {1} {incr round} {
+        set over [memory_slew_violators $stage]
+        puts [format "%s: slew round %d, %d memory inputs over %.3f ns" $stage $round [llength $over] \
+            [expr {$memory_slew_limit * $memory_slew}]]
+        if {![llength $over] || !$resize || $round >= 3} break
+        foreach entry $over {
+            lassign $entry pin slew
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                error "$stage: $pin has no single driver"
+            }
+            set cell   [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            set bigger [next_drive $master]
+            puts [format "%s:   %s %.3f ns, driver %s %s -> %s" $stage $pin $slew \
+                [get_full_name $cell] $master [expr {$bigger eq "" ? "none" : $bigger}]]
+            if {$bigger ne ""} {
+                replace_cell $cell $bigger
+            }
+        }
+    }
+    set_max_transition 0.8 [current_design]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $bist_enable_pin
+    return [llength $over]
+}
+
+# ------------------------------------------------------------------------------
 #  Legalisation
 # ------------------------------------------------------------------------------
 # Only new and resized cells move. A memory pin whose net the repair split
-# gets its diode first.
+# gets its diode first, in a free slot, and is kept there.
 proc eco_legalise {stage} {
     global eco_masters
     set block [ord::get_db_block]
     memory_diodes $stage
-    set locked {}
+    set locked $::memory_diodes_added
+    foreach diode $locked {
+        $diode setPlacementStatus LOCKED
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $eco_masters $name] && [dict get $eco_masters $name] eq [[$inst getMaster] getName]

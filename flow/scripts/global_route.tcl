@@ -64,7 +64,7 @@ global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_
 # nets.
 global_route -start_incremental
 memory_diodes 5_1_grt
-detailed_placement
+legalise_keeping_diodes
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_diodes.rpt
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
