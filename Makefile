@@ -169,8 +169,9 @@ scan-shift-final: final
 # which sees the gates and wire inside the memory macros and gives a net
 # its diode only from the metal that joins it (it can take over half an
 # hour)
+ANTENNA_STRICT = ANTENNA_WORK=$(FLOW_BUILD)/antenna_strict scripts/antenna_strict.sh $(FLOW_BUILD)/6_final.gds fdn_core
 antenna-strict: final
-	ANTENNA_WORK=$(FLOW_BUILD)/antenna_strict scripts/antenna_strict.sh $(FLOW_BUILD)/6_final.gds fdn_core
+	$(ANTENNA_STRICT)
 
 # The strict antenna check on small layouts that the case writes. A gate
 # with a long wire and no diode must fail, as must one whose diode joins
@@ -186,24 +187,33 @@ clock-cases:
 	FLOW_BUILD=$(FLOW_BUILD) tests/cases/clock_lead_bad/run.sh || status=1; \
 	exit $$status
 
+# The own checks run one after another, except the strict antenna check,
+# the longest, which runs beside them from its script (two makes that
+# depend on the final database must not run at once) and prints its log
+# at the end.
 own-checks: final
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	$(if $(filter antenna-strict,$(OWN_CHECKS)),$(ANTENNA_STRICT) > $(FLOW_BUILD)/antenna_strict.log 2>&1 & antenna=$$!;) \
+	for check in $(filter-out antenna-strict,$(OWN_CHECKS)); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(if $(filter antenna-strict,$(OWN_CHECKS)),wait $$antenna || failed="$$failed antenna-strict"; cat $(FLOW_BUILD)/antenna_strict.log;) \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
 # make signoff builds the design to its GDS, then runs the sign-off and
-# every own check on it. SIGNOFF_FLAGS passes options to the sign-off
-# command, such as --record.
+# every own check on it side by side; the sign-off's output is kept in
+# build/signoff_run.log and printed at the end. SIGNOFF_FLAGS passes
+# options to the sign-off command, such as --record.
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CONFIG) || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(CONFIG) > build/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff_run.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------
