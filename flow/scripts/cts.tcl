@@ -321,41 +321,6 @@ foreach mux $muxes location $mux_locations {
 }
 puts "cts: [remove_idle_buffers] buffers removed between clk and the group muxes"
 
-# The sign-off holds every port that switches to a buffer or pad before its
-# logic, and the clk port would drive the four muxes' A0 pins itself. A
-# buffer at the port drives them. Of sg13g2_buf_4, _8 and _16, the one with
-# which the mux outputs arrive earliest on the placement estimate is kept.
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set core_box [$block getCoreArea]
-set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_port_buffer]
-set port_net [odb::dbNet_create $block clk_port_buffer_clk]
-$port_net setSigType CLOCK
-[$port_buffer findITerm A] connect $clock_net
-[$port_buffer findITerm X] connect $port_net
-foreach mux $muxes {
-    set input [$mux findITerm A0]
-    $input disconnect
-    $input connect $port_net
-}
-$port_buffer setLocation \
-    [expr {max([$core_box xMin], min(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMax] - [[$port_buffer getMaster] getWidth]))}] \
-    [expr {max([$core_box yMin], min(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMax] - [[$port_buffer getMaster] getHeight]))}]
-$port_buffer setPlacementStatus PLACED
-set port_choice {}
-foreach master {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-    $port_buffer swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    set outputs [lmap mux $muxes {arrival [$mux findITerm X]}]
-    set latest [tcl::mathfunc::max {*}$outputs]
-    puts [format "cts: clk port buffer %s, mux outputs at %s ns" $master \
-              [join [lmap value $outputs {format %.3f $value}] ", "]]
-    if {![llength $port_choice] || $latest < [lindex $port_choice 0]} {
-        set port_choice [list $latest $master]
-    }
-}
-$port_buffer swapMaster [[ord::get_db] findMaster [lindex $port_choice 1]]
-puts [format "cts: clk port buffer %s kept, latest mux output at %.3f ns" [lindex $port_choice 1] [lindex $port_choice 0]]
-
 set state_box [[$block findInst u_state.u_ram] getBBox]
 set coef_box  [[$block findInst u_coef.u_ram] getBBox]
 set south_row [[$block findInst u_bank4.u_ram] getBBox]
