@@ -247,10 +247,21 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      memory gate); 30.62
                      mW; hand-off views
                      read back
+48   release 2.0,    make final of d920de8,     +0.086    0.0       +0.061     0         0                     sixteenth_route.rst
+     d695ead         every stage from an
+                     empty folder, diodes in
+                     row slots; CLOCK MODES
+                     PASS; sign-off
+                     electrical OPEN (slew
+                     at 2 memory pins, clk
+                     port buffer), drc not
+                     ended; 30.60 mW;
+                     hand-off views read
+                     back
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and
-Yosys that its runs used. Runs 26 to 47 used signoff 1.6d, Yosys
+Yosys that its runs used. Runs 26 to 48 used signoff 1.6d, Yosys
 0.69+post, OpenROAD 26Q2 and KLayout 0.30.8; the earlier records do not
 name theirs.
 
