@@ -255,9 +255,11 @@ No.  RTL             Stage                      WNS (ns)  TNS (ns)  Hold (ns)  O
                      electrical OPEN (slew
                      at 2 memory pins, clk
                      port buffer), drc not
-                     ended; 30.60 mW;
-                     hand-off views read
-                     back
+                     ended; strict antenna
+                     check FAIL (2 nets,
+                     212.7 and 200.3);
+                     30.60 mW; hand-off
+                     views read back
 ===  ==============  =========================  ========  ========  =========  ========  ===  ===============  =======================
 
 From run 26 on, each record names the versions of the sign-off command and

@@ -240,8 +240,17 @@ runs/routed_2_0.png is run 48's layout (``make layout-picture``).
   registers, has not been tried.
 - The clk port buffer needs 0.1 ns taken out of group 3's gated and
   memory branches first (section 2).
+- ``make antenna-strict`` on run 48's GDS (8 threads, about 70 minutes)
+  ended ANTENNA STRICT FAIL on 16 markers of two nets: two gates inside
+  u_state.u_ram at (744.22, 1257.26) and (744.22, 1259.07) um, 32 um
+  below its A_CLK pin, a memory clock input whose net runs on the clock
+  layers, at 212.7 from Metal4 up, and two cell gates at (3006.19,
+  654.95) and (3006.19, 656.58) um at 200.3, each against 200 on Metal4
+  and every metal above. The marker at u_bank5.u_ram of run 47 is gone.
+  The nets were found by position with a query that was not kept; the
+  second gate's cell and net were not looked up.
 - When this record was written, the sign-off's drc check, and with it
   its goals and record checks, had not ended, so the run wrote no
   record to runs/signoff.csv, which still holds run 46's figures. The
-  strict antenna check, the timed scan shift and the scan capture had not
-  ended either.
+  scan capture had not ended either. The timed scan shift passed (16
+  chains, 1,296 cycles at 40 ns, clocks 2.5 ns apart).
